@@ -227,7 +227,7 @@ A match count or miss count of 0 acts as 1.
 Lane settings
 ~~~~~~~~~~~~~
 
-The lane side applies a new ``LANE_CONFIG`` value within 8 lane cycles plus 8 core cycles of the register write, and never a mixture of an old and a new value.
+The lane side applies a new ``LANE_CONFIG`` value within 12 lane cycles plus 12 core cycles of the register write, and never a mixture of an old and a new value.
 Values written while the lane clock is stopped or the lane side is in reset are applied once the lane side runs.
 The register always reads back the last written value.
 

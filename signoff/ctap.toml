@@ -1,0 +1,31 @@
+include = "signoff/ctap.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ctap/synth.v"
+odb = "build/ctap/final.odb"
+gds = "build/ctap/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctap_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds the shift enable low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane0_bc", "lane1_bc", "lane2_bc", "lane3_bc"]
+reason = "back-channel lines are asynchronous outside pins"
