@@ -219,7 +219,8 @@ Constant data can hold two offsets in step, and the lane then waits for data tha
 While locked, a word at the locked offset that does not match is a miss.
 The lane drops lock when the consecutive misses reach the miss count of ``LANE_CONFIG``.
 Words that miss before that point are word errors and are stored.
-While unlocked, no word is passed on.
+While unlocked, no word is passed on, including the word that completes the match count.
+The miss that reaches the miss count is not stored and not counted, because the loss of lock takes its place.
 After the lock is dropped the search starts again from cleared counts.
 
 A match count or miss count of 0 acts as 1.
@@ -298,7 +299,7 @@ A word's room is freed when it has been read from the banks.
 When a word that must be written finds no room, it is dropped together with the rest of the frame.
 The abort record is written as soon as 6 words are free.
 A frame start that arrives before that is discarded with its frame.
-The lane holds 25 us of stall at 80 MHz for any line period of 170 lane words or more, with a frame boundary inside the stall.
+The lane holds 25 us of stall at 80 MHz for any line period of 200 lane words or more, with a frame boundary inside the stall.
 
 Stamps
 ~~~~~~
@@ -487,7 +488,7 @@ Reading ``EVENT_DATA2`` with an empty log returns 0 and changes nothing.
 ``EVENT_DATA0`` and ``EVENT_DATA1`` read 0 with an empty log.
 An event written in the same cycle as a read of ``EVENT_DATA2`` is kept, and ``EVENT_STATUS`` counts both changes.
 
-The rate step is ``round(rate * 65536 / 82.5 MHz)``, 795 to 3972 for 1 to 5 Mbit/s.
+The rate step is ``round(rate * 65536 / 82.5 MHz)``, 794 to 3972 for 1 to 5 Mbit/s.
 The reset value 1589 gives 2 Mbit/s.
 
 Concurrent requests

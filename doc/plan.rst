@@ -1,0 +1,211 @@
+CTAP design plan
+================
+
+CTAP is the camera-link tap of the data-logger interface chip.
+It receives four camera lanes from the analog front end on its south edge, aligns and checks their words, moves them into the core clock, stamps every frame and line start with the chip time, buffers each lane in two SRAM banks and drains the banks as 128-bit beats to the storage fabric on its north edge.
+Each lane's back channel is decoded into I2C tunnel events, which are merged into one stamped event log.
+A request/acknowledge register port on the west edge configures the block and reads the log.
+The ports, registers and record formats are specified in the interface document (CTAP interface).
+
+The block is one flat level, ``ctap``, on sky130hd, with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+Synthesis keeps the unit hierarchy up to mapping, so every cell keeps its instance path (for example ``lanes[2].lane_unit.packer``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Copies
+   * - capture and word aligner
+     - ``ctap_aligner``
+     - lane
+     - 4
+   * - lane FIFO, Gray pointers
+     - ``ctap_lane_fifo``
+     - lane and core
+     - 4
+   * - back-channel receiver
+     - ``ctap_bc_rx``
+     - core
+     - 4
+   * - packer and bank write
+     - ``ctap_packer``
+     - core
+     - 4
+   * - bank read and beat buffer
+     - ``ctap_lane_reader``
+     - core
+     - 4
+   * - drain
+     - ``ctap_drain``
+     - core
+     - 1
+   * - event arbiter and log
+     - ``ctap_event_log``
+     - core
+     - 1
+   * - register port
+     - ``ctap_regs``
+     - core
+     - 1
+   * - time spine
+     - ``ctap_time_spine``
+     - core
+     - 1
+
+``ctap_lane`` holds one lane's units, its two banks, its root clock mux and its two reset synchronizers.
+Memories, clock gates, clock muxes and synchronizers are reached only through ``ctap_sram_bank``, ``ctap_clock_gate``, ``ctap_clock_mux``, ``ctap_sync`` and ``ctap_reset_sync``.
+
+Lane pipeline
+-------------
+
+A lane word passes these stages:
+
+1. Capture. The 20 data bits are registered on the lane clock by 20 capture flops placed at the lane's pins.
+2. Alignment. A window of the current and previous raw word is tested at all 20 offsets at once.
+   Each offset keeps its own count of consecutive good words, and lock needs exactly one offset at the match count.
+3. Decode. The DC-balance inversion is undone, parity is checked and the word is classified as payload, word error or sync word.
+   A word with bad parity is never a sync word.
+4. FIFO write. The entry (three kind bits and 16 payload bits) enters the lane FIFO.
+   A loss of lock enters the FIFO as a marker entry behind the last word, so the core side sees it in order.
+5. Crossing. The Gray write pointer passes a two-stage synchronizer into the core clock.
+6. Packing. The packer pops one entry in each core cycle in which one is visible and builds the storage stream.
+   A frame or line start samples the time spine in the cycle in which it is popped.
+7. Bank read. The reader reads 64 bits a cycle, one row of each bank, into a three-entry beat buffer.
+8. Drain. A round-robin arbiter sends one whole beat a cycle through a registered output stage with a skid buffer.
+
+The packer never stalls the FIFO for long.
+The core clock (82.5 MHz) is faster than any lane clock (at most 80 MHz), and the banks take two words a cycle against at most one payload halfword a lane cycle.
+The only pauses are the cycles in which an abort record is written ahead of a new frame start, which the FIFO absorbs.
+
+Storage budget
+--------------
+
+Each lane holds 1,024 words of 32 bits in its banks and 12 in its beat buffer.
+At 80 MHz, 25 us of stall brings 2,000 lane words, which become 1,000 words when every lane word is payload.
+Each line start adds a pad halfword and four stamp halfwords, so 2.5 words.
+A frame boundary adds at most 3.5 words of frame-end pad and 2.5 words for the frame start.
+The FIFO, the packer's pairing register and the shared output stage are not counted.
+
+For a line period of ``L`` lane words, a 25 us window holds at most ``floor(2000 / L) + 1`` line starts, which bounds the words to hold by
+
+``W(L) = 1000 + 2.5 * (floor(2000 / L) + 1) + 6``
+
+``W(L)`` must not exceed 1,036, which holds from ``L = 200`` (1,033.5 words).
+The bound is not exact below that, because whole beats only leave the banks and the pad after a line start depends on whether the line holds an odd number of halfwords.
+The reference model packs the stream exactly for every position of the stall (``python3 model/ctap_model.py --figures``).
+It finds 198 lane words as the shortest line period that fits, with odd periods from 173 to 197 needing 1,037 to 1,039 words.
+The interface document therefore states 200 lane words.
+
+An overflow drops the word that found no room and the rest of its frame.
+The abort record needs at most 6 words (its code word, two stamp words and up to three words of pad), and it is written once that much room is free.
+
+Timestamp latency
+-----------------
+
+The stamp is the value that ``time_bus`` held at its pins, and the budget runs from the sync word at the lane pins to that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane cycles
+     - Core cycles
+   * - capture, alignment, decode and FIFO write
+     - 4
+     -
+   * - pointer synchronizer, two stages and phase
+     -
+     - 3
+   * - pop and time sample
+     -
+     - 1
+   * - time spine input register
+     -
+     - -1
+   * - total, against 5 lane plus 5 core cycles
+     - 4
+     - 3
+
+At 80 MHz and 82.5 MHz the worst case is about 86 ns against 123 ns.
+The stamp never precedes the sync word, because the sample is taken after the word has crossed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - west pin, chip clock generator
+     - 12.121 ns
+     - 0.364 and 0.050 ns
+   * - ``lane0_clk`` to ``lane3_clk``
+     - south pins, forwarded by the front end
+     - 12.5 ns at most
+     - 0.375 and 0.050 ns
+   * - ``core_clk`` in shift mode
+     - west pin, tester
+     - 40 ns
+     - 1.2 and 0.050 ns
+
+The lane clocks are asynchronous to the core and to each other.
+Every crossing goes through one of the schemes below, and each is bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns with ``set_false_path -hold`` on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - FIFO write pointer
+     - lane to core
+     - Gray code, two-stage synchronizer
+   * - FIFO read pointer
+     - core to lane
+     - Gray code, two-stage synchronizer
+   * - FIFO entries
+     - lane to core
+     - held in the FIFO, qualified by the synchronized write pointer
+   * - lane settings
+     - core to lane
+     - held bus, loaded on a synchronized request level (four-phase handshake)
+   * - settings acknowledge, lock, heartbeat, lane reset state
+     - lane to core
+     - single-bit levels, two-stage synchronizers
+   * - lane reset
+     - core to lane
+     - reset synchronizer, asserted asynchronously
+   * - ``core_rst_n``
+     - pin to every domain
+     - reset synchronizer, asserted asynchronously
+   * - ``laneN_bc``
+     - pin to core
+     - two-stage synchronizer
+
+Resets
+------
+
+``core_rst_n`` clears every register asynchronously and is released through a two-stage synchronizer in each domain.
+Each lane has a reset bit in ``CONTROL``, which resets both sides of that lane.
+The lane side enters reset asynchronously, so a stopped lane clock cannot leave a stale write pointer, and leaves it on its own clock.
+Both resets have a minimum length of 4 core cycles.
+The asynchronous assertion clears every register at once, and the 4 cycles cover the two synchronizer stages of the core side with margin.
+The settings handshake restarts after a lane reset because the core side sends the held settings again whenever it sees the lane side in reset.
+
+Modes
+-----
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0.
+In shift mode both are 1: every lane root mux selects ``core_clk``, the raw input and the output of every reset synchronizer are held inactive, and every clock gate is open.
+The raw input must be forced as well as the output, because the lane reset bits are scan flops that drive the raw inputs while patterns shift.
+Eight scan chains are inserted after synthesis.
+Chains 0 to 3 hold the flops of lane 0 to 3's clock domain and chains 4 to 7 those of the core domain, so no chain mixes functional clock domains.
