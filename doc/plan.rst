@@ -82,6 +82,38 @@ The packer never stalls the FIFO for long.
 The core clock (82.5 MHz) is faster than any lane clock (at most 80 MHz), and the banks take two words a cycle against at most one payload halfword a lane cycle.
 The only pauses are the cycles in which an abort record is written ahead of a new frame start, which the FIFO absorbs.
 
+Beat-buffer refill loop
+-----------------------
+
+The reader claims a beat-buffer entry when a whole beat is counted in the packer's write pointer and fewer than three entries are claimed.
+A claim granted in cycle ``g`` runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``g``
+     - grant
+   * - ``g+1``
+     - first read address on the macro port (rows ``2k`` of both banks)
+   * - ``g+2``
+     - macro read of the first row, second address on the port
+   * - ``g+3``
+     - read registers hold words ``4k`` and ``4k+1``
+   * - ``g+4``
+     - read registers hold words ``4k+2`` and ``4k+3``
+   * - ``g+5``
+     - the entry is whole and offered to the drain
+   * - ``g+6``
+     - the take is registered and the entry can be claimed again
+
+An entry is therefore held for six cycles, and three entries give one beat every two cycles per lane.
+Two lanes then sustain one beat per core cycle at the drain, with no margin: any further stage in the loop lowers the rate, and two entries give 67%.
+
+A lane's reset clears its reader and receiver asynchronously, in mid-cycle.
+The drain and the event log see each lane's offers masked by that lane's registered reset bit, so a falling valid in mid-cycle never reaches their registers.
+
 Storage budget
 --------------
 

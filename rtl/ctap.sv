@@ -78,10 +78,12 @@ module ctap
   logic [LANES-1:0][7:0]       overflows;
   logic [LANES-1:0][7:0]       frame_errors;
   logic [LANES-1:0]            beat_valid;
+  logic [LANES-1:0]            beat_offered;
   logic [LANES-1:0][BEAT_BITS-1:0] beat_data;
   logic [LANES-1:0]            beat_restart;
   logic [LANES-1:0]            beat_take;
   logic [LANES-1:0]            event_valid;
+  logic [LANES-1:0]            event_offered;
   logic [LANES-1:0][11:0]      event_data;
   logic [LANES-1:0][63:0]      event_stamp;
   logic [LANES-1:0]            event_take;
@@ -123,11 +125,15 @@ module ctap
     );
   end
 
+  // a lane's reset clears its outputs in mid-cycle, so the shared units see them masked by the registered reset bit
+  assign beat_offered = beat_valid & ~lane_reset;
+  assign event_offered = event_valid & ~lane_reset;
+
   // storage link
   ctap_drain drain (
     .clk(core_clk),
     .reset_n(core_reset_n),
-    .beat_valid(beat_valid),
+    .beat_valid(beat_offered),
     .beat_data(beat_data),
     .beat_restart(beat_restart),
     .beat_take(beat_take),
@@ -148,7 +154,7 @@ module ctap
     .clk(core_clk),
     .reset_n(core_reset_n),
     .test_enable(scan_en),
-    .event_valid(event_valid),
+    .event_valid(event_offered),
     .event_data(event_data),
     .event_stamp(event_stamp),
     .event_take(event_take),

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by reads that each hunted one kind of failure: ordinary operation, limits and mode changes, and the budgets.
+A second read of the plan added the cases R-1 to R-5.
+Each finding below names the change that followed and the test or run that covers it.
+A finding stays open until that test or run exists and passes, and its state is given in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 22 8
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - high
+     - With two lanes backlogged, a two-entry beat buffer refills one entry in five cycles, so the drain reaches 80% of one beat a cycle.
+     - Three-entry beat buffer. The reader starts a pair of reads whenever free entries exceed beats in flight.
+     - bench run ``test=outer_lanes``: lanes 0 and 3 backlogged, ``drain_beat_rate_pct`` must read 100
+     - open
+   * - DR-2
+     - medium
+     - A throughput count over cycles in which no beat could yet reach the drain reads below 100 for a correct drain.
+     - Count only cycles with ``st_ready`` high and two lanes each holding four or more whole beats.
+     - reference model with an ideal drain reads 100.00; bench run ``test=workload`` reads at least 99.5
+     - open
+   * - DR-3
+     - medium
+     - Lock counts crossing as separate synchronized bits can show 0000 for one lane cycle between 0111 and 1000.
+     - Settings cross as a held bus with a four-phase handshake.
+     - bench run ``test=settings``; crossings listed as qualified in the sign-off configuration
+     - open
+   * - DR-4
+     - high
+     - A lane that loses lock, its clock or its frame end leaves its frame open and the lock status at 1.
+     - Loss of lock travels through the FIFO as a marker. A core-side clock monitor. Abort records with pad. Lock status reads 0.
+     - bench run ``test=aborts``: stopped ``lane2_clk``, broken clock bits, a flipped frame-end bit
+     - open
+   * - DR-5
+     - high
+     - A lane reset with a stopped lane clock leaves the write pointer stale, and stale words precede the next frame.
+     - The lane side enters reset asynchronously and leaves it on its own clock. Minimum lengths in core cycles. A status bit shows the lane side in reset.
+     - bench run ``test=lane_reset``
+     - open
+   * - DR-6
+     - medium
+     - In shift mode a lane reset bit is a scan flop that clears reset synchronizers while patterns shift.
+     - ``scan_mode`` forces the raw input and the output of every reset synchronizer inactive.
+     - scan shift simulation with the lane reset bits loaded to 1, ``core_rst_n`` high and low
+     - open
+   * - DR-7
+     - medium
+     - ``set_max_delay -datapath_only`` is rejected by the installed timer, and every later constraint is lost.
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - CI flow through global placement reads the constraints; ``signoff run --early``
+     - open
+   * - DR-8
+     - high
+     - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
+     - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
+     - clock report after CTS and on the routed database at ss and ff; sign-off ``clocks``
+     - open
+   * - DR-9
+     - medium
+     - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
+     - Only frame and line starts are stamped, a stamp's two words are written in one cycle, and only banks and beat buffer are counted.
+     - bench run ``test=long_stall``: 200-word lines, ``st_ready`` low for 25 us, no word lost
+     - open
+   * - DR-10
+     - medium
+     - In shift mode the core clock reaches lane 3's root mux 4.3 mm from its pin, over the insertion limit.
+     - Each lane mux takes its shift input from its column's tap on the core tree.
+     - clock report in shift mode at ss and ff over every core clock sink
+     - open
+   * - DR-11
+     - low
+     - The plan placed some SRAM address pins on the wrong edge.
+     - Plan text corrected. Pins are placed by query of the LEF.
+     - floorplan script, no separate test
+     - closed
+   * - R-1
+     - high
+     - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.
+     - All 20 offsets are counted in parallel and lock needs exactly one at the match count.
+     - bench run ``test=review``, constant idle case
+     - open
+   * - R-2
+     - high
+     - A loss of lock, sent as a toggle, can overtake the words still in the FIFO.
+     - Loss of lock is a marker entry in the FIFO. The clock-loss abort waits for an empty FIFO. After an abort, words are discarded until a frame start.
+     - bench run ``test=review``, frame end followed by a bad word with miss count 1
+     - open
+   * - R-3
+     - medium
+     - Settings written while the lane clock is stopped or the lane is in reset are lost, and a second write can change the bus mid-load.
+     - Four-phase handshake with the bus held until acknowledged. The settings are sent again after every lane-side reset.
+     - bench run ``test=review``, settings written during a stopped clock
+     - open
+   * - R-4
+     - medium
+     - A lane reset can cut a line-start record between beats, and the storage side cannot find the restart in the data.
+     - ``st_restart`` marks a lane's first beat after its reset.
+     - bench run ``test=lane_reset``
+     - open
+   * - R-5
+     - medium
+     - A bit error that turns a payload word into a reserved code damages the frame structure.
+     - A word with bad parity is never a sync word. A reserved payload is stored as 0xFEFF and counted.
+     - bench run ``test=review``, single-bit error onto a reserved code
+     - open
