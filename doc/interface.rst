@@ -360,7 +360,9 @@ The idle line is high.
 
 At least 4 bit times of idle separate frames.
 The receiver tracks a rate within 2% of the rate programmed in ``BC_CONFIG``.
-A frame with bad parity, or with a bit that has no mid-bit transition, is dropped and adds one to the frame error count of ``LANE_EVENTS``.
+A frame is dropped and adds one to the frame error count of ``LANE_EVENTS`` when its parity is bad, when a bit has no mid-bit transition, or when its preamble or delimiter is wrong.
+A low glitch on the idle line counts in the same way.
+A frame is received only after the line has been idle for at least two bit times.
 
 Events
 ~~~~~~
@@ -421,7 +423,7 @@ Register map
    * - 0x04
      - ``BC_CONFIG``
      - RW
-     - 0x0073_0635
+     - 0x0042_0635
      - bits 15:0 rate step, bits 19:16 proportional shift, bits 23:20 integral shift
    * - 0x05
      - ``EVENT_STATUS``

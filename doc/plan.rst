@@ -166,6 +166,23 @@ The stamp is the value that ``time_bus`` held at its pins, and the budget runs f
 At 80 MHz and 82.5 MHz the worst case is about 86 ns against 123 ns.
 The stamp never precedes the sync word, because the sample is taken after the word has crossed.
 
+Back-channel tracking loop
+--------------------------
+
+The receiver synchronizes its line with two stages and samples it at the core clock.
+A frame starts at the first falling edge after the line has been high for two bit periods.
+That edge restarts a 16-bit phase accumulator, in which 65,536 is one bit and zero the bit boundary, and clears the frequency term.
+The phase advances by the rate step in every core cycle.
+
+A line transition with the phase between a quarter and three quarters of a bit is the mid-bit transition.
+Its new level is the bit value, and its offset ``e`` from half a bit is the phase error.
+Other transitions are ignored.
+For each mid-bit transition the frequency term ``F`` becomes ``F + (e >> integral shift)``, held within 6.25% of a bit, and the phase is pulled back once by ``(e >> proportional shift) + F``.
+The gains are therefore per bit and do not depend on the rate.
+With the reset gains (2 and 4) the loop poles sit at about 0.87 per bit, and a rate error of 2% is pulled in within the preamble.
+A bit boundary reached without a mid-bit transition ends the frame as an error.
+The frame is decoded 1/16 bit after the tracked end of its parity bit, and the event is stamped from the time spine in that cycle.
+
 Clocks
 ------
 

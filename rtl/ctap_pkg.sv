@@ -70,7 +70,7 @@ package ctap_pkg;
   localparam logic [3:0] MISS_COUNT_RESET = 4'd2;
   localparam logic [15:0] CLOCK_TIMEOUT_RESET = 16'd256;
   localparam logic [15:0] BC_STEP_RESET = 16'd1589;
-  localparam logic [3:0] BC_PROPORTIONAL_RESET = 4'd3;
-  localparam logic [3:0] BC_INTEGRAL_RESET = 4'd7;
+  localparam logic [3:0] BC_PROPORTIONAL_RESET = 4'd2;
+  localparam logic [3:0] BC_INTEGRAL_RESET = 4'd4;
 
 endpackage
