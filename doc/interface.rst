@@ -380,13 +380,16 @@ Protocol
 ~~~~~~~~
 
 A request is presented by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``.
-The request and its fields must hold until ``reg_ack`` is 1.
-``reg_ack`` is 1 for exactly one cycle, the second cycle after the request is first seen.
+The request and its fields must hold up to and including the cycle in which ``reg_ack`` is 1.
+In the cycle after that, ``reg_req`` is either 0 or the start of a new request.
+
+Edges are counted from the rising edge ``t`` of ``core_clk`` at which ``reg_req`` is first sampled at 1.
+``reg_ack`` is 1 for exactly one cycle, from edge ``t + 2`` to edge ``t + 3``.
 For a read, ``reg_rdata`` carries the data in that cycle and is 0 otherwise.
-In the cycle after ``reg_ack``, ``reg_req`` is either 0 or the start of a new request.
-A request that is first seen at edge ``t`` is acknowledged in the cycle after edge ``t + 2``, so back-to-back requests take three cycles each.
+The samples of ``reg_req`` at edges ``t + 1`` to ``t + 3`` belong to the same request, and the next request can be first sampled at edge ``t + 4``.
+Back-to-back requests therefore take four cycles each.
 A write takes effect at edge ``t + 2``.
-A read returns the register's value at edge ``t + 1``, before any effect of the same cycle.
+A read returns the register's value in the cycle from edge ``t + 1`` to edge ``t + 2``, before any effect of that cycle.
 Unused addresses read 0 and ignore writes, and writes to read-only registers are ignored.
 
 Register map
