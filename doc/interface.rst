@@ -212,9 +212,9 @@ Alignment and lock
 The aligner tests all 20 offsets in every lane cycle.
 A candidate word at an offset matches when its clock bits are 1 and 0 and its parity is good.
 Each offset keeps a count of consecutive matching words, which a non-matching word clears.
-While unlocked, the lane locks at an offset when that offset's count reaches the match count of ``LANE_CONFIG`` and no other offset's count has reached it.
-A lane that sees two or more offsets at the match count stays unlocked until only one remains.
-Constant data can hold two offsets in step, and the lane then waits for data that tells them apart.
+While unlocked, the lane locks at an offset when that offset's count has reached the match count of ``LANE_CONFIG`` and no other offset matches the same word.
+Constant data can keep a wrong offset matching in every word, one word ahead of or behind the right one, and the lane then stays unlocked until the data tells them apart.
+On random data all other offsets miss the same word about one time in ten, so lock takes about ten words more than the match count.
 
 While locked, a word at the locked offset that does not match is a miss.
 The lane drops lock when the consecutive misses reach the miss count of ``LANE_CONFIG``.

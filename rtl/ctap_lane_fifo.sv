@@ -13,5 +13,88 @@ module ctap_lane_fifo
   input  logic                  read_pop
 );
 
-  // TODO body
+  // depth is 8, 16 or 32
+  localparam int ADDRESS_BITS = (FIFO_DEPTH > 16) ? 5 : ((FIFO_DEPTH > 8) ? 4 : 3);
+  localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+  // write pointer
+  logic [POINTER_BITS-1:0] write_binary;
+  logic [POINTER_BITS-1:0] write_binary_next;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] read_gray_at_write;
+  logic                    full;
+  logic                    write_accept;
+
+  ctap_sync #(.WIDTH(POINTER_BITS)) read_pointer_sync (
+    .clk(write_clk),
+    .reset_n(write_reset_n),
+    .d(read_gray),
+    .q(read_gray_at_write)
+  );
+
+  assign full = write_gray == {~read_gray_at_write[POINTER_BITS-1-:2], read_gray_at_write[POINTER_BITS-3:0]};
+  assign write_accept = write_enable & ~full;
+  assign write_binary_next = write_binary + 1'b1;
+
+  always_ff @(posedge write_clk or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (write_accept) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // entry storage
+  logic [ENTRY_BITS-1:0] entries [FIFO_DEPTH];
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : storage
+    logic                  entry_write;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    assign entry_write = write_accept & (write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i));
+
+    ctap_clock_gate gate (
+      .clk(write_clk),
+      .enable(entry_write),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_entry;
+    end
+
+    assign entries[i] = entry;
+  end
+
+  // read pointer
+  logic [POINTER_BITS-1:0] read_binary;
+  logic [POINTER_BITS-1:0] read_binary_next;
+  logic [POINTER_BITS-1:0] write_gray_at_read;
+
+  ctap_sync #(.WIDTH(POINTER_BITS)) write_pointer_sync (
+    .clk(read_clk),
+    .reset_n(read_reset_n),
+    .d(write_gray),
+    .q(write_gray_at_read)
+  );
+
+  assign read_valid = read_gray != write_gray_at_read;
+  assign read_entry = entries[read_binary[ADDRESS_BITS-1:0]];
+  assign read_binary_next = read_binary + 1'b1;
+
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_pop && read_valid) begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
 endmodule

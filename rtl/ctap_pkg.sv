@@ -6,7 +6,7 @@ package ctap_pkg;
   localparam int PAYLOAD_BITS = 16;
 
   // lane FIFO depth, 8, 16 or 32
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 32;
 
   // reserved payload codes
   localparam logic [15:0] CODE_PAD = 16'hFF00;
