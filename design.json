@@ -30,11 +30,19 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "ctap_tb",
-    "files": ["tb/ctap_tb.sv"],
+    "files": ["tb/ctap_tb_pkg.sv", "tb/ctap_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=drain +seed=2",
+      "+test=settings +seed=3",
+      "+test=faults +seed=4",
+      "+test=lane_reset +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=reset_sweep +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ctap_model.py",

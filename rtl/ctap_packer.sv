@@ -23,5 +23,326 @@ module ctap_packer
   output logic [7:0]                   overflows
 );
 
-  // TODO body
+  localparam logic [31:0] PAD_WORD = {CODE_PAD, CODE_PAD};
+  localparam logic [WORD_POINTER_BITS-1:0] BANK_WORDS = WORD_POINTER_BITS'(2 * BANK_ROWS);
+
+  // lane clock monitor
+  logic        heartbeat_last;
+  logic [15:0] quiet_cycles;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      heartbeat_last <= 1'b0;
+      quiet_cycles <= 16'd0;
+      clock_running <= 1'b0;
+    end else begin
+      heartbeat_last <= heartbeat;
+      if (heartbeat != heartbeat_last) begin
+        quiet_cycles <= 16'd1;
+        clock_running <= 1'b1;
+      end else if (clock_running) begin
+        quiet_cycles <= quiet_cycles + 16'd1;
+        if (quiet_cycles >= clock_timeout) begin
+          clock_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // stage register
+  logic                    entry_valid;
+  entry_kind_t             entry_kind;
+  logic [PAYLOAD_BITS-1:0] entry_payload;
+
+  // stream state
+  logic                         in_frame;
+  logic                         in_line;
+  logic                         half_held;
+  logic [15:0]                  held_half;
+  logic                         stamp_due;
+  logic                         pad_due;
+  logic                         start_due;
+  logic                         abort_due;
+  logic                         abort_wait;
+  logic [63:0]                  stamp;
+  logic [WORD_POINTER_BITS-1:0] word_pointer;
+
+  // room
+  // free_level holds the room seen from last cycle's pointers, saturated at 15. The words
+  // issued last cycle are taken off here, and a read that the reader issued at the last edge
+  // moves read_pointer by 2, which bit 1 shows, so the room is exact without a subtractor in
+  // front of the write decision.
+  logic [WORD_POINTER_BITS-1:0] free_words;
+  logic [3:0]                   free_level;
+  logic                         read_bit_last;
+  logic                         read_moved;
+  logic [4:0]                   room;
+  logic                         room_one;
+  logic                         room_two;
+  logic                         room_six;
+
+  assign free_words = BANK_WORDS - (word_pointer - read_pointer);
+  assign read_moved = read_pointer[1] ^ read_bit_last;
+  assign room = 5'(free_level) + {3'd0, read_moved, 1'b0} - 5'(bank0_write_enable) - 5'(bank1_write_enable);
+  assign room_one = room >= 5'd1;
+  assign room_two = room >= 5'd2;
+  assign room_six = room >= 5'd6;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      free_level <= 4'd15;
+      read_bit_last <= 1'b0;
+    end else begin
+      free_level <= (free_words > 11'd15) ? 4'd15 : free_words[3:0];
+      read_bit_last <= read_pointer[1];
+    end
+  end
+
+  // entry decode
+  logic entry_data;
+  logic entry_stamped;
+  logic frame_open;
+  logic store_half;
+  logic line_record;
+  logic end_record;
+  logic abort_record;
+  logic start_record;
+  logic stage_writes;
+  logic busy;
+  logic stage_go;
+  logic stage_step;
+
+  assign entry_data = (entry_kind == KIND_DATA) | (entry_kind == KIND_DATA_ERROR);
+  assign entry_stamped = (entry_kind == KIND_FRAME_START) | (entry_kind == KIND_LINE_START) | (entry_kind == KIND_LOCK_LOSS);
+
+  // a frame start waiting behind an abort already owns the frame
+  assign frame_open = in_frame | start_due;
+
+  assign store_half = entry_valid & in_line & (entry_data | (entry_kind == KIND_LINE_END));
+  assign line_record = entry_valid & frame_open & (entry_kind == KIND_LINE_START);
+  assign end_record = entry_valid & frame_open & (entry_kind == KIND_FRAME_END);
+  assign abort_record = entry_valid & frame_open & ((entry_kind == KIND_LOCK_LOSS) | (entry_kind == KIND_FRAME_START));
+  assign start_record = entry_valid & ~frame_open & ~abort_wait & (entry_kind == KIND_FRAME_START);
+
+  assign stage_writes = (store_half & half_held) | line_record | end_record | abort_record | start_record;
+  assign busy = stamp_due | pad_due | start_due;
+  assign stage_go = entry_valid & ~(stage_writes & busy);
+  assign stage_step = stage_go & stage_writes;
+
+  // write step
+  logic start_now;
+  logic late_abort;
+  logic step;
+  logic pair_step;
+  logic first_enable;
+  logic second_enable;
+  logic overflow;
+  logic frame_code_step;
+  logic abort_complete;
+
+  assign start_now = start_due & ~stamp_due & ~pad_due;
+  assign late_abort = abort_wait & room_six;
+  assign step = stamp_due | pad_due | start_due | late_abort | stage_step;
+  assign pair_step = stamp_due | ((pad_due | (stage_step & end_record)) & (word_pointer[1:0] != 2'd3));
+  assign first_enable = step & room_one;
+  assign second_enable = pair_step & room_two;
+  assign overflow = step & ~(pair_step ? room_two : room_one);
+  assign frame_code_step = start_now | (stage_step & start_record);
+  assign abort_complete = abort_due & ((stamp_due & (word_pointer[1:0] == 2'd2)) | (~stamp_due & pad_due & word_pointer[1]));
+
+  // word contents
+  logic [2:0]  stage_code;
+  logic [15:0] stage_half;
+  logic [31:0] record_word;
+  logic [31:0] first_word;
+  logic [31:0] second_word;
+
+  always_comb begin
+    case (entry_kind)
+      KIND_FRAME_START: stage_code = frame_open ? CODE_ABORT[2:0] : CODE_FRAME_START[2:0];
+      KIND_FRAME_END: stage_code = CODE_FRAME_END[2:0];
+      KIND_LINE_START: stage_code = CODE_LINE_START[2:0];
+      KIND_LINE_END: stage_code = CODE_LINE_END[2:0];
+      default: stage_code = CODE_ABORT[2:0];
+    endcase
+  end
+
+  assign stage_half = entry_data ? entry_payload : {RESERVED_PREFIX, stage_code};
+  assign record_word = half_held ? {stage_half, held_half} : {CODE_PAD, stage_half};
+
+  always_comb begin
+    if (stamp_due) begin
+      first_word = stamp[31:0];
+    end else if (pad_due) begin
+      first_word = PAD_WORD;
+    end else if (start_due) begin
+      first_word = {CODE_PAD, CODE_FRAME_START};
+    end else if (abort_wait) begin
+      first_word = {CODE_PAD, CODE_ABORT};
+    end else begin
+      first_word = record_word;
+    end
+  end
+
+  assign second_word = stamp_due ? stamp[63:32] : PAD_WORD;
+
+  // fifo pop and stamp sample
+  // the stamp register serves one record at a time, so a stamped entry waits at the head
+  // while the stamp of the entry before it is still to be written
+  entry_kind_t head_kind;
+  logic        head_stamped;
+  logic        stamp_locked;
+  logic        clock_lost;
+  logic        stamp_sample;
+
+  assign head_kind = entry_kind_t'(fifo_entry[ENTRY_BITS-1:PAYLOAD_BITS]);
+  assign head_stamped = (head_kind == KIND_FRAME_START) | (head_kind == KIND_LINE_START) | (head_kind == KIND_LOCK_LOSS);
+  assign stamp_locked = (entry_valid & entry_stamped) | start_due;
+  assign fifo_pop = fifo_valid & (~entry_valid | stage_go) & ~(head_stamped & stamp_locked);
+  assign clock_lost = ~fifo_valid & ~entry_valid & in_frame & ~clock_running;
+  assign stamp_sample = (fifo_pop & head_stamped) | clock_lost | late_abort;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      entry_valid <= 1'b0;
+      entry_kind <= KIND_DATA;
+    end else if (fifo_pop) begin
+      entry_valid <= 1'b1;
+      entry_kind <= head_kind;
+    end else if (clock_lost) begin
+      entry_valid <= 1'b1;
+      entry_kind <= KIND_LOCK_LOSS;
+    end else if (stage_go) begin
+      entry_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      entry_payload <= fifo_entry[PAYLOAD_BITS-1:0];
+    end
+    if (stamp_sample) begin
+      stamp <= spine_time;
+    end
+    if (stage_go && store_half && !half_held) begin
+      held_half <= stage_half;
+    end
+  end
+
+  // stream state
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      in_frame <= 1'b0;
+      in_line <= 1'b0;
+      half_held <= 1'b0;
+      stamp_due <= 1'b0;
+      pad_due <= 1'b0;
+      start_due <= 1'b0;
+      abort_due <= 1'b0;
+      abort_wait <= 1'b0;
+    end else if (overflow) begin
+      in_frame <= 1'b0;
+      in_line <= 1'b0;
+      half_held <= 1'b0;
+      stamp_due <= 1'b0;
+      pad_due <= 1'b0;
+      start_due <= 1'b0;
+      abort_due <= 1'b0;
+      abort_wait <= ~frame_code_step;
+    end else begin
+      if (frame_code_step) begin
+        in_frame <= 1'b1;
+      end else if (stage_step && (end_record || abort_record)) begin
+        in_frame <= 1'b0;
+      end
+
+      if (stage_step && line_record) begin
+        in_line <= 1'b1;
+      end else if (stage_step && (end_record || abort_record)) begin
+        in_line <= 1'b0;
+      end else if (stage_go && store_half && entry_kind == KIND_LINE_END) begin
+        in_line <= 1'b0;
+      end
+
+      if (stage_step) begin
+        half_held <= 1'b0;
+      end else if (stage_go && store_half) begin
+        half_held <= 1'b1;
+      end
+
+      if (stamp_due) begin
+        stamp_due <= 1'b0;
+      end else if (frame_code_step || late_abort || (stage_step && (line_record || abort_record))) begin
+        stamp_due <= 1'b1;
+      end
+
+      if (stamp_due) begin
+        pad_due <= abort_due & (word_pointer[1:0] != 2'd2);
+      end else if (pad_due) begin
+        pad_due <= word_pointer[1:0] == 2'd1;
+      end else if (stage_step && end_record) begin
+        pad_due <= ~word_pointer[1];
+      end
+
+      if (start_now) begin
+        start_due <= 1'b0;
+      end else if (stage_step && abort_record && entry_kind == KIND_FRAME_START) begin
+        start_due <= 1'b1;
+      end
+
+      if (abort_complete) begin
+        abort_due <= 1'b0;
+      end else if (late_abort || (stage_step && abort_record)) begin
+        abort_due <= 1'b1;
+      end
+
+      if (late_abort) begin
+        abort_wait <= 1'b0;
+      end
+    end
+  end
+
+  // bank writes
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank0_write_enable <= 1'b0;
+      bank1_write_enable <= 1'b0;
+      bank0_write_row <= '0;
+      bank1_write_row <= '0;
+      word_pointer <= '0;
+      write_pointer <= '0;
+    end else begin
+      bank0_write_enable <= word_pointer[0] ? second_enable : first_enable;
+      bank1_write_enable <= word_pointer[0] ? first_enable : second_enable;
+      bank0_write_row <= word_pointer[ROW_BITS:1] + ROW_BITS'(word_pointer[0]);
+      bank1_write_row <= word_pointer[ROW_BITS:1];
+      word_pointer <= word_pointer + WORD_POINTER_BITS'(first_enable) + WORD_POINTER_BITS'(second_enable);
+      write_pointer <= word_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank0_write_data <= word_pointer[0] ? second_word : first_word;
+    bank1_write_data <= word_pointer[0] ? first_word : second_word;
+  end
+
+  // counters
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word_errors <= 16'd0;
+      aborts <= 8'd0;
+      overflows <= 8'd0;
+    end else begin
+      if (stage_go && entry_kind == KIND_DATA_ERROR && word_errors != 16'hFFFF) begin
+        word_errors <= word_errors + 16'd1;
+      end
+      if (abort_complete && !overflow && aborts != 8'hFF) begin
+        aborts <= aborts + 8'd1;
+      end
+      if (overflow && overflows != 8'hFF) begin
+        overflows <= overflows + 8'd1;
+      end
+    end
+  end
+
 endmodule

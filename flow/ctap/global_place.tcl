@@ -1,0 +1,161 @@
+source flow/ctap/setup.tcl
+source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
+
+read_stage pdn
+
+set block [ord::get_db_block]
+
+# lane guides for global placement only: each lane's cells in its own column, below the drain's strip
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $memory_master} {
+    regexp {^lanes\\\[(\d+)\\\]\.lane_unit\.bank(\d)\.} [$inst getName] -> lane bank
+    dict set banks $lane $bank [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set lanes [lsort -integer [dict keys $banks]]
+set guides {}
+foreach lane $lanes {
+  set left [[dict get $banks $lane 0] xMin]
+  set next [expr {$lane + 1}]
+  set right [expr {[dict exists $banks $next] ? [[dict get $banks $next 0] xMin] : [$core xMax]}]
+  set top [expr {([[dict get $banks $lane 1] yMax] + [$core yMax]) / 2}]
+  set region [odb::dbRegion_create $block lane$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left [$core yMin] $right $top
+  set group [odb::dbGroup_create $region lane$lane]
+  $group setType VOLTAGE_DOMAIN
+  foreach inst [$block getInsts] {
+    if {[string first "lanes\\\[$lane\\\]." [$inst getName]] == 0 && ![$inst isFixed]} {
+      $group addInst $inst
+    }
+  }
+  lappend guides $group $region
+}
+
+global_placement -timing_driven -density $place_density
+
+foreach {group region} $guides {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# clock domain of every scan flop: a lane clock mux or the core clock port
+set unit_report $report_dir/synth_units.txt
+set first_stages [lmap path [concat [unit_instances $unit_report ctap_sync] [unit_instances $unit_report ctap_reset_sync]] {
+  string cat $path .stage1
+}]
+set domains [dict create]
+set first {}
+foreach flop [flops_of $block {^sky130_fd_sc_hd__sdf}] {
+  set root [clock_root [$flop findITerm CLK]]
+  if {[regexp {^lanes\[(\d+)\]\.lane_unit\.clock_mux\.} $root -> lane]} {
+    set domain $lane
+  } elseif {$root eq "core_clk"} {
+    set domain core
+  } else {
+    error "flop [$flop getName] is clocked from '$root'"
+  }
+  set name [plain_name [$flop getName]]
+  set synchronizer 0
+  foreach prefix $first_stages {
+    if {[string first $prefix $name] == 0} {
+      set synchronizer 1
+      break
+    }
+  }
+  if {$synchronizer} {
+    lappend first [list $flop $domain]
+  } else {
+    dict lappend domains $domain $flop
+  }
+}
+
+# lanes 0 to 3 in chains 0 to 3, the core domain in four chains from west to east
+set chains {}
+foreach lane {0 1 2 3} {
+  lappend chains [loop_order [dict get $domains $lane] $scan_strip]
+}
+set core [lsort -command {apply {{first second} {
+  expr {[lindex [inst_centre $first] 0] - [lindex [inst_centre $second] 0]}
+}}} [dict get $domains core]]
+set quarter [expr {([llength $core] + 3) / 4}]
+foreach index {0 1 2 3} {
+  lappend chains [loop_order [lrange $core [expr {$index * $quarter}] [expr {($index + 1) * $quarter - 1}]] $scan_strip]
+}
+
+# a synchronizer's first stage shifts straight into its second, so no chain ends on it
+foreach entry $first {
+  lassign $entry flop domain
+  set next [second_stage $flop]
+  if {$next eq "NULL"} {
+    error "no second stage after [$flop getName]"
+  }
+  set placed 0
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set position [lsearch -exact [lindex $chains $index] $next]
+    if {$position >= 0} {
+      if {$domain ne "core" && $index != $domain || $domain eq "core" && $index < 4} {
+        error "[$flop getName] and its second stage are in different clock domains"
+      }
+      lset chains $index [linsert [lindex $chains $index] $position $flop]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "second stage of [$flop getName] is in no chain"
+  }
+}
+
+# stitch: scan_in to the head, each output to the next shift input, the tail to scan_out behind scan_en
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [$db findMaster $scan_out_gate]
+set core_area [$block getCoreArea]
+set stream [open $build_dir/scan_chains.txt w]
+puts $stream "chain order instance"
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set order 0
+  foreach flop $chain {
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect $scan_enable
+    set previous [[$flop findITerm Q] getNet]
+    puts $stream "$index $order [plain_name [$flop getName]]"
+    incr order
+  }
+
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tie [$port getNet]
+  $port disconnect
+  set output [odb::dbNet_create $block "scan_out\[$index\]"]
+  $port connect $output
+  if {[llength [$tie getITerms]] + [llength [$tie getBTerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+    odb::dbNet_destroy $tie
+  }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $output
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  $gate setLocation [$core_area xMin] [$pin yMin]
+  $gate setPlacementStatus PLACED
+}
+close $stream
+
+# shift enable tree, balanced like a clock because it reaches every flop
+set buffers [buffer_tree $scan_enable]
+if {[llength $buffers] > 0} {
+  remove_buffers {*}[lmap inst $buffers {$inst getName}]
+}
+clock_tree_synthesis -clk_nets scan_en -root_buf $scan_enable_root -buf_list $scan_enable_buffers \
+  -sink_clustering_enable -sink_clustering_size $scan_enable_cluster -sink_clustering_max_diameter $scan_enable_diameter \
+  -dont_use_dummy_load
+connect_supplies
+
+write_stage global_place

@@ -1,0 +1,82 @@
+set design ctap
+set build_dir build/$design
+set report_dir $build_dir/reports
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set site unithd
+
+# corners, with their extraction rules in the makefile
+set corners {slow}
+set corner_lib(slow) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# memories, run-time copies from the kit views
+set memory_master sky130_sram_2kbyte_1rw1r_32x512_8
+set memory_lef $build_dir/kit/$memory_master.lef
+set memory_lib $build_dir/kit/${memory_master}_TT_1p8V_25C.lib
+
+# synthesis
+set synth_period_ps 12121
+set synth_driver sky130_fd_sc_hd__buf_4
+set synth_load_ff 10
+# flops only of the families that have a scan twin
+set flop_dont_use {
+  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrb* sky130_fd_sc_hd__dfsb* sky130_fd_sc_hd__dfxb*
+  sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+}
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# cells no tool may pick
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__dlxtp_* sky130_fd_sc_hd__dlxbn_* sky130_fd_sc_hd__dlxbp_*
+  sky130_fd_sc_hd__dlrtp_* sky130_fd_sc_hd__dlrtn_* sky130_fd_sc_hd__dlrbp_* sky130_fd_sc_hd__dlrbn_*
+}
+
+# floorplan
+set core_utilization 0.46
+set core_aspect 3.0
+set core_margin 10.0
+set south_band 220.0
+set middle_channel 100.0
+set north_band 200.0
+set west_region 250.0
+set lane_column 950.0
+set macro_y_pitch 6.9
+set macro_y_offset 0.8
+set macro_halo 10.0
+set macro_spacing 60.0
+set short_row_limit 14.0
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# pins
+set pin_layer(south) met2
+set pin_layer(north) met2
+set pin_layer(west) met3
+set pin_pitch_tracks 4
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# supplies
+set power_net VPWR
+set ground_net VGND
+set power_pins {VPWR VPB vccd1}
+set ground_pins {VGND VNB vssd1}
+
+# placement
+set place_density 0.55
+
+# scan
+set scan_strip 30.0
+set scan_out_gate sky130_fd_sc_hd__and2_1
+set scan_enable_root sky130_fd_sc_hd__buf_16
+set scan_enable_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+set scan_enable_cluster 30
+set scan_enable_diameter 100
+set tie_separation 5
