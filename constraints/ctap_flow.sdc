@@ -13,5 +13,5 @@ source [file join [file dirname [info script]] ctap_common.sdc]
 source [file join [file dirname [info script]] ctap_ports_func.sdc]
 
 # static test controls
-set_input_delay {*}$core_outside -max 6.0 [get_ports {scan_mode scan_en}]
+set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_mode scan_en}]

@@ -239,6 +239,7 @@ The core side counts the core cycles since the last sign of lane clock activity.
 When the count reaches ``CLOCK_TIMEOUT``, the lane clock is taken as stopped.
 It is taken as running again after the next sign of activity.
 A lane clock below ``82.5 MHz / CLOCK_TIMEOUT`` reads as stopped.
+``CLOCK_TIMEOUT`` must be at least 8, so that the last word of a stopped lane is popped before the clock is taken as stopped.
 
 Storage stream
 --------------

@@ -118,19 +118,30 @@ module ctap_aligner
   // lock also needs every other offset to miss the same word, because constant idle data can keep a wrong offset
   // matching one word behind or ahead of the right one
   logic                   reached_any;
-  logic                   matched_any;
   logic                   matched_several;
   logic [OFFSET_BITS-1:0] reached_offset;
 
+  // two or more matches, found per group of five offsets and then across the groups to keep the logic shallow
+  logic [3:0] group_any;
+  logic [3:0] group_several;
+
   always_comb begin
-    reached_any = 1'b0;
-    matched_any = 1'b0;
-    matched_several = 1'b0;
+    for (int group = 0; group < 4; group++) begin
+      group_any[group] = 1'b0;
+      group_several[group] = 1'b0;
+      for (int k = 5 * group; k < 5 * group + 5; k++) begin
+        group_several[group] = group_several[group] | (group_any[group] & matched[k]);
+        group_any[group] = group_any[group] | matched[k];
+      end
+    end
+  end
+
+  assign matched_several = (|group_several) | (group_any[0] & (|group_any[3:1])) | (group_any[1] & (|group_any[3:2])) | (group_any[2] & group_any[3]);
+  assign reached_any = |reached;
+
+  always_comb begin
     reached_offset = '0;
     for (int k = 0; k < RAW_BITS; k++) begin
-      matched_several = matched_several | (matched_any & matched[k]);
-      matched_any = matched_any | matched[k];
-      reached_any = reached_any | reached[k];
       if (reached[k]) begin
         reached_offset = reached_offset | OFFSET_BITS'(k);
       end

@@ -75,6 +75,10 @@ module ctap_lane_fifo
   logic [POINTER_BITS-1:0] read_binary;
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] write_gray_at_read;
+  logic                    stored_valid;
+  logic                    head_valid;
+  logic [ENTRY_BITS-1:0]   head_entry;
+  logic                    head_load;
 
   ctap_sync #(.WIDTH(POINTER_BITS)) write_pointer_sync (
     .clk(read_clk),
@@ -83,18 +87,38 @@ module ctap_lane_fifo
     .q(write_gray_at_read)
   );
 
-  assign read_valid = read_gray != write_gray_at_read;
-  assign read_entry = entries[read_binary[ADDRESS_BITS-1:0]];
+  assign stored_valid = read_gray != write_gray_at_read;
+  assign head_load = stored_valid & (~head_valid | read_pop);
   assign read_binary_next = read_binary + 1'b1;
 
   always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (read_pop && read_valid) begin
+    end else if (head_load) begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
+
+  // registered head, so the storage select and the packer's decode sit in separate cycles
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (read_pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (head_load) begin
+      head_entry <= entries[read_binary[ADDRESS_BITS-1:0]];
+    end
+  end
+
+  assign read_valid = head_valid;
+  assign read_entry = head_entry;
 
 endmodule

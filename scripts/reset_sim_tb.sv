@@ -131,6 +131,19 @@ module ctap_reset_tb;
     end
   end
 
+  // while core_rst_n is low the port outputs must stay 0
+  bit in_reset = 1'b0;
+  int reset_errors = 0;
+
+  always @(negedge core_clk) begin
+    if (in_reset && (st_valid !== 1'b0 || reg_ack !== 1'b0)) begin
+      reset_errors++;
+      if (reset_errors <= 5) begin
+        $display("in reset at %0.3f ns: st_valid = %b, reg_ack = %b", $realtime, st_valid, reg_ack);
+      end
+    end
+  end
+
   // register reads
   int read_errors = 0;
 
@@ -165,20 +178,22 @@ module ctap_reset_tb;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("watch_cycles=%d", watch_cycles));
     settle_cycles = settle_core_cycles;
-    while (settle_cycles * 12.121 < settle_lane_cycles * slowest_lane_period) begin
+    while ((settle_cycles - 1) * 12.121 < settle_lane_cycles * slowest_lane_period) begin
       settle_cycles++;
     end
 
     if (reset_cycles > 0) begin
       core_rst_n = 1'b0;
-      repeat (reset_cycles) @(posedge core_clk);
-      #3;
+      #1;
+      in_reset = 1'b1;
+      #(reset_cycles * 12.121 - 1);
     end
+    in_reset = 1'b0;
     core_rst_n = 1'b1;
     $display("core_rst_n released at %0.3f ns after %0d core cycles", $realtime, reset_cycles);
 
     repeat (settle_cycles) @(posedge core_clk);
-    $display("checking from %0.3f ns, %0d core cycles after release", $realtime, settle_cycles);
+    $display("checking from %0.3f ns, %0d core edges after release", $realtime, settle_cycles);
     checking = 1'b1;
 
     // every register address once, then idle
@@ -186,7 +201,7 @@ module ctap_reset_tb;
       read_register(8'(address), read_value);
       if ($isunknown(read_value)) begin
         read_errors++;
-        $display("X read from 0x%02h: %h", address, read_value);
+        $display("X read from 0x%02h: %h", 8'(address), read_value);
       end else if (address == 0 && read_value !== 32'h4354_4150) begin
         read_errors++;
         $display("ID reads %h", read_value);
@@ -197,10 +212,11 @@ module ctap_reset_tb;
     end
     checking = 1'b0;
 
-    $display("checked %0d core cycles, %0d unknown control output samples, %0d failed reads",
-             checked_cycles, control_errors, read_errors);
-    $display("st_data unknown in %0d of %0d cycles", data_unknown_cycles, checked_cycles);
-    if (control_errors == 0 && read_errors == 0) begin
+    $display("checked %0d core cycles, %0d unknown control output samples, %0d failed reads, %0d outputs not 0 in reset",
+             checked_cycles, control_errors, read_errors, reset_errors);
+    $display("st_data unknown in %0d of %0d cycles, not judged because it carries bank data without reset",
+             data_unknown_cycles, checked_cycles);
+    if (control_errors == 0 && read_errors == 0 && reset_errors == 0) begin
       $display("RESET PASS");
     end else begin
       $display("RESET FAIL");

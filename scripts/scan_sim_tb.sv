@@ -48,7 +48,7 @@ module ctap_scan_tb;
     .st_restart(st_restart)
   );
 
-  // shift clock at 25 MHz; the lane clocks keep running, so a lane flop that misses the scan clock shows in the flush
+  // lane clocks keep running, so a lane flop that misses the scan clock shows in the flush
   always #20 core_clk = ~core_clk;
   always #6.25 lane_clk[0] = ~lane_clk[0];
   always #6.85 lane_clk[1] = ~lane_clk[1];
