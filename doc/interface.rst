@@ -139,7 +139,7 @@ A lane reset is held by writing 1 to its bit in ``CONTROL`` and released by writ
 The bit must stay 1 for at least 4 cycles of ``core_clk``, which two back-to-back register writes always give.
 While the bit is 1, the lane's capture and aligner, both sides of its FIFO, its packer, bank reader, back-channel receiver and their counters are held in reset.
 The lane side enters reset at once, even with a stopped lane clock, and leaves it on the third rising edge of its own lane clock after the bit clears.
-``STATUS`` shows the lane side in reset until then.
+``STATUS`` shows the lane side in reset until its reset synchronizer releases, after the second rising edge of the lane clock and at most 3 core cycles after the third.
 Other lanes, the drain, the event log and the registers are not affected, and the lane's settings in ``LANE_CONFIG`` are kept and sent again to the lane side when it leaves reset.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -307,6 +307,7 @@ Stamps
 
 A stamp is a value that ``time_bus`` held at a rising edge of ``core_clk``.
 For a frame start or line start, the stamp's edge comes after the lane clock edge at which the last bit of the sync word was at the lane pins, and at most 5 lane cycles plus 5 core cycles after it.
+The sample is taken when the word reaches the core side, so a wait in the packer behind an abort or another record does not move it.
 For an abort, the stamp's edge lies between the cause and the abort record's write.
 
 Storage link

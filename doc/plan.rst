@@ -153,7 +153,7 @@ The stamp is the value that ``time_bus`` held at its pins, and the budget runs f
    * - pointer synchronizer, two stages and phase
      -
      - 3
-   * - pop and time sample
+   * - visible in the core domain and time sample
      -
      - 1
    * - time spine input register
@@ -165,6 +165,9 @@ The stamp is the value that ``time_bus`` held at its pins, and the budget runs f
 
 At 80 MHz and 82.5 MHz the worst case is about 86 ns against 123 ns.
 The stamp never precedes the sync word, because the sample is taken after the word has crossed.
+The FIFO makes entries visible one a cycle, and each frame start, line start or lock loss asks for its time sample as it becomes visible.
+The sample waits in a four-entry queue in the packer until the entry itself is popped.
+Sampling at the pop instead left every stamp behind an abort record late: a pause of a few cycles leaves a backlog that the 3% margin of the core clock over the lane clock takes over a hundred cycles to drain, and the bench measured 142 ns against 123 ns.
 
 Back-channel tracking loop
 --------------------------

@@ -86,6 +86,8 @@ module ctap_lane
   logic                  fifo_valid;
   logic [ENTRY_BITS-1:0] fifo_entry;
   logic                  fifo_pop;
+  logic                  stamp_request;
+  logic                  stamp_ready;
 
   ctap_lane_fifo fifo (
     .write_clk(lane_clk),
@@ -97,7 +99,9 @@ module ctap_lane
     .read_reset_n(core_reset_n),
     .read_valid(fifo_valid),
     .read_entry(fifo_entry),
-    .read_pop(fifo_pop)
+    .read_pop(fifo_pop),
+    .stamp_request(stamp_request),
+    .stamp_ready(stamp_ready)
   );
 
   // lane status into the core
@@ -129,6 +133,8 @@ module ctap_lane
     .fifo_valid(fifo_valid),
     .fifo_entry(fifo_entry),
     .fifo_pop(fifo_pop),
+    .stamp_request(stamp_request),
+    .stamp_ready(stamp_ready),
     .spine_time(spine_time),
     .heartbeat(heartbeat_core),
     .clock_timeout(clock_timeout),

@@ -10,7 +10,9 @@ module ctap_lane_fifo
   input  logic                  read_reset_n,
   output logic                  read_valid,
   output logic [ENTRY_BITS-1:0] read_entry,
-  input  logic                  read_pop
+  input  logic                  read_pop,
+  output logic                  stamp_request,
+  input  logic                  stamp_ready
 );
 
   // depth is 8, 16 or 32
@@ -87,7 +89,35 @@ module ctap_lane_fifo
     .q(write_gray_at_read)
   );
 
-  assign stored_valid = read_gray != write_gray_at_read;
+  // visible pointer
+  // entries become visible one a cycle, and a frame start, line start or lock loss asks for its time sample as it does,
+  // so its stamp does not depend on how long it then waits for the packer
+  logic [POINTER_BITS-1:0] visible_binary;
+  logic [POINTER_BITS-1:0] visible_binary_next;
+  logic [POINTER_BITS-1:0] visible_gray;
+  logic                    arrival;
+  entry_kind_t             arrival_kind;
+  logic                    arrival_stamped;
+  logic                    visible_step;
+
+  assign arrival = visible_gray != write_gray_at_read;
+  assign arrival_kind = entry_kind_t'(entries[visible_binary[ADDRESS_BITS-1:0]][ENTRY_BITS-1:PAYLOAD_BITS]);
+  assign arrival_stamped = (arrival_kind == KIND_FRAME_START) | (arrival_kind == KIND_LINE_START) | (arrival_kind == KIND_LOCK_LOSS);
+  assign stamp_request = arrival & arrival_stamped;
+  assign visible_step = arrival & (~arrival_stamped | stamp_ready);
+  assign visible_binary_next = visible_binary + 1'b1;
+
+  always_ff @(posedge read_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      visible_binary <= '0;
+      visible_gray <= '0;
+    end else if (visible_step) begin
+      visible_binary <= visible_binary_next;
+      visible_gray <= visible_binary_next ^ (visible_binary_next >> 1);
+    end
+  end
+
+  assign stored_valid = read_gray != visible_gray;
   assign head_load = stored_valid & (~head_valid | read_pop);
   assign read_binary_next = read_binary + 1'b1;
 

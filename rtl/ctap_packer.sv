@@ -6,6 +6,8 @@ module ctap_packer
   input  logic                         fifo_valid,
   input  logic [ENTRY_BITS-1:0]        fifo_entry,
   output logic                         fifo_pop,
+  input  logic                         stamp_request,
+  output logic                         stamp_ready,
   input  logic [63:0]                  spine_time,
   input  logic                         heartbeat,
   input  logic [15:0]                  clock_timeout,
@@ -202,6 +204,44 @@ module ctap_packer
   assign clock_lost = ~fifo_valid & ~entry_valid & in_frame & ~clock_running;
   assign stamp_sample = (fifo_pop & head_stamped) | clock_lost | late_abort;
 
+  // arrival stamps
+  // each frame start, line start and lock loss is stamped when the FIFO makes it visible, and the stamp waits here
+  // in order until the entry itself is popped
+  localparam int ARRIVALS = 4;
+
+  logic [63:0] arrival_stamps [ARRIVALS];
+  logic [1:0]  arrival_write;
+  logic [1:0]  arrival_read;
+  logic [2:0]  arrival_count;
+  logic        arrival_push;
+  logic        arrival_pop;
+
+  assign stamp_ready = arrival_count != 3'(ARRIVALS);
+  assign arrival_push = stamp_request & stamp_ready;
+  assign arrival_pop = fifo_pop & head_stamped;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      arrival_write <= 2'd0;
+      arrival_read <= 2'd0;
+      arrival_count <= 3'd0;
+    end else begin
+      if (arrival_push) begin
+        arrival_write <= arrival_write + 2'd1;
+      end
+      if (arrival_pop) begin
+        arrival_read <= arrival_read + 2'd1;
+      end
+      arrival_count <= arrival_count + 3'(arrival_push) - 3'(arrival_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_push) begin
+      arrival_stamps[arrival_write] <= spine_time;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       entry_valid <= 1'b0;
@@ -221,7 +261,9 @@ module ctap_packer
     if (fifo_pop) begin
       entry_payload <= fifo_entry[PAYLOAD_BITS-1:0];
     end
-    if (stamp_sample) begin
+    if (arrival_pop) begin
+      stamp <= arrival_stamps[arrival_read];
+    end else if (stamp_sample) begin
       stamp <= spine_time;
     end
     if (stage_go && store_half && !half_held) begin
