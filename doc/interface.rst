@@ -210,6 +210,7 @@ Alignment and lock
 ~~~~~~~~~~~~~~~~~~
 
 The aligner tests all 20 offsets in every lane cycle.
+The candidate words of a lane cycle are those that end in the raw word just captured: for offset ``k`` (0 to 19), the last ``19 - k`` bits of the previous raw word followed by the first ``k + 1`` bits of the current one.
 A candidate word at an offset matches when its clock bits are 1 and 0 and its parity is good.
 Each offset keeps a count of consecutive matching words, which a non-matching word clears.
 While unlocked, the lane locks at an offset when that offset's count has reached the match count of ``LANE_CONFIG`` and no other offset matches the same word.

@@ -172,7 +172,6 @@ module ctap_tb;
   int lane_tag_position [4] = '{default: -1};
   bit lane_tag_driven [4] = '{default: 1'b0};
   bit lane_tag_seen [4] = '{default: 1'b0};
-  real lane_tag_time [4] = '{default: 0.0};
   int lane_tag_cycle [4] = '{default: 0};
   int lane_link_offset [4] = '{default: 0};
 
@@ -312,7 +311,6 @@ module ctap_tb;
     lane_last_rise[lane] = now;
     if (lane_tag_driven[lane]) begin
       lane_tag_driven[lane] = 1'b0;
-      lane_tag_time[lane] = now;
       lane_tag_cycle[lane] = cycle_now();
       lane_tag_seen[lane] = 1'b1;
     end
@@ -948,6 +946,8 @@ module ctap_tb;
     value = 4'b0000;
     care = 4'b1000;
     reset_known = (now - lane_reset_change[lane]) > 5.0 * core_period + 2.0 * lane_period[lane];
+    // the synchronizer may show the release from the second lane edge after the clear on
+    if (lane_side_reset[lane] && lane_release_edges[lane] >= 2) reset_known = 1'b0;
     if (reset_known) begin
       value[1] = lane_side_reset[lane];
       care[1] = 1'b1;
@@ -1346,7 +1346,6 @@ module ctap_tb;
 
   // core reset at its minimum length, released half a cycle from any rising edge
   task automatic core_reset_pulse(int cycles, bit request_during = 1'b0);
-    logic [31:0] value;
     real offset = core_period * 0.25 * real'($urandom_range(100, 0)) / 100.0;
     @(negedge core_clk);
     #(offset);
@@ -1452,7 +1451,6 @@ module ctap_tb;
 
   // tests
   task automatic initial_reset();
-    logic [31:0] value;
     core_reset_assert();
     repeat (3) @(posedge core_clk);
     monitor_on = 1'b1;
@@ -1527,7 +1525,6 @@ module ctap_tb;
   endtask
 
   task automatic test_workload();
-    logic [31:0] rate_step;
     reg_write_value(ADDR_BC_CONFIG, {8'h0, BC_CONFIG_RESET[23:16], bc_step_for(4.0e6)});
     for (int lane = 0; lane < 4; lane++) begin
       link_start(lane);
@@ -1551,9 +1548,7 @@ module ctap_tb;
 
   task automatic test_drain();
     real rate;
-    logic [31:0] value;
 
-    // only the outermost lanes hold data
     note("only the outermost lanes hold data");
     for (int lane = 0; lane < 4; lane += 3) begin
       link_start(lane);
@@ -1578,7 +1573,6 @@ module ctap_tb;
     stop_traffic(0);
     stop_traffic(3);
 
-    // lines of 200 lane words, a 25 us stall holding one frame boundary
     note("lines of 200 lane words, a 25 us stall holding one frame boundary");
     for (int lane = 1; lane < 3; lane++) link_start(lane);
     for (int lane = 0; lane < 4; lane++) wait_lock(lane);
@@ -1601,7 +1595,7 @@ module ctap_tb;
     ready_level = 1'b1;
     wait (join_count == 0);
     $display("largest backlog during the stall %0d words", most_held_words);
-    for (int lane = 0; lane < 4; lane++) read_check(8'h18 + 8'(lane));
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
   endtask
 
   bit hammer_on = 1'b0;
@@ -1617,13 +1611,11 @@ module ctap_tb;
   endtask
 
   task automatic test_settings();
-    logic [31:0] value;
     logic [7:0] unused_addresses [$] = '{8'h06, 8'h07, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h1C, 8'h1D, 8'h1E,
                                          8'h1F, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     logic [7:0] read_only [$] = '{ADDR_ID, ADDR_STATUS, ADDR_EVENT_STATUS, ADDR_EVENT_DATA0, ADDR_EVENT_DATA1,
                                   ADDR_EVENT_DATA2, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1A, 8'h1B};
 
-    // reset values, then every register with gaps and back to back
     note("reset values, then every register with gaps and back to back");
     wait_cycles(60);
     read_all_registers();
@@ -1637,22 +1629,21 @@ module ctap_tb;
     read_check(ADDR_CLOCK_TIMEOUT);
     reg_write_value(ADDR_BC_CONFIG, $urandom);
     read_check(ADDR_BC_CONFIG);
-    for (int lane = 0; lane < 4; lane++) reg_write_value(8'h10 + 8'(lane), $urandom);
-    for (int lane = 0; lane < 4; lane++) read_check(8'h10 + 8'(lane));
+    for (int lane = 0; lane < 4; lane++) reg_write_value(ADDR_LANE_CONFIG + 8'(lane), $urandom);
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_CONFIG + 8'(lane));
     reg_write_value(ADDR_CONTROL, $urandom | 32'h5);
     read_check(ADDR_CONTROL);
     reg_write_value(ADDR_CONTROL, 32'hFFFF_FFF0);
     read_check(ADDR_CONTROL);
     reg_write_value(ADDR_CLOCK_TIMEOUT, 32'hABCD_0100);
     reg_write_value(ADDR_BC_CONFIG, {8'h5A, BC_CONFIG_RESET});
-    for (int lane = 0; lane < 4; lane++) reg_write_value(8'h10 + 8'(lane), 32'h1234_5624);
+    for (int lane = 0; lane < 4; lane++) reg_write_value(ADDR_LANE_CONFIG + 8'(lane), 32'h1234_5624);
     for (int lane = 0; lane < 4; lane++) wait_lane_out_of_reset(lane);
     wait_cycles(60);
     read_all_registers();
     for (int lane = 0; lane < 4; lane++) if (lane_period[lane] >= 50.0) check_reset_until_third_edge(lane);
 
     fork
-      // lock counts rewritten during acquisition and lock
       begin
         note("lock counts rewritten during acquisition and lock");
         reg_write_value(8'h10, 32'h77);
@@ -1702,7 +1693,6 @@ module ctap_tb;
         reg_write_value(8'h10, 32'h24);
       end
 
-      // settings written while the lane clock is stopped
       begin
         note("settings written while the lane clock is stopped");
         stop_lane_clock(2);
@@ -1723,7 +1713,6 @@ module ctap_tb;
         wait_lane_cycles(2, 20);
       end
 
-      // settings written while the lane side is in reset
       begin
         note("settings written while the lane side is in reset");
         control_set(1, 1'b1);
@@ -1740,7 +1729,6 @@ module ctap_tb;
         probe_match(1, 7);
       end
 
-      // a lane reset cleared while a settings write waits for a stopped clock
       begin
         note("a lane reset cleared while a settings write waits for a stopped clock");
         stop_lane_clock(3);
@@ -1757,7 +1745,6 @@ module ctap_tb;
       end
     join
 
-    // back channel at three rates, frame errors, a full log
     note("back channel at three rates, frame errors, a full log");
     for (int lane = 0; lane < 4; lane++) begin
       bc_error[lane] = (real'($urandom_range(300, 0)) - 150.0) / 10000.0;
@@ -1783,15 +1770,14 @@ module ctap_tb;
         wait (join_count == 0);
         wait_cycles(40);
         log_read_all();
-        for (int lane = 0; lane < 4; lane++) read_check(8'h18 + 8'(lane));
+        for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
       end
     end
 
     bc_glitch(int'(seed % 4));
     wait_cycles(30);
-    read_check(8'h18 + 8'(seed % 4));
+    read_check(ADDR_LANE_EVENTS + 8'(seed % 4));
 
-    // eighteen events into sixteen entries
     note("eighteen events into sixteen entries");
     log_poll_on = 1'b0;
     wait_cycles(500);
@@ -1823,7 +1809,6 @@ module ctap_tb;
     // idle 0x0FF0 also matches five bits after the right offset
     for (int lane = 0; lane < 4; lane++) link_start(lane, (lane == 1) ? $urandom_range(14, 1) : -1);
     fork
-      // lane 2: clock lost in the middle of a line, then a pause shorter than the timeout
       note("lane 2: clock lost in the middle of a line, then a pause shorter than the timeout");
       begin
         send_frame(2, 2, 20, 80);
@@ -1858,7 +1843,6 @@ module ctap_tb;
         send_frame(2, 1, 20, 80);
       end
 
-      // lane 0: clock bits broken past the miss count, then miss count 1 around a frame end
       note("lane 0: clock bits broken past the miss count, then miss count 1 around a frame end");
       begin
         send_frame(0, 2, 20, 80);
@@ -1894,7 +1878,6 @@ module ctap_tb;
         send_frame(0, 1, 20, 40);
       end
 
-      // lane 3: a frame end with one bit flipped, then single-bit errors that make reserved codes
       note("lane 3: a frame end with one bit flipped, then single-bit errors that make reserved codes");
       begin
         send_frame(3, 2, 20, 80);
@@ -1925,7 +1908,6 @@ module ctap_tb;
         send_frame(3, 1, 20, 40);
       end
 
-      // lane 1: constant idle payload matches at a wrong offset too
       note("lane 1: constant idle payload matches at a wrong offset too");
       begin
         for (int i = 0; i < 60; i++) push_word(1, encode_word(16'h0FF0, 1'b0));
@@ -1940,7 +1922,6 @@ module ctap_tb;
         read_check(ADDR_STATUS);
         wait_queue(1, 0);
         send_frame(1, 2, 20, 60);
-        // a line start and a frame end inside a line
         note("a line start and a frame end inside a line");
         wait_lock(1);
         push_sync(1, CODE_FRAME_START);
@@ -1958,8 +1939,8 @@ module ctap_tb;
       end
     join
     for (int lane = 0; lane < 4; lane++) begin
-      read_check(8'h14 + 8'(lane));
-      read_check(8'h18 + 8'(lane));
+      read_check(ADDR_LANE_WORD_ERRORS + 8'(lane));
+      read_check(ADDR_LANE_EVENTS + 8'(lane));
     end
   endtask
 
@@ -1979,7 +1960,6 @@ module ctap_tb;
     log_poll_on = 1'b1;
     for (int lane = 0; lane < 4; lane++) bc_traffic_on[lane] = 1'b1;
 
-    // each lane alone in mid-traffic, other lanes backlogged
     note("each lane alone in mid-traffic, other lanes backlogged");
     for (int round = 0; round < 4; round++) begin
       int lane = (round + int'(seed)) % 4;
@@ -1996,7 +1976,6 @@ module ctap_tb;
       bc_traffic_on[lane] = 1'b1;
     end
 
-    // lane 1 loses its clock in a frame and is reset before it returns
     note("lane 1 loses its clock in a frame and is reset before it returns");
     for (int round = 0; round < 2; round++) begin
       while (!lane_in_frame[1]) @(negedge core_clk);
@@ -2017,7 +1996,6 @@ module ctap_tb;
       read_check(ADDR_STATUS);
     end
 
-    // a line start record split across beats when the reset lands
     note("a line start record split across beats when the reset lands");
     stop_traffic(2);
     bc_traffic_on[2] = 1'b0;
@@ -2048,7 +2026,6 @@ module ctap_tb;
     start_traffic(2);
     bc_traffic_on[2] = 1'b1;
 
-    // every lane at once, then overlapping
     note("every lane at once, then overlapping");
     wait_cycles(1000);
     bc_quiet();
@@ -2079,14 +2056,12 @@ module ctap_tb;
       traffic_lines[lane] = 4;
     end
     for (int round = 0; round < 4; round++) begin
-      logic [31:0] value;
       int stopped = -1;
 
-      // random history
       note("random history");
       reg_write_value(ADDR_CLOCK_TIMEOUT, $urandom_range(400, 100));
       for (int lane = 0; lane < 4; lane++) begin
-        reg_write_value(8'h10 + 8'(lane), {24'h0, 4'($urandom_range(4, 2)), 4'($urandom_range(6, 2))});
+        reg_write_value(ADDR_LANE_CONFIG + 8'(lane), {24'h0, 4'($urandom_range(4, 2)), 4'($urandom_range(6, 2))});
       end
       for (int lane = 0; lane < 4; lane++) wait_settings(lane);
       for (int lane = 0; lane < 4; lane++) begin
@@ -2110,7 +2085,6 @@ module ctap_tb;
       if (round == 2) control_set(int'($urandom_range(3, 0)), 1'b1);
       for (int lane = 0; lane < 4; lane++) traffic_stop[lane] = 1'b1;
 
-      // reset with traffic in flight
       note("reset with traffic in flight");
       take_port();
       core_reset_pulse((round == 3) ? $urandom_range(12, 5) : 4, round == 0);
@@ -2134,7 +2108,6 @@ module ctap_tb;
     int sweep = 14;
     logic [31:0] value;
 
-    // reset edge across the settings handshake: lane reset, then core reset
     note("reset edge across the settings handshake: lane reset, then core reset");
     for (int step = 0; step < 2 * sweep; step++) begin
       int lane = step % 4;
@@ -2144,7 +2117,7 @@ module ctap_tb;
       int handshake_edge;
       note($sformatf("lane %0d, %s reset %0d cycles into a settings transfer", lane, by_core ? "core" : "lane", delay));
       take_port();
-      reg_cycle(1'b1, 8'h10 + 8'(lane), {24'h0, 4'h2, 4'(needed)}, value);
+      reg_cycle(1'b1, ADDR_LANE_CONFIG + 8'(lane), {24'h0, 4'h2, 4'(needed)}, value);
       handshake_edge = cycle_now();
       if (by_core) begin
         while (cycle_now() < handshake_edge + delay - 1) @(negedge core_clk);
@@ -2157,16 +2130,15 @@ module ctap_tb;
       end
       give_port();
       wait_lane_out_of_reset(lane);
-      read_check(8'h10 + 8'(lane));
+      read_check(ADDR_LANE_CONFIG + 8'(lane));
       probe_match(lane, needed);
       if (by_core) begin
-        reg_write_value(8'h10 + 8'(lane), 32'h25);
+        reg_write_value(ADDR_LANE_CONFIG + 8'(lane), 32'h25);
         wait_cycles(30);
         probe_match(lane, 5);
       end
     end
 
-    // reset edge across a lane word crossing into the core clock
     note("reset edge across a lane word crossing into the core clock");
     for (int step = 0; step < 2 * sweep; step++) begin
       int lane = (step + 1) % 4;
@@ -2206,7 +2178,6 @@ module ctap_tb;
 
   // setup
   initial begin : main
-    int stopped_lane;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.121;
