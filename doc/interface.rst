@@ -215,7 +215,7 @@ A candidate word at an offset matches when its clock bits are 1 and 0 and its pa
 Each offset keeps a count of consecutive matching words, which a non-matching word clears.
 While unlocked, the lane locks at an offset when that offset's count has reached the match count of ``LANE_CONFIG`` and no other offset matches the same word.
 Constant data can keep a wrong offset matching in every word, one word ahead of or behind the right one, and the lane then stays unlocked until the data tells them apart.
-On random data all other offsets miss the same word about one time in ten, so lock takes about ten words more than the match count.
+On random data all other offsets miss the same word about one time in seventeen, so with a match count of 4 lock comes after about 20 words on average.
 
 While locked, a word at the locked offset that does not match is a miss.
 The lane drops lock when the consecutive misses reach the miss count of ``LANE_CONFIG``.
@@ -365,7 +365,7 @@ At least 4 bit times of idle separate frames.
 The receiver tracks a rate within 2% of the rate programmed in ``BC_CONFIG``.
 A frame is dropped and adds one to the frame error count of ``LANE_EVENTS`` when its parity is bad, when a bit has no mid-bit transition, or when its preamble or delimiter is wrong.
 A low glitch on the idle line counts in the same way.
-A frame is received only after the line has been idle for at least two bit times.
+A frame is received only after the line has been idle for at least two bit times, and a frame that starts earlier is lost without being counted.
 
 Events
 ~~~~~~

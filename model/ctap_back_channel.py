@@ -4,11 +4,14 @@ from dataclasses import dataclass
 CORE_HZ = 82.5e6
 STEP_SCALE = 65536
 STEP_RESET = 1589
+PROPORTIONAL_RESET = 2
+INTEGRAL_RESET = 4
 
 PREAMBLE = [1, 0, 1, 0, 1, 0, 1, 0]
 DELIMITER = [1, 1]
 FIELD_BITS = 13
 IDLE_BITS = 4
+IDLE_NEEDED_BITS = 2
 
 EVENT_START = 0
 EVENT_ADDRESS = 1
@@ -56,7 +59,7 @@ def line_samples(frames, rate, rate_error=0.0, phase=0.0, lead_bits=IDLE_BITS, i
     for frame in frames:
         halves += frame
         frame_ends.append(len(halves))
-        halves += [1] * (2 * idle_bits)
+        halves += [1] * round(2 * idle_bits)
 
     # phase shifts the line later by that fraction of a sample
     half_period = CORE_HZ / (rate * (1.0 + rate_error)) / 2.0
@@ -87,30 +90,23 @@ def find_transition(samples, expected, window):
 
 def read_frame(samples, edge, period):
     # a transition at index i lies between samples i - 1 and i
+    header = PREAMBLE + DELIMITER
     bits = []
     middle = edge - 0.5 - period / 2.0
-    delimiter_end = None
-    while True:
+    while len(bits) < len(header) + FIELD_BITS:
         found = find_transition(samples, middle + period + 0.5, period / 4.0)
         if found is None:
             return None, middle + period
         middle = found - 0.5
         bits.append(samples[found])
-
-        # delimiter is the first 1, 1 after an alternating preamble
-        if delimiter_end is None:
-            if bits[-3:] == [0, 1, 1]:
-                delimiter_end = len(bits)
-            elif len(bits) > len(PREAMBLE) + len(DELIMITER):
-                return None, middle
-        elif len(bits) == delimiter_end + FIELD_BITS:
-            return bits[delimiter_end:], middle + period / 2.0
+        if len(bits) <= len(header) and bits[-1] != header[len(bits) - 1]:
+            return None, middle + period / 2.0
+    return bits[len(header):], middle + period / 2.0
 
 
 def decode_line(samples, step=STEP_RESET):
     period = STEP_SCALE / step
-    # a broken bit can leave the line high for two bit times inside a frame
-    idle_needed = 3 * period
+    idle_needed = IDLE_NEEDED_BITS * period
     events = []
     errors = 0
     high_run = 0

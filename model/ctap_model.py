@@ -52,6 +52,7 @@ BEAT_BUFFER_WORDS = 12
 BEAT_WORDS = 4
 BEAT_HALFWORDS = 2 * BEAT_WORDS
 ABORT_ROOM = 6
+STATED_LINE_WORDS = 200
 
 # settings and counters
 MATCH_COUNT_RESET = 4
@@ -59,6 +60,26 @@ MISS_COUNT_RESET = 2
 COUNTER_LIMIT = 0xFFFF
 LANE_EVENT_LIMIT = 0xFF
 LOG_ENTRIES = 16
+
+# register map
+ADDR_ID = 0x00
+ADDR_CONTROL = 0x01
+ADDR_STATUS = 0x02
+ADDR_CLOCK_TIMEOUT = 0x03
+ADDR_BC_CONFIG = 0x04
+ADDR_EVENT_STATUS = 0x05
+ADDR_EVENT_DATA0 = 0x08
+ADDR_EVENT_DATA2 = 0x0A
+ADDR_LANE_CONFIG = 0x10
+ADDR_LANE_WORD_ERRORS = 0x14
+ADDR_LANE_EVENTS = 0x18
+ID_VALUE = 0x43544150
+CLOCK_TIMEOUT_RESET = 256
+LANE_CONFIG_RESET = MISS_COUNT_RESET << 4 | MATCH_COUNT_RESET
+BC_CONFIG_RESET = (back_channel.INTEGRAL_RESET << 20 | back_channel.PROPORTIONAL_RESET << 16
+                   | back_channel.STEP_RESET)
+REQUEST_CYCLES = 4
+ACK_EDGE = 2
 
 
 def parity(value):
@@ -106,10 +127,11 @@ def decode_word(word):
 
 
 def raw_words(link_words, offset, filler=0):
-    # bit 0 of each raw word is the earliest in time
-    stream = filler & ((1 << offset) - 1)
+    # link word i ends at bit offset of raw word i + 1, and bit 0 is the earliest in time
+    start = offset + 1
+    stream = filler & ((1 << start) - 1)
     for i, word in enumerate(link_words):
-        stream |= (word & WORD_MASK) << (offset + WORD_BITS * i)
+        stream |= (word & WORD_MASK) << (start + WORD_BITS * i)
     count = len(link_words) + 1
     return [(stream >> (WORD_BITS * k)) & WORD_MASK for k in range(count)]
 
@@ -130,7 +152,9 @@ class Aligner:
             return []
         window = self.previous | raw << WORD_BITS
         self.previous = raw
-        candidates = [(window >> offset) & WORD_MASK for offset in range(OFFSETS)]
+
+        # every candidate ends in the current raw word, offset 19 is the raw word itself
+        candidates = [(window >> (offset + 1)) & WORD_MASK for offset in range(OFFSETS)]
         if self.locked_offset is None:
             self._search(candidates)
             return []
@@ -138,14 +162,16 @@ class Aligner:
 
     def _search(self, candidates):
         needed = max(1, self.match_count)
-        for offset, candidate in enumerate(candidates):
-            if matches(candidate):
+        matching = [offset for offset, candidate in enumerate(candidates) if matches(candidate)]
+        for offset in range(OFFSETS):
+            if offset in matching:
                 self.counts[offset] = min(self.counts[offset] + 1, 15)
             else:
                 self.counts[offset] = 0
-        ready = [offset for offset in range(OFFSETS) if self.counts[offset] >= needed]
-        if len(ready) == 1:
-            self.locked_offset = ready[0]
+
+        # a count at the match count is not enough while another offset matches this word
+        if len(matching) == 1 and self.counts[matching[0]] >= needed:
+            self.locked_offset = matching[0]
             self.misses = 0
 
     def _follow(self, word):
@@ -169,6 +195,31 @@ def align(raw_sequence, match_count=MATCH_COUNT_RESET, miss_count=MISS_COUNT_RES
     for raw in raw_sequence:
         entries += aligner.push(raw)
     return entries, aligner
+
+
+def lock_statistics(trials=2000, words=400, seed=5):
+    # share of words that only the right offset matches, and words seen up to and including the lock
+    generator = random.Random(seed)
+    alone = 0
+    tested = 0
+    waits = []
+    for _ in range(trials):
+        offset = generator.randrange(OFFSETS)
+        payloads = [generator.randrange(0x10000) for _ in range(words)]
+        raw = raw_words([encode_word(payload) for payload in payloads], offset, generator.getrandbits(WORD_BITS))
+        for previous, current in zip(raw[1:-2], raw[2:-1]):
+            window = previous | current << WORD_BITS
+            matching = [k for k in range(OFFSETS) if matches(window >> (k + 1) & WORD_MASK)]
+            alone += matching == [offset]
+            tested += 1
+        aligner = Aligner()
+        for seen, value in enumerate(raw):
+            aligner.push(value)
+            if aligner.locked_offset is not None:
+                waits.append(seen)
+                break
+    waits.sort()
+    return alone / tested, sum(waits) / len(waits), waits[len(waits) // 2], trials - len(waits)
 
 
 class NoRoom(Exception):
@@ -514,6 +565,100 @@ class EventLog:
                 | event.acknowledge << 8 | event.data)
 
 
+def status_word(lanes):
+    # lanes: (locked, lane side in reset, clock running) for each lane
+    word = 0
+    for lane, (locked, in_reset, running) in enumerate(lanes):
+        field = (locked and running and not in_reset) | in_reset << 1 | running << 2
+        word |= int(field) << 4 * lane
+    return word
+
+
+class RegisterPort:
+    def __init__(self, log=None):
+        self.log = log if log is not None else EventLog()
+        self.reset()
+
+    def reset(self):
+        self.control = 0
+        self.clock_timeout = CLOCK_TIMEOUT_RESET
+        self.bc_config = BC_CONFIG_RESET
+        self.lane_config = [LANE_CONFIG_RESET] * LANES
+        self.lane_status = [(False, False, False)] * LANES
+        self.word_errors = [0] * LANES
+        self.lane_events = [(0, 0, 0)] * LANES
+        self.request = None
+        self.age = 0
+
+    def edge(self, req, write=False, address=0, wdata=0):
+        # called with the inputs sampled at a core_clk edge, before the rest of the block takes that edge
+        # returns reg_ack and reg_rdata for the following cycle, and whether the log pops at this edge
+        if self.request is None:
+            if req:
+                self.request = (write, address, wdata)
+                self.age = 0
+            return 0, 0, False
+
+        self.age += 1
+        if self.age == REQUEST_CYCLES - 1:
+            self.request = None
+        if self.age != ACK_EDGE:
+            return 0, 0, False
+
+        write, address, wdata = self.request
+        if write:
+            self.write(address, wdata)
+            return 1, 0, False
+        return 1, self.read(address), address == ADDR_EVENT_DATA2
+
+    def read(self, address):
+        lane = address & (LANES - 1)
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_CONTROL:
+            return self.control
+        if address == ADDR_STATUS:
+            return status_word(self.lane_status)
+        if address == ADDR_CLOCK_TIMEOUT:
+            return self.clock_timeout
+        if address == ADDR_BC_CONFIG:
+            return self.bc_config
+        if address == ADDR_EVENT_STATUS:
+            return self.log.status()
+        if ADDR_EVENT_DATA0 <= address <= ADDR_EVENT_DATA2:
+            return self.log.data(address - ADDR_EVENT_DATA0)
+        if address - lane == ADDR_LANE_CONFIG:
+            return self.lane_config[lane]
+        if address - lane == ADDR_LANE_WORD_ERRORS:
+            return self.word_errors[lane]
+        if address - lane == ADDR_LANE_EVENTS:
+            aborts, overflows, frame_errors = self.lane_events[lane]
+            return frame_errors << 16 | overflows << 8 | aborts
+        return 0
+
+    def write(self, address, value):
+        lane = address & (LANES - 1)
+        if address == ADDR_CONTROL:
+            self.control = value & 0xF
+        elif address == ADDR_CLOCK_TIMEOUT:
+            self.clock_timeout = value & 0xFFFF
+        elif address == ADDR_BC_CONFIG:
+            self.bc_config = value & 0xFFFFFF
+        elif address - lane == ADDR_LANE_CONFIG:
+            self.lane_config[lane] = value & 0xFF
+
+
+def drive(port, requests, idle_after=0):
+    # each request is held from its first sample through its acknowledge cycle, then the next one follows
+    outputs = []
+    for write, address, wdata in requests:
+        for _ in range(REQUEST_CYCLES):
+            outputs.append(port.edge(True, write, address, wdata))
+    for _ in range(idle_after):
+        outputs.append(port.edge(False))
+    return outputs
+
+
 class Checks:
     def __init__(self):
         self.failures = 0
@@ -547,42 +692,78 @@ def check_link_words(checks):
     checks.equal("reserved 0xff00 substituted", decode_word(encode_word(CODE_PAD)), (DATA_ERROR, CODE_SUBSTITUTE))
     checks.equal("0xff08 is payload", decode_word(encode_word(0xFF08)), (DATA, 0xFF08))
     checks.equal("clock bits", matches(0x91234 ^ 1 << 18 ^ 1 << 19), False)
-    checks.equal("raw split at offset 7", raw_words([0x91234, 0xA00FE], 7, filler=0x55),
+    checks.equal("raw split for offset 6", raw_words([0x91234, 0xA00FE], 6, filler=0x55),
                  [0x91234 << 7 & WORD_MASK | 0x55, 0x91234 >> 13 | (0xA00FE << 7 & WORD_MASK), 0xA00FE >> 13])
+    checks.equal("offset 19 is the raw word itself", raw_words([0x91234], 19, filler=0xABCDE), [0xABCDE, 0x91234])
 
 
 def check_aligner(checks):
-    payloads = [0x0101, 0x2202, 0x0303, 0x4404, CODE_FRAME_START, CODE_LINE_START, 0xABCD, CODE_LINE_END, CODE_FRAME_END]
-    entries, aligner = align(raw_words([encode_word(payload) for payload in payloads], 7))
-    checks.equal("lock at offset 7", aligner.locked_offset, 7)
+    lead = [0x44CB, 0x204F, 0x8298, 0x3C5F]
+    payloads = lead + [CODE_FRAME_START, CODE_LINE_START, 0xABCD, CODE_LINE_END, CODE_FRAME_END]
+    entries, aligner = align(raw_words([encode_word(payload) for payload in payloads], 6))
+    checks.equal("lock at offset 6", aligner.locked_offset, 6)
     checks.equal("words from the fifth on", entries,
                  [(FRAME_START, CODE_FRAME_START), (LINE_START, CODE_LINE_START), (DATA, 0xABCD),
                   (LINE_END, CODE_LINE_END), (FRAME_END, CODE_FRAME_END)])
 
     # misses below the miss count are stored as word errors
-    words = [encode_word(payload) for payload in (0x1111, 0x2222, 0x3333, 0x4444, 0x5555)]
+    words = [encode_word(payload) for payload in (0xF553, 0x4CD8, 0xD69A, 0x3354, 0x5555)]
     words += [encode_word(0x6666) ^ 1 << 19, encode_word(0x7777)]
     words += [encode_word(0x8888) ^ 1 << 16, encode_word(0x9999) ^ 1 << 16, encode_word(0xAAAA)]
-    entries, aligner = align(raw_words(words, 3))
+    entries, aligner = align(raw_words(words, 2))
     checks.equal("miss then loss", entries,
                  [(DATA, 0x5555), (DATA_ERROR, 0x6666), (DATA, 0x7777), (DATA_ERROR, 0x8888), (LOCK_LOSS, 0)])
     checks.equal("word errors while locked", aligner.word_errors, 2)
     checks.equal("search restarts after loss", aligner.locked_offset, None)
 
-    # a word of period 4 matches at five offsets, so the lane must wait
-    constant = [0x88888] * 8
-    tail = [encode_word(payload) for payload in (0x1357, 0x2468, 0x9BDF, 0x0F0F, 0x3C3C, 0x5A5A)]
-    aligner = Aligner()
-    for raw in raw_words(constant, 5)[:-1]:
-        aligner.push(raw)
-    checks.equal("constant data leaves lane unlocked", aligner.locked_offset, None)
-    checks.equal("five offsets at the match count", sum(count >= 4 for count in aligner.counts), 5)
-    entries, aligner = align(raw_words(constant + tail, 5))
-    checks.equal("lock once data tells offsets apart", aligner.locked_offset, 5)
-    checks.equal("words after that lock", [value for _, value in entries], [0x2468, 0x9BDF, 0x0F0F, 0x3C3C, 0x5A5A])
+    # idle 0x0FF0 also matches at offset 11, which ends five bits later
+    idle = encode_word(0x0FF0)
+    checks.equal("idle word", idle, 0x80FF0)
+    checks.equal("idle word at offset 11", matches((idle | idle << WORD_BITS) >> 5 & WORD_MASK), True)
 
-    entries, aligner = align(raw_words([encode_word(0x1000 + i) for i in range(4)], 0), match_count=0)
-    checks.equal("match count 0 acts as 1", [value for _, value in entries], [0x1001, 0x1002, 0x1003])
+    # a bad first word lets offset 11 reach the match count one word ahead of offset 6
+    words = [idle ^ 1] + [idle] * 8 + [encode_word(payload) for payload in (0x2940, 0xF856, 0x85F3, 0x12DA)]
+    words += [encode_word(payload) for payload in (0x003B, 0x4A89, 0xF0C5, 0xBF0E)]
+    raw = raw_words(words, 6)
+    aligner = Aligner()
+    for value in raw[:5]:
+        aligner.push(value)
+    checks.equal("offset 11 at the match count first", (aligner.counts[6], aligner.counts[11], aligner.locked_offset),
+                 (3, 4, None))
+    for value in raw[5:9]:
+        aligner.push(value)
+    checks.equal("idle leaves lane unlocked", (aligner.counts[6], aligner.counts[11], aligner.locked_offset),
+                 (7, 8, None))
+    for value in raw[9:13]:
+        aligner.push(value)
+    checks.equal("unlocked while other offsets match", (aligner.counts[6], aligner.locked_offset), (11, None))
+    entries = aligner.push(raw[13])
+    checks.equal("lock on the fourth data word", (aligner.locked_offset, entries), (6, []))
+    entries = []
+    for value in raw[14:]:
+        entries += aligner.push(value)
+    checks.equal("words after that lock", [value for _, value in entries], [0x003B, 0x4A89, 0xF0C5, 0xBF0E])
+
+    # clean data never locks at a wrong offset, because the right one matches every word
+    generator = random.Random(11)
+    wrong = 0
+    lost = 0
+    for _ in range(100):
+        offset = generator.randrange(OFFSETS)
+        payloads = [generator.randrange(0x10000) for _ in range(400)]
+        raw = raw_words([encode_word(payload) for payload in payloads], offset, generator.getrandbits(WORD_BITS))
+        aligner = Aligner()
+        entries = []
+        for value in raw:
+            entries += aligner.push(value)
+        expected = [decode_word(encode_word(payload))[1] for payload in payloads]
+        wrong += aligner.locked_offset != offset
+        lost += [value for _, value in entries] != expected[len(expected) - len(entries):]
+    checks.equal("random data locks at the right offset and keeps every later word", (wrong, lost), (0, 0))
+
+    entries, aligner = align(raw_words([encode_word(payload) for payload in (0x5474, 0xD603, 0xD608, 0x9000)], 0),
+                             match_count=0)
+    checks.equal("match count 0 acts as 1", [value for _, value in entries], [0xD603, 0xD608, 0x9000])
 
 
 STAMP = 0x1122334455667788
@@ -673,6 +854,9 @@ def check_budget(checks):
     checks.equal("bound at 199 and 200 lane words", (words_held_bound(199), words_held_bound(200)), (1037, 1034))
     for line_words in (150, 170, 200):
         checks.equal(f"model within bound at {line_words}", words_held(line_words) <= words_held_bound(line_words), True)
+    shortest, bound_line = shortest_line_period()
+    checks.equal("shortest line period, exact and bound", (shortest, bound_line), (198, 200))
+    checks.equal("stated line period holds", shortest <= bound_line <= STATED_LINE_WORDS, True)
 
 
 def check_back_channel(checks):
@@ -681,6 +865,7 @@ def check_back_channel(checks):
                  [1, 0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 0, 1, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0])
     checks.equal("manchester halves", back_channel.manchester_halves([1, 0, 1, 1]), [0, 1, 1, 0, 0, 1, 0, 1])
     checks.equal("rate step at 2 Mbit/s", back_channel.rate_step(2e6), 1589)
+    checks.equal("rate step at 1 Mbit/s", back_channel.rate_step(1e6), 794)
     checks.equal("rate step at 5 Mbit/s", back_channel.rate_step(5e6), 3972)
 
     events = [event, back_channel.Event(0, back_channel.EVENT_DATA, 0x5B, 1),
@@ -701,6 +886,36 @@ def check_back_channel(checks):
     samples, _ = back_channel.line_samples([bad_parity, no_transition, good], 2e6)
     decoded, errors = back_channel.decode_line(samples)
     checks.equal("broken frames dropped", (len(decoded), errors), (1, 2))
+
+    # header faults, each followed by a good frame
+    bits = back_channel.frame_bits(event)
+    wrong_preamble = bits[:3] + [1 - bits[3]] + bits[4:]
+    short_preamble = bits[2:]
+    wrong_delimiter = bits[:9] + [0] + bits[10:]
+    for name, faulty in [("wrong preamble", wrong_preamble), ("short preamble", short_preamble),
+                         ("wrong delimiter", wrong_delimiter)]:
+        frames = [back_channel.manchester_halves(faulty), good]
+        decoded, errors = back_channel.decode_line(back_channel.line_samples(frames, 2e6)[0])
+        checks.equal(f"{name} dropped", (len(decoded), errors), (1, 1))
+
+    # bit 13 high in both halves, between a 1 and a 0, leaves the line high for two bit times
+    high_bit = list(good)
+    high_bit[2 * 13:2 * 13 + 2] = [1, 1]
+    decoded, errors = back_channel.decode_line(back_channel.line_samples([high_bit, good], 2e6)[0])
+    checks.equal("bit without transition high counts once", (len(decoded), errors), (1, 1))
+
+    samples, _ = back_channel.line_samples([good], 2e6, lead_bits=8)
+    period = back_channel.STEP_SCALE / back_channel.STEP_RESET
+    glitch = round(3 * period)
+    samples[glitch:glitch + 2] = [0, 0]
+    decoded, errors = back_channel.decode_line(samples)
+    checks.equal("low glitch on the idle line", (len(decoded), errors), (1, 1))
+
+    # a frame start needs two bit times of idle before it
+    for idle, received in [(1.5, 1), (2.5, 2)]:
+        samples, _ = back_channel.line_samples([good, good], 2e6, idle_bits=idle)
+        decoded, errors = back_channel.decode_line(samples)
+        checks.equal(f"frame after {idle:g} bit times of idle", (len(decoded), errors), (received, 0))
 
 
 def check_event_log(checks):
@@ -723,10 +938,56 @@ def check_event_log(checks):
     checks.equal("empty log reads 0", (empty.data(0), empty.data(1), empty.data(2), empty.status()), (0, 0, 0, 0))
 
 
+def check_register_port(checks):
+    port = RegisterPort()
+    outputs = drive(port, [(False, ADDR_ID, 0), (False, ADDR_LANE_CONFIG + 2, 0)], idle_after=2)
+    checks.equal("back-to-back reads take four cycles", [(ack, rdata) for ack, rdata, _ in outputs],
+                 [(0, 0), (0, 0), (1, ID_VALUE), (0, 0), (0, 0), (0, 0), (1, LANE_CONFIG_RESET), (0, 0),
+                  (0, 0), (0, 0)])
+
+    addresses = (ADDR_CONTROL, ADDR_CLOCK_TIMEOUT, ADDR_BC_CONFIG, ADDR_LANE_CONFIG + 3)
+    checks.equal("reset values", [port.read(address) for address in addresses], [0, 256, 0x00420635, 0x24])
+    fields = (BC_CONFIG_RESET & 0xFFFF, BC_CONFIG_RESET >> 16 & 0xF, BC_CONFIG_RESET >> 20)
+    checks.equal("BC_CONFIG reset fields", fields, (back_channel.rate_step(2e6), 2, 4))
+
+    # a write lands at the acknowledge edge, so the next request reads it back
+    port.edge(True, True, ADDR_LANE_CONFIG + 1, 0x5A7)
+    port.edge(True, True, ADDR_LANE_CONFIG + 1, 0x5A7)
+    before = port.lane_config[1]
+    ack, _, _ = port.edge(True, True, ADDR_LANE_CONFIG + 1, 0x5A7)
+    checks.equal("write takes effect at the acknowledge edge", (before, ack, port.lane_config[1]), (0x24, 1, 0xA7))
+    port.edge(True, True, ADDR_LANE_CONFIG + 1, 0x5A7)
+    outputs = drive(port, [(False, ADDR_LANE_CONFIG + 1, 0)])
+    checks.equal("read back", outputs[ACK_EDGE][:2], (1, 0xA7))
+
+    outputs = drive(port, [(True, ADDR_ID, 0), (True, 0x06, 1), (True, ADDR_STATUS, 0xF), (False, ADDR_ID, 0),
+                           (False, 0x06, 0), (False, ADDR_STATUS, 0), (True, ADDR_CONTROL, 0x3F),
+                           (False, ADDR_CONTROL, 0)])
+    acks = [outputs[REQUEST_CYCLES * i + ACK_EDGE][:2] for i in range(8)]
+    checks.equal("read-only and unused addresses", acks[3:6] + acks[7:],
+                 [(1, ID_VALUE), (1, 0), (1, 0), (1, 0xF)])
+
+    port.lane_status = [(True, False, True), (True, False, False), (True, True, True), (False, True, False)]
+    checks.equal("STATUS locked only while running and out of reset", port.read(ADDR_STATUS), 0x2605)
+    port.lane_events[2] = (3, 1, 0xFF)
+    checks.equal("LANE_EVENTS fields", port.read(ADDR_LANE_EVENTS + 2), 0xFF0103)
+
+    # the log pops at the acknowledge edge of an EVENT_DATA2 read
+    event = back_channel.Event(0, back_channel.EVENT_DATA, 0x3C, 1)
+    port.log.cycle([None, event, None, None], stamp=STAMP)
+    popped = []
+    for cycle in range(REQUEST_CYCLES):
+        ack, rdata, pop = port.edge(True, False, ADDR_EVENT_DATA2, 0)
+        port.log.cycle([None] * LANES, pop=pop)
+        popped.append((ack, rdata, pop, port.log.status()))
+    checks.equal("EVENT_DATA2 read removes the entry", popped,
+                 [(0, 0, False, 1), (0, 0, False, 1), (1, 0x8000153C, True, 0), (0, 0, False, 0)])
+
+
 def self_test():
     checks = Checks()
     for group in (check_link_words, check_aligner, check_packer, check_overflow, check_drain, check_budget,
-                  check_back_channel, check_event_log):
+                  check_back_channel, check_event_log, check_register_port):
         group(checks)
     print(f"{checks.count - checks.failures} of {checks.count} checks passed")
     return 1 if checks.failures else 0
@@ -739,6 +1000,11 @@ def figures():
         print(f"ideal drain, lanes {names}: drain_beat_rate_pct {rate:.2f} ({taken} beats in {counted} counted cycles), "
               f"largest backlog {most_held} beats, overflows {overflows}")
 
+    alone, mean, median, unlocked = lock_statistics()
+    print(f"random data: only the right offset matches {100 * alone:.1f}% of words, and with match count "
+          f"{MATCH_COUNT_RESET} the lane locks after {mean:.1f} words on average (median {median}, "
+          f"{unlocked} runs unlocked)")
+
     capacity = BANK_WORDS + BEAT_BUFFER_WORDS
     print(f"stall of {STALL_US:g} us at {LANE_MHZ:g} MHz: {stall_lane_words()} lane words, capacity {capacity} words")
     print("line period  words held  bound")
@@ -749,6 +1015,9 @@ def figures():
         failing = [line_words for line_words in range(150, shortest) if words_held(line_words) > words]
         print(f"capacity {words}: every line period from {shortest} lane words holds (bound proves {bound_line}), "
               f"shorter ones that fail from 150: {failing}")
+    shortest, bound_line = shortest_line_period(capacity)
+    print(f"shortest line period for {STALL_US:g} us of stall: {shortest} lane words by exact packing, "
+          f"{bound_line} by the bound, {STATED_LINE_WORDS} as stated")
     return 0
 
 
