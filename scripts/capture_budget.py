@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Per-lane capture budget from the capture flops' delays measured at each corner.
-
-The requirements' targets: the 20 capture flops of a lane clocked within 0.25 ns of each
-other, and each data bit's pin-to-flop delay within 0.5 ns of its lane clock's
-pin-to-flop insertion, at both corners.
-"""
-
 import argparse
 import sys
 
@@ -13,6 +6,7 @@ LANES = 4
 BITS = 20
 SPREAD_LIMIT_NS = 0.25
 MATCH_LIMIT_NS = 0.5
+CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SIDES = {"max": "late (max) delays", "min": "early (min) delays"}
 
 
@@ -23,7 +17,11 @@ def read_corner(path):
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "corner" and len(fields) == 3 and fields[2] in SIDES:
+            if "end" in corner:
+                raise ValueError(f"{path}:{number}: text after the end line")
+            if fields == ["end"]:
+                corner["end"] = True
+            elif fields[0] == "corner" and len(fields) == 3 and fields[2] in SIDES:
                 corner["name"], corner["side"] = fields[1], fields[2]
             elif fields[0] in ("database", "parasitics") and len(fields) > 1:
                 corner[fields[0]] = " ".join(fields[1:])
@@ -36,7 +34,7 @@ def read_corner(path):
                 corner["flops"][(lane, bit)] = (fields[3], fields[4], float(fields[5]), float(fields[6]))
             else:
                 raise ValueError(f"{path}:{number}: unreadable line: {line.strip()}")
-    for key in ("name", "side", "database", "parasitics", "tree_leaves"):
+    for key in ("end", "name", "side", "database", "parasitics", "tree_leaves"):
         if key not in corner:
             raise ValueError(f"{path}: no {key} line")
     expected = {(lane, bit) for lane in range(LANES) for bit in range(BITS)}
@@ -56,6 +54,9 @@ def main():
 
     try:
         corners = [read_corner(path) for path in options.measurements]
+        names = sorted(corner["name"] for corner in corners)
+        if names != sorted(CORNERS):
+            raise ValueError(f"corners {names} in place of {sorted(CORNERS)}")
     except (OSError, ValueError) as error:
         print(f"capture budget cannot be judged: {error}", file=sys.stderr)
         return 2

@@ -75,4 +75,5 @@ foreach inst [$block getInsts] {
   set clock [expr {[arrival $clock_pin $side rise] - [arrival $clock_port $side rise]}]
   puts $stream [format "flop %d %d %s %s %.4f %.4f" $lane $bit $port $name $data $clock]
 }
+puts $stream end
 close $stream

@@ -9,6 +9,8 @@ LANE_INSERTION_NS = 3.0
 CORE_INSERTION_NS = 3.5
 CORE_SKEW_NS = 0.7
 PORT_SPREAD_NS = 0.2
+MODES = ["func", "shift"]
+CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SIDES = {"max": "late", "min": "early"}
 
 
@@ -19,7 +21,11 @@ def read_session(path):
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "mode" and len(fields) == 2:
+            if "end" in session:
+                raise ValueError(f"{path}:{number}: text after the end line")
+            if fields == ["end"]:
+                session["end"] = True
+            elif fields[0] == "mode" and len(fields) == 2:
                 session["mode"] = fields[1]
             elif fields[0] == "corner" and len(fields) == 3 and fields[2] in SIDES:
                 session["corner"], session["side"] = fields[1], fields[2]
@@ -37,7 +43,7 @@ def read_session(path):
                 session["port_registers"].append(fields[1])
             else:
                 raise ValueError(f"{path}:{number}: unreadable line: {line.strip()}")
-    for key in ("mode", "corner", "database", "parasitics", "tree_leaves"):
+    for key in ("end", "mode", "corner", "database", "parasitics", "tree_leaves"):
         if key not in session:
             raise ValueError(f"{path}: no {key} line")
     if not session["sinks"]:
@@ -53,6 +59,10 @@ def main():
 
     try:
         sessions = [read_session(path) for path in options.measurements]
+        found = sorted((session["mode"], session["corner"]) for session in sessions)
+        expected = sorted((mode, corner) for mode in MODES for corner in CORNERS)
+        if found != expected:
+            raise ValueError(f"sessions {found} in place of {expected}")
     except (OSError, ValueError) as error:
         print(f"clock report cannot be judged: {error}", file=sys.stderr)
         return 2
@@ -102,6 +112,9 @@ def main():
                          f"first {session['unclocked'][0]}  FAIL")
             misses.append(f"{len(session['unclocked'])} unclocked registers in {mode} at {corner}")
         if mode == "shift":
+            if not session["unclocked"] and CORE in session["sinks"]:
+                lines.append(f"{mode:<6} {corner:<13} core_clk reaches every register and macro clock pin "
+                             f"({len(session['sinks'][CORE])})")
             absent = [clock for clock in LANES if clock not in session["clocks"]]
             if absent:
                 lines.append(f"{mode:<6} {corner:<13} {', '.join(absent)} not defined, the lane roots select core_clk")

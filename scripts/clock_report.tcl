@@ -77,4 +77,5 @@ foreach pin $pins {
     puts $stream "port_register [dict get $registers $instance]"
   }
 }
+puts $stream end
 close $stream

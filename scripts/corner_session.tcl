@@ -80,13 +80,35 @@ if {$spef eq ""} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
-    set pin [get_pins $name]
-    set net [$pin net]
-    if {$net eq "NULL" || [[[$pin instance] cell] name] eq "sky130_fd_sc_hd__conb_1"} {
+    if {[regexp {^(.*)/([^/]+)$} $name -> instance terminal]} {
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL" || [$inst findITerm $terminal] eq "NULL"} {
+        error "unannotated driver $name is not in the database"
+      }
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        continue
+      }
+      set net [[$inst findITerm $terminal] getNet]
+    } else {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "unannotated driver $name is not in the database"
+      }
+      set net [$port getNet]
+    }
+    if {$net eq "NULL"} {
       continue
     }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] > 0} {
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
       lappend missing $name
     }
   }
