@@ -277,6 +277,7 @@ Words outside a frame, and words inside a frame between a line end and the next 
      - code 0xFF05, pad as for frame start, the stamp as two words, then pad halfwords up to the next beat boundary
 
 Every frame therefore starts at a beat boundary, with the word 0xFF00_FF01 and the two stamp words.
+A sync word costs the packer up to two core cycles, so the camera must send at least two payload or idle words between sync words, as every camera link does.
 A line end, frame end or frame start inside a line ends that line and is handled as such.
 A line start inside a line ends the open line without a line end code.
 
@@ -299,6 +300,8 @@ Overflow
 A lane holds 1,024 words in its two banks and 12 in its beat buffer.
 A word's room is freed when it has been read from the banks.
 When a word that must be written finds no room, it is dropped together with the rest of the frame.
+Room is checked for each 32-bit word, so a record can be cut short (for example a frame start code without its stamp), and the abort record then closes it.
+A frame start whose first word finds no room opens no frame and writes no abort.
 The abort record is written as soon as 6 words are free.
 A frame start that arrives before that is discarded with its frame.
 The lane holds 25 us of stall at 80 MHz for any line period of 200 lane words or more, with a frame boundary inside the stall.
