@@ -140,6 +140,7 @@ module ctap_tb;
   bit lane_clock_idle [4] = '{default: 1'b0};
   real lane_last_rise [4] = '{default: 0.0};
   real lane_clock_change [4] = '{default: 0.0};
+  real lane_clock_started [4] = '{default: 0.0};
 
   for (genvar g = 0; g < 4; g++) begin : lane_clocks
     initial begin
@@ -242,6 +243,7 @@ module ctap_tb;
   real model_lock_change [4] = '{default: 0.0};
   int model_match [4] = '{default: 4};
   int model_miss [4] = '{default: 2};
+  bit lock_at_tag [4] = '{default: 1'b0};
 
   // resets
   bit core_reset_active = 1'b0;
@@ -271,6 +273,8 @@ module ctap_tb;
   real word_errors_settle [4] = '{default: 0.0};
   int model_aborts [4] = '{default: 0};
   real aborts_settle [4] = '{default: 0.0};
+  int aborts_before [4] = '{default: 0};
+  real aborts_early [4] = '{default: -1.0};
   int model_frame_errors [4] = '{default: 0};
   real frame_errors_settle [4] = '{default: 0.0};
 
@@ -308,11 +312,13 @@ module ctap_tb;
   function automatic void lane_rise(int lane);
     real now = $realtime;
     logic [19:0] raw = lane_raw[lane];
+    bit tag_now = 1'b0;
     lane_last_rise[lane] = now;
     if (lane_tag_driven[lane]) begin
       lane_tag_driven[lane] = 1'b0;
       lane_tag_cycle[lane] = cycle_now();
       lane_tag_seen[lane] = 1'b1;
+      tag_now = 1'b1;
     end
     if (lane_side_reset[lane]) begin
       if (lane_release_edges[lane] >= 0) begin
@@ -324,7 +330,16 @@ module ctap_tb;
         end
       end
     end else begin
+      bit was_locked = model_locked[lane];
       aligner_step(lane, raw, now);
+      if (tag_now && lock_at_tag[lane]) begin
+        lock_at_tag[lane] = 1'b0;
+        if (was_locked || !model_locked[lane]) begin
+          fail($sformatf("bench: lane %0d model did not lock exactly at the word after the idle run", lane));
+          $display("DEBUG was %b now %b offset %0d link %0d raw %h prev %h", was_locked, model_locked[lane], model_offset[lane], lane_link_offset[lane], raw, model_previous[lane]);
+          for (int o = 0; o < 20; o++) $display("DEBUG o %0d count %0d match %b", o, model_counts[lane][o], word_matches(candidate(lane, raw, o)));
+        end
+      end
     end
     model_previous[lane] = raw;
   endfunction
@@ -411,6 +426,7 @@ module ctap_tb;
     record.optional = 1'b0;
     record.sync_time = when;
     record.budget = 5.0 * lane_period[lane] + 5.0 * core_period;
+    record.latest = -1.0;
     epochs[lane][$].records.push_back(record);
     case (kind)
       RECORD_START: count = 5 + ((position % 2 == 0) ? 1 : 0);
@@ -468,6 +484,7 @@ module ctap_tb;
   // a stopped lane clock closes the open frame once the core side notices
   function automatic void clock_stop_abort(int lane, real stop_time);
     Epoch current;
+    real taken = stop_time + (real'(clock_timeout_model) - 1.0) * core_period;
     if (!model_frame_open[lane]) return;
     current = epochs[lane][$];
     // words still inside the capture pipeline may land before or after the abort
@@ -479,7 +496,10 @@ module ctap_tb;
       end
       current.records[i].optional = 1'b1;
     end
-    add_abort(lane, stop_time,
+    // the clock is taken as stopped no earlier than the timeout after its last edge
+    aborts_before[lane] = model_aborts[lane];
+    aborts_early[lane] = taken - 2.0 * core_period;
+    add_abort(lane, taken,
               stop_time + (real'(clock_timeout_model) + 12.0) * core_period + 2.0 * lane_period[lane]);
   endfunction
 
@@ -505,6 +525,7 @@ module ctap_tb;
     model_frame_errors[lane] = 0;
     word_errors_settle[lane] = now + 4.0 * core_period;
     aborts_settle[lane] = now + 4.0 * core_period;
+    aborts_early[lane] = -1.0;
     frame_errors_settle[lane] = now + 4.0 * core_period;
     if (bc_busy[lane]) log_count_known = 1'b0;
     for (int i = 0; i < expected_events[lane].size(); i++) begin
@@ -551,6 +572,7 @@ module ctap_tb;
     item.abort_stamp = (record.kind == RECORD_ABORT);
     item.sync_time = record.sync_time;
     item.budget = record.budget;
+    item.latest = record.latest;
     e.pending.push_back(item);
   endfunction
 
@@ -604,6 +626,9 @@ module ctap_tb;
       if (when < item.sync_time - 0.001 || when > now)
         return stamp_error($sformatf("abort stamp of edge %0.3f ns outside cause %0.3f ns to write %0.3f ns",
                                      when, item.sync_time, now), commit);
+      if (item.latest >= 0.0 && when > item.latest)
+        return stamp_error($sformatf("abort stamp of edge %0.3f ns, later than %0.3f ns, when room was free",
+                                     when, item.latest), commit);
       return "";
     end
     if (when <= item.sync_time)
@@ -620,10 +645,54 @@ module ctap_tb;
     return "";
   endfunction
 
+  // after an overflow the rest of the frame is dropped, and so is every frame that starts before the
+  // abort record finds room, which happens shortly after st_ready returns
+  localparam real DISCARD_BEFORE_NS = 1000.0;
+  localparam real KEEP_AFTER_NS = 2000.0;
+
+  function automatic void skip_dropped(Epoch e);
+    while (e.dropping && e.records.size() > 0) begin
+      record_t record = e.records[0];
+      if (record.kind == RECORD_START && record.value == CODE_FRAME_START) begin
+        if (record.sync_time >= e.cut_release - DISCARD_BEFORE_NS) begin
+          if (record.sync_time < e.cut_release + KEEP_AFTER_NS) e.ambiguous_start = record.sync_time;
+          e.dropping = 1'b0;
+          return;
+        end
+        e.dropped_starts++;
+      end
+      if (record.kind == RECORD_ABORT) e.dropped_aborts++;
+      void'(e.records.pop_front());
+    end
+  endfunction
+
+  // the word that found no room is replaced by the abort record
+  function automatic void overflow_cut(Epoch e, real cause);
+    record_t record;
+    e.pending.delete();
+    e.cut_armed = 1'b0;
+    e.dropping = 1'b1;
+    e.cuts++;
+    record.kind = RECORD_ABORT;
+    record.value = CODE_ABORT;
+    record.optional = 1'b0;
+    record.sync_time = cause;
+    record.budget = 0.0;
+    record.latest = e.cut_release + KEEP_AFTER_NS;
+    expand(e, record);
+  endfunction
+
   function automatic string check_halfword(Epoch e, logic [15:0] halfword, real now, bit commit);
     item_t item;
     while (e.pending.size() == 0) begin
       record_t record;
+      skip_dropped(e);
+      if (e.ambiguous_start >= 0.0) begin
+        real when = e.ambiguous_start;
+        e.ambiguous_start = -1.0;
+        if (commit) fail($sformatf("bench: frame start at %0.3f ns too close to the end of the stall at %0.3f ns",
+                                   when, e.cut_release));
+      end
       if (e.records.size() == 0) return $sformatf("halfword %h beyond the expected stream", halfword);
       record = e.records[0];
       if (record.kind == RECORD_HALFWORD && record.optional) begin
@@ -639,6 +708,17 @@ module ctap_tb;
       void'(e.records.pop_front());
       expand(e, record);
     end
+    if (e.cut_armed && halfword === CODE_ABORT && !(e.pending[0].kind == ITEM_FIXED && e.pending[0].value == CODE_ABORT)) begin
+      if (e.pending[0].kind == ITEM_FIXED && e.pending[0].value == CODE_FRAME_START)
+        return "bench: overflow at a frame start, where the specification leaves open what is written";
+      if (e.halfwords % 2 != 0 || e.halfwords < e.cut_low)
+        return $sformatf("abort record at halfword %0d, inside a word or before %0d halfwords were held", e.halfwords,
+                         e.cut_low);
+      overflow_cut(e, e.pending[0].sync_time);
+    end
+    if (e.cut_armed && e.halfwords > e.cut_high)
+      return $sformatf("no overflow by halfword %0d although the stall left room for %0d to %0d", e.halfwords,
+                       e.cut_low, e.cut_high);
     item = e.pending.pop_front();
     e.position = (e.position + 1) % 8;
     e.halfwords++;
@@ -752,7 +832,10 @@ module ctap_tb;
     int position = (trial.position + count) % 8;
     trial.pending.delete();
     while (trial.records.size() > 0) begin
-      record_t record = trial.records.pop_front();
+      record_t record;
+      skip_dropped(trial);
+      if (trial.records.size() == 0) break;
+      record = trial.records.pop_front();
       trial.position = position;
       expand(trial, record);
       count += trial.pending.size();
@@ -963,6 +1046,14 @@ module ctap_tb;
                    (now - lane_clock_change[lane]) > (real'(clock_timeout_model) + 8.0) * core_period) begin
         running_known = 1'b1;
         running = 1'b0;
+      end else if (!lane_clock_on[lane] && lane_clock_idle[lane] &&
+                   lane_clock_change[lane] - lane_clock_started[lane] > 8.0 * core_period + 4.0 * lane_period[lane] &&
+                   lane_clock_change[lane] - lane_reset_change[lane] > 10.0 * core_period + 4.0 * lane_period[lane] &&
+                   (now - lane_clock_change[lane]) <
+                   real'(clock_timeout_model) * core_period - 8.0 * lane_period[lane] - 4.0 * core_period) begin
+        // not yet taken as stopped
+        running_known = 1'b1;
+        running = 1'b1;
       end
     end
     if (running_known) begin
@@ -1012,8 +1103,13 @@ module ctap_tb;
       end
       8'h18, 8'h19, 8'h1A, 8'h1B: begin
         int lane = int'(address[1:0]);
-        value = {8'h0, 8'(model_frame_errors[lane]), 8'h0, 8'(model_aborts[lane])};
-        if (now <= aborts_settle[lane]) care[7:0] = 8'h00;
+        Epoch e = epochs[lane][$];
+        int aborts = model_aborts[lane] + e.cuts - e.dropped_aborts;
+        if (now < aborts_early[lane]) aborts = aborts_before[lane] + e.cuts - e.dropped_aborts;
+        value = {8'h0, 8'(model_frame_errors[lane]), 8'(e.cuts), 8'((aborts > 255) ? 255 : aborts)};
+        // a frame start discarded while the abort waits for room may count as an overflow of its own
+        if (e.dropped_starts > 0) care[15:8] = 8'h00;
+        if (now <= aborts_settle[lane] && now >= aborts_early[lane]) care[7:0] = 8'h00;
         if (now <= frame_errors_settle[lane]) care[23:16] = 8'h00;
       end
       default: value = 32'h0;
@@ -1278,6 +1374,7 @@ module ctap_tb;
   function automatic void start_lane_clock(int lane);
     lane_clock_on[lane] = 1'b1;
     lane_clock_change[lane] = $realtime;
+    lane_clock_started[lane] = $realtime;
   endfunction
 
   // lane resets through CONTROL
@@ -1501,8 +1598,9 @@ module ctap_tb;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
-      $display("lane %0d: %0d streams, aborts %0d, word errors %0d, frame errors %0d", lane, epochs[lane].size(),
-               model_aborts[lane], model_word_errors[lane], model_frame_errors[lane]);
+      $display("lane %0d: %0d streams, aborts %0d, overflows %0d, word errors %0d, frame errors %0d", lane,
+               epochs[lane].size(), model_aborts[lane] + epochs[lane][$].cuts - epochs[lane][$].dropped_aborts,
+               epochs[lane][$].cuts, model_word_errors[lane], model_frame_errors[lane]);
     end
     $display("beats checked %0d, stamps checked %0d, events checked %0d, register accesses %0d",
              beats_checked, stamps_checked, events_checked, reg_accesses);
@@ -2176,6 +2274,251 @@ module ctap_tb;
     end
   endtask
 
+  task automatic wait_until(real when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  task automatic wait_drained();
+    real start = $realtime;
+    forever begin
+      bit done = 1'b1;
+      wait_cycles(64);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lane_broken[lane] && remaining_halfwords(epochs[lane][$]) >= 8) done = 1'b0;
+      end
+      if (done) break;
+      if ($realtime - start > 40000.0) begin
+        fail("bench: lanes still hold records 40 us after the stall");
+        break;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // one frame whose lines run on until the given time
+  task automatic long_frame(int lane, real end_time);
+    wait_lock(lane);
+    push_sync(lane, CODE_FRAME_START);
+    while ($realtime < end_time) send_line(lane, $urandom_range(250, 150), $urandom_range(2, 0));
+    push_sync(lane, CODE_FRAME_END);
+    push_filler(lane, 4);
+  endtask
+
+  // a full lane holds 1,036 words, and a start record may leave up to two of them unused
+  task automatic overflow_stall_begin(output real start);
+    @(negedge core_clk);
+    ready_level = 1'b0;
+    start = $realtime;
+    for (int lane = 0; lane < 4; lane++) begin
+      Epoch e = epochs[lane][$];
+      if (check_epoch[lane] != epochs[lane].size() - 1) fail($sformatf("bench: lane %0d has no stream yet", lane));
+      e.cut_armed = 1'b1;
+      e.cut_low = e.halfwords + 2 * (1036 - 2);
+      e.cut_high = e.halfwords + 2 * (1036 + 12);
+      e.cut_release = 1.0e12;
+    end
+  endtask
+
+  task automatic overflow_stall_end(real when);
+    wait_until(when);
+    @(negedge core_clk);
+    ready_level = 1'b1;
+    for (int lane = 0; lane < 4; lane++) epochs[lane][$].cut_release = $realtime;
+  endtask
+
+  task automatic overflow_counts(int cuts, bit exact);
+    for (int lane = 0; lane < 4; lane++) begin
+      Epoch e = epochs[lane][$];
+      logic [31:0] value;
+      if (e.cuts != cuts) fail($sformatf("lane %0d: %0d overflow aborts in the stream, expected %0d", lane, e.cuts, cuts));
+      if (e.cut_armed) fail($sformatf("lane %0d: no overflow during the stall", lane));
+      if (!exact && e.dropped_starts == 0) fail($sformatf("bench: lane %0d discarded no frame start", lane));
+      reg_read(ADDR_LANE_EVENTS + 8'(lane), value);
+      if (int'(value[15:8]) < e.cuts || int'(value[15:8]) > e.cuts + e.dropped_starts)
+        fail($sformatf("lane %0d: overflow count %0d, expected %0d to %0d", lane, value[15:8], e.cuts,
+                       e.cuts + e.dropped_starts));
+      note($sformatf("lane %0d: overflow count %0d, aborts %0d, frame starts discarded %0d", lane, value[15:8],
+                     value[7:0], e.dropped_starts));
+    end
+  endtask
+
+  task automatic test_overflow();
+    real stall;
+    real resume;
+
+    for (int lane = 0; lane < 4; lane++) link_start(lane);
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          send_frame(l, 2, 40, 120);
+          join_count--;
+        end
+      join_none
+    end
+    wait (join_count == 0);
+    wait_drained();
+
+    note("every lane overflows inside one frame that outlasts the stall");
+    overflow_stall_begin(stall);
+    resume = stall + 34000.0;
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          long_frame(l, resume + 3000.0);
+          wait_until(resume + 4000.0);
+          send_frame(l, 2, 40, 120);
+          join_count--;
+        end
+      join_none
+    end
+    overflow_stall_end(resume);
+    wait (join_count == 0);
+    wait_drained();
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+    overflow_counts(1, 1'b1);
+
+    note("frames that start before the abort finds room are discarded");
+    overflow_stall_begin(stall);
+    resume = stall + 40000.0;
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          #(500.0 * real'(l));
+          long_frame(l, stall + 29000.0 + 500.0 * real'(l));
+          while ($realtime < resume - 3000.0) send_frame(l, 1, 30, 60, 1);
+          wait_until(resume + 2500.0);
+          send_frame(l, 2, 40, 120);
+          send_frame(l, 1, 40, 120);
+          join_count--;
+        end
+      join_none
+    end
+    overflow_stall_end(resume);
+    wait (join_count == 0);
+    wait_drained();
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+    overflow_counts(2, 1'b0);
+  endtask
+
+  // a word after the idle run that no other offset matches, followed by a frame start. The idle run
+  // must still be ambiguous in the lane cycle of its last word, which holds candidates up to 19 - last
+  // bits after that word's end (last is the raw bit at which link words end).
+  function automatic logic [19:0] telling_word(logic [19:0] previous, logic [19:0] next, int last);
+    for (int tries = 0; tries < 100000; tries++) begin
+      logic [19:0] word = random_word(random_payload());
+      logic [59:0] bits = {next, word, previous};
+      bit clean = 1'b1;
+      bit held = (last >= 15);
+      for (int ending = 20; ending < 59 - last; ending++) begin
+        bit match = (ending != 39) && word_matches(bits[ending-19+:20]);
+        if (ending < 39 - last) held |= match;
+        else clean &= !match;
+      end
+      if (clean && held) return word;
+    end
+    fail("bench: no word tells the offsets apart");
+    return '0;
+  endfunction
+
+  // counts past 15 matches must hold, so the lane locks at the first word that only one offset matches
+  task automatic lock_after_idle(int lane, int run_length);
+    logic [19:0] idle = encode_word(16'h0FF0, 1'b0);
+    // the inverted frame start always matches two bits early, so it is sent plain
+    logic [19:0] start = encode_word(CODE_FRAME_START, 1'b0);
+    logic [19:0] telling;
+    link_stop(lane);
+    wait_lane_cycles(lane, 40);
+    if (model_locked[lane]) fail($sformatf("bench: lane %0d still locked on an idle link", lane));
+    link_start(lane);
+    telling = telling_word(idle, start, (lane_link_offset[lane] + 19) % 20);
+    for (int i = 0; i < run_length - 1; i++) push_word(lane, idle);
+    lock_at_tag[lane] = 1'b1;
+    push_word(lane, telling, 1'b1);
+    push_word(lane, start);
+    push_sync(lane, CODE_LINE_START);
+    for (int i = 0; i < 24; i++) push_word(lane, random_word(random_payload()));
+    push_sync(lane, CODE_LINE_END);
+    push_sync(lane, CODE_FRAME_END);
+    push_filler(lane, 4);
+    wait_queue(lane, 0);
+    wait_lane_cycles(lane, 10);
+    if (lock_at_tag[lane]) fail($sformatf("bench: lane %0d never captured the word after the idle run", lane));
+    read_check(ADDR_STATUS);
+  endtask
+
+  // CLOCK_TIMEOUT above 4096, checked on both sides of the timeout
+  task automatic long_clock_stop(int lane);
+    real stop;
+    real timeout = real'(clock_timeout_model) * core_period;
+    wait_lock(lane);
+    push_sync(lane, CODE_FRAME_START);
+    send_line(lane, 30, 1);
+    push_sync(lane, CODE_LINE_START);
+    for (int i = 0; i < 200; i++) push_word(lane, random_word(random_payload()));
+    wait_queue(lane, 100);
+    stop_lane_clock(lane);
+    stop = lane_clock_change[lane];
+    clock_stop_abort(lane, stop);
+    wait_until(stop + timeout - 300.0 * core_period);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_LANE_EVENTS + 8'(lane));
+    wait_until(stop + timeout + 40.0 * core_period);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_LANE_EVENTS + 8'(lane));
+    start_lane_clock(lane);
+    push_sync(lane, CODE_LINE_END);
+    push_sync(lane, CODE_FRAME_END);
+    wait_lane_cycles(lane, 40);
+    read_check(ADDR_STATUS);
+    send_frame(lane, 2, 20, 60);
+  endtask
+
+  task automatic test_limits();
+    int counts [4] = '{4, 2, 3, 5};
+
+    note("idle runs of 32 and 48 words, then the word that tells the offsets apart");
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write_value(ADDR_LANE_CONFIG + 8'(lane), {24'h0, 4'h2, 4'(counts[(lane + int'(seed)) % 4])});
+    end
+    for (int lane = 0; lane < 4; lane++) wait_settings(lane);
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          lock_after_idle(l, 32);
+          send_frame(l, 1, 20, 40);
+          lock_after_idle(l, 48);
+          send_frame(l, 1, 20, 40);
+          join_count--;
+        end
+      join_none
+    end
+    wait (join_count == 0);
+
+    note("every lane clock stops for longer than a timeout of 5000 core cycles");
+    reg_write_value(ADDR_CLOCK_TIMEOUT, 32'd5000);
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          #(1500.0 * real'(l));
+          long_clock_stop(l);
+          join_count--;
+        end
+      join_none
+    end
+    wait (join_count == 0);
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+  endtask
+
   // setup
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2190,7 +2533,13 @@ module ctap_tb;
       if (test_name == "workload" || test_name == "drain") lane_period[lane] = 12.5;
       else lane_period[lane] = 12.5 + real'($urandom_range(1250, 0)) / 100.0;
     end
-    if (test_name != "workload" && test_name != "drain") lane_period[$urandom_range(3, 0)] = 50.0;
+    if (test_name != "workload" && test_name != "drain" && test_name != "overflow")
+      lane_period[$urandom_range(3, 0)] = 50.0;
+
+    // a stall of 34 us must fill every lane
+    if (test_name == "overflow") begin
+      for (int lane = 0; lane < 4; lane++) lane_period[lane] = 12.5 + real'($urandom_range(50, 0)) / 100.0;
+    end
 
     // the record burst after a lost frame end meets the tightest stamp budget at 80 MHz
     if (test_name == "faults") lane_period[3] = 12.5;
@@ -2200,7 +2549,7 @@ module ctap_tb;
     case (test_name)
       "workload": watchdog_ns = 150000.0;
       "faults": watchdog_ns = 120000.0;
-      "drain", "core_reset": watchdog_ns = 250000.0;
+      "drain", "core_reset", "overflow", "limits": watchdog_ns = 250000.0;
       default: watchdog_ns = 350000.0;
     endcase
     $display("test %s seed %0d core period %0.3f ns lane periods %0.3f %0.3f %0.3f %0.3f ns", test_name, seed,
@@ -2216,6 +2565,8 @@ module ctap_tb;
       "lane_reset": test_lane_reset();
       "core_reset": test_core_reset();
       "reset_sweep": test_reset_sweep();
+      "overflow": test_overflow();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

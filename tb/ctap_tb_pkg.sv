@@ -58,6 +58,7 @@ package ctap_tb_pkg;
     bit optional;
     real sync_time;
     real budget;
+    real latest;
   } record_t;
 
   typedef enum int {
@@ -72,6 +73,7 @@ package ctap_tb_pkg;
     bit abort_stamp;
     real sync_time;
     real budget;
+    real latest;
   } item_t;
 
   typedef struct {
@@ -92,11 +94,31 @@ package ctap_tb_pkg;
     int beats;
     int halfwords;
 
+    // overflow: the halfword range in which the cut must fall, and the frames it discards
+    bit cut_armed;
+    int cut_low;
+    int cut_high;
+    real cut_release;
+    bit dropping;
+    int cuts;
+    int dropped_starts;
+    int dropped_aborts;
+    real ambiguous_start;
+
     function new();
       position = 0;
       stamp = '0;
       beats = 0;
       halfwords = 0;
+      cut_armed = 1'b0;
+      cut_low = 0;
+      cut_high = 0;
+      cut_release = 0.0;
+      dropping = 1'b0;
+      cuts = 0;
+      dropped_starts = 0;
+      dropped_aborts = 0;
+      ambiguous_start = -1.0;
     endfunction
 
     function Epoch copy();
@@ -107,6 +129,15 @@ package ctap_tb_pkg;
       other.stamp = stamp;
       other.beats = beats;
       other.halfwords = halfwords;
+      other.cut_armed = cut_armed;
+      other.cut_low = cut_low;
+      other.cut_high = cut_high;
+      other.cut_release = cut_release;
+      other.dropping = dropping;
+      other.cuts = cuts;
+      other.dropped_starts = dropped_starts;
+      other.dropped_aborts = dropped_aborts;
+      other.ambiguous_start = ambiguous_start;
       return other;
     endfunction
   endclass

@@ -6,41 +6,7 @@ read_stage pdn
 
 set block [ord::get_db_block]
 
-# lane guides for global placement only: each lane's cells in its own column, below the drain's strip
-set banks [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $memory_master} {
-    regexp {^lanes\\\[(\d+)\\\]\.lane_unit\.bank(\d)\.} [$inst getName] -> lane bank
-    dict set banks $lane $bank [$inst getBBox]
-  }
-}
-set core [$block getCoreArea]
-set lanes [lsort -integer [dict keys $banks]]
-set guides {}
-foreach lane $lanes {
-  set left [[dict get $banks $lane 0] xMin]
-  set next [expr {$lane + 1}]
-  set right [expr {[dict exists $banks $next] ? [[dict get $banks $next 0] xMin] : [$core xMax]}]
-  set top [expr {([[dict get $banks $lane 1] yMax] + [$core yMax]) / 2}]
-  set region [odb::dbRegion_create $block lane$lane]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left [$core yMin] $right $top
-  set group [odb::dbGroup_create $region lane$lane]
-  $group setType VOLTAGE_DOMAIN
-  foreach inst [$block getInsts] {
-    if {[string first "lanes\\\[$lane\\\]." [$inst getName]] == 0 && ![$inst isFixed]} {
-      $group addInst $inst
-    }
-  }
-  lappend guides $group $region
-}
-
 global_placement -timing_driven -density $place_density
-
-foreach {group region} $guides {
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
 
 # clock domain of every scan flop: a lane clock mux or the core clock port
 set unit_report $report_dir/synth_units.txt
@@ -149,10 +115,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 close $stream
 
 # shift enable tree, balanced like a clock because it reaches every flop
-set buffers [buffer_tree $scan_enable]
-if {[llength $buffers] > 0} {
-  remove_buffers {*}[lmap inst $buffers {$inst getName}]
-}
+unbuffer_net $scan_enable
 clock_tree_synthesis -clk_nets scan_en -root_buf $scan_enable_root -buf_list $scan_enable_buffers \
   -sink_clustering_enable -sink_clustering_size $scan_enable_cluster -sink_clustering_max_diameter $scan_enable_diameter \
   -dont_use_dummy_load

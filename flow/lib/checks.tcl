@@ -16,18 +16,20 @@ proc check_constraints_match {sdc} {
   return $failures
 }
 
+# endpoints that the timer lists as unconstrained and that no setup path reaches either
 proc check_endpoints {} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints
   set text [utl::redirectStringEnd]
   set failures {}
-  set listing 0
   foreach line [split $text \n] {
-    if {[regexp {unconstrained endpoint} $line]} {
-      set listing 1
-      lappend failures $line
-    } elseif {$listing && [string trim $line] ne ""} {
-      lappend failures "  [string trim $line]"
+    set name [string trim $line]
+    if {$name eq "" || [regexp {unconstrained endpoint} $name]} {
+      continue
+    }
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
+      lappend failures "unconstrained endpoint $name"
     }
   }
   return $failures

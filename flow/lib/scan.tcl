@@ -128,19 +128,29 @@ proc second_stage {flop} {
   return NULL
 }
 
-# buffers that repair has hung below a net
-proc buffer_tree {net} {
-  set buffers {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+# take out the buffers that repair has hung below a net, moving their loads back onto it
+proc unbuffer_net {net} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "A" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend nets [[$inst findITerm X] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+        break
       }
     }
   }
-  return $buffers
+  return $removed
 }
