@@ -114,3 +114,21 @@ ci-place: $(BUILD)/global_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# own checks and reports
+include mk/checks.mk
+include mk/reports.mk
+
+# continuous integration: sign-off of the function and the flow through global placement, side by side
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: ci ci-function ci-layout
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+ci-layout: ci-place
+	$(MAKE) check-floorplan DB=$(BUILD)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb

@@ -29,3 +29,20 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 scheme = "synchroniser"
 from = ["lane0_bc", "lane1_bc", "lane2_bc", "lane3_bc"]
 reason = "back-channel lines are asynchronous outside pins"
+
+# scan chain ends and tester-held ports, budgets of the project's own
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
