@@ -20,44 +20,44 @@ A finding stays open until that test or run exists and passes, and its state is 
      - high
      - With two lanes backlogged, a two-entry beat buffer refills one entry in five cycles, so the drain reaches 80% of one beat a cycle.
      - Three-entry beat buffer. The reader starts a pair of reads whenever free entries exceed beats in flight.
-     - bench run ``test=outer_lanes``: lanes 0 and 3 backlogged, ``drain_beat_rate_pct`` must read 100
-     - open
+     - bench run ``test=drain``: lanes 0 and 3 backlogged, the rate reads 100 (365 of 365 counted cycles)
+     - closed
    * - DR-2
      - medium
      - A throughput count over cycles in which no beat could yet reach the drain reads below 100 for a correct drain.
      - Count only cycles with ``st_ready`` high and two lanes each holding four or more whole beats.
-     - reference model with an ideal drain reads 100.00; bench run ``test=workload`` reads at least 99.5
-     - open
+     - reference model with an ideal drain reads 100.00 (``model/ctap_model.py --figures``); bench run ``test=workload`` reads 100
+     - closed
    * - DR-3
      - medium
      - Lock counts crossing as separate synchronized bits can show 0000 for one lane cycle between 0111 and 1000.
      - Settings cross as a held bus with a four-phase handshake.
-     - bench run ``test=settings``; crossings listed as qualified in the sign-off configuration
-     - open
+     - bench run ``test=settings``, counts rewritten during acquisition and lock; the crossing list of the sign-off configuration
+     - bench closed, crossing check open
    * - DR-4
      - high
      - A lane that loses lock, its clock or its frame end leaves its frame open and the lock status at 1.
      - Loss of lock travels through the FIFO as a marker. A core-side clock monitor. Abort records with pad. Lock status reads 0.
-     - bench run ``test=aborts``: stopped ``lane2_clk``, broken clock bits, a flipped frame-end bit
-     - open
+     - bench run ``test=faults``: stopped ``lane2_clk``, broken clock bits, a flipped frame-end bit. A single flipped bit is one miss, so with the miss count at 2 the lock stays and the abort comes at the next frame start
+     - closed
    * - DR-5
      - high
      - A lane reset with a stopped lane clock leaves the write pointer stale, and stale words precede the next frame.
      - The lane side enters reset asynchronously and leaves it on its own clock. Minimum lengths in core cycles. A status bit shows the lane side in reset.
-     - bench run ``test=lane_reset``
-     - open
+     - bench run ``test=lane_reset``, lane 1 loses its clock in a frame and is reset before it returns
+     - closed
    * - DR-6
      - medium
      - In shift mode a lane reset bit is a scan flop that clears reset synchronizers while patterns shift.
      - ``scan_mode`` forces the raw input and the output of every reset synchronizer inactive.
-     - scan shift simulation with the lane reset bits loaded to 1, ``core_rst_n`` high and low
-     - open
+     - ``make scan-sim``: every chain flushed with the lane reset bits loaded to 1, ``core_rst_n`` high and low
+     - closed
    * - DR-7
      - medium
      - ``set_max_delay -datapath_only`` is rejected by the installed timer, and every later constraint is lost.
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
-     - CI flow through global placement reads the constraints; ``signoff run --early``
-     - open
+     - CI flow through global placement reads all three SDC files; ``signoff run --early`` passes sdc, constrained and exceptions
+     - closed
    * - DR-8
      - high
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
@@ -68,8 +68,8 @@ A finding stays open until that test or run exists and passes, and its state is 
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
      - Only frame and line starts are stamped, a stamp's two words are written in one cycle, and only banks and beat buffer are counted.
-     - bench run ``test=long_stall``: 200-word lines, ``st_ready`` low for 25 us, no word lost
-     - open
+     - bench run ``test=drain``: 200-word lines, a 25 us stall holding a frame boundary, no word lost (largest backlog 1,022 words)
+     - closed
    * - DR-10
      - medium
      - In shift mode the core clock reaches lane 3's root mux 4.3 mm from its pin, over the insertion limit.
@@ -86,29 +86,29 @@ A finding stays open until that test or run exists and passes, and its state is 
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.
      - All 20 offsets are counted in parallel and lock needs exactly one at the match count.
-     - bench run ``test=review``, constant idle case
-     - open
+     - bench run ``test=faults``, lane 1 on constant idle, and idle runs of 32 and 48 words before the word that tells the offsets apart
+     - closed
    * - R-2
      - high
      - A loss of lock, sent as a toggle, can overtake the words still in the FIFO.
      - Loss of lock is a marker entry in the FIFO. The clock-loss abort waits for an empty FIFO. After an abort, words are discarded until a frame start.
-     - bench run ``test=review``, frame end followed by a bad word with miss count 1
-     - open
+     - bench run ``test=faults``, lane 0 with miss count 1 around a frame end
+     - closed
    * - R-3
      - medium
      - Settings written while the lane clock is stopped or the lane is in reset are lost, and a second write can change the bus mid-load.
      - Four-phase handshake with the bus held until acknowledged. The settings are sent again after every lane-side reset.
-     - bench run ``test=review``, settings written during a stopped clock
-     - open
+     - bench run ``test=settings``, settings written while the lane clock is stopped and while the lane side is in reset
+     - closed
    * - R-4
      - medium
      - A lane reset can cut a line-start record between beats, and the storage side cannot find the restart in the data.
      - ``st_restart`` marks a lane's first beat after its reset.
-     - bench run ``test=lane_reset``
-     - open
+     - bench run ``test=lane_reset``, a line-start record split across beats when the reset lands
+     - closed
    * - R-5
      - medium
      - A bit error that turns a payload word into a reserved code damages the frame structure.
      - A word with bad parity is never a sync word. A reserved payload is stored as 0xFEFF and counted.
-     - bench run ``test=review``, single-bit error onto a reserved code
-     - open
+     - bench run ``test=faults``, lane 3 with single-bit errors that make reserved codes
+     - closed
