@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one flow or bench run that decided something.
+Timing is setup and hold at ss_100C_1v60 with the flow constraints, 5% OCV and the specification's uncertainty.
+Area is the synthesized standard-cell area, and utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - guided placement
+     - 130e24c
+     - detailed placement
+     - -10.04 ns
+     - -3,648 ns
+     - not repaired
+     - not routed
+     - not routed
+     - 435,326 um2 placed, 48.8%
+     - r01_placement_fifo_read.rst
+   * - unguided placement
+     - 4012f39
+     - detailed placement
+     - +0.34 ns
+     - 0
+     - +0.14 ns
+     - not routed
+     - not routed
+     - 384,456 um2 synthesized, 48.9%
+     - r01_placement_fifo_read.rst
+   * - bench, stamp at the pop
+     - 130e24c
+     - RTL bench
+     - stamp latency 117.69%
+     -
+     -
+     -
+     -
+     -
+     - r02_stamp_latency.rst
+   * - bench, stamp as visible
+     - fbcac69
+     - RTL bench
+     - stamp latency 60.2%
+     -
+     -
+     -
+     -
+     -
+     - r02_stamp_latency.rst
