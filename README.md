@@ -1,0 +1,48 @@
+# CTAP, four-lane camera-link tap
+
+CTAP is the camera-link tap of an automotive data-logger interface chip, built as one flat block, `ctap`, on sky130hd.
+It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
+Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
+The block is not signed off: the state of every target is in the table below and in `signoff/pending`.
+
+![placed ctap, detailed placement of commit 4012f39](runs/layout.png)
+
+## Targets and results
+
+Figures name the commit of the design and the run that gave them.
+"Open" means not yet measured on a routed database or not met.
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Planned size | about 36,000 cells | 34,094 cells at a FIFO depth of 32 | 4012f39, `make synth` | met |
+| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 (workload and DR-1 runs) | 4e1461a, `signoff run --only bench` | met |
+| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget, worst over the runs | 4e1461a, `signoff run --only bench` | met |
+| Coverage | 90% of lines and branches | 96.6% of lines, 97.4% of branches | 4e1461a, `signoff run --only coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 | 4e1461a, `signoff run --only mutants` | open |
+| core_clk setup at placement, ss, OCV | within 5% of the period | +0.34 ns, ideal clocks | 4012f39, `make place` | met |
+| lane clock setup at placement, ss, OCV | within 5% of the period | +0.73 ns, ideal clocks | 4012f39, `make place` | met |
+| Outline | 3:1 at 46% starting utilization | core 4165.30 x 1384.48 um (3.009:1), 46.1% | 4012f39, `make check-floorplan` | met |
+| Clock insertion and skew | core 3.5 ns and 0.7 ns, lanes 3.0 ns | not yet built | | open |
+| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | not yet built | | open |
+| Routed timing, DRC, LVS, IR drop | sign-off | not yet routed | | open |
+
+## Building
+
+The tools are those installed on the machine: OpenROAD, Yosys with `read_slang`, Verilator, Icarus, KLayout and the project's sign-off command `signoff`, which judges every check and is a tool this project needs.
+The sky130A kit is read from `$PDK_ROOT`, and nothing of it is copied into the repository.
+
+| Command | What it does |
+|---|---|
+| `make place` | synthesis, scan flops, floorplan, power grid, global placement with chain stitching, detailed placement |
+| `make ci` | the test command of CI: function sign-off (lock, design, bench, mutants, coverage) beside the flow through global placement, the floorplan and scan check and the early sign-off |
+| `make scan-sim`, `make reset-sim` | scan shift through all eight chains, four-state reset simulation |
+| `make capture-budget`, `make clock-report`, `make check-floorplan` | the project's own checks of what the sign-off command does not measure |
+| `python3 model/ctap_model.py --self-test` | reference model checks; `--figures` prints the ideal-drain counter and the storage budget |
+
+Build products go to `build/`, which is not committed.
+Every stage reruns when the content of its inputs changes.
+
+## Documents
+
+The specification is in `doc/`: `plan.rst` (units, pipeline, budgets, clocks, resets, modes), `interface.rst` (ports, registers, formats and the outcome of concurrent requests), `integration.rst` and `design_review.rst`.
+`runs/` holds the table of runs and a record of each run that decided something.
