@@ -41,7 +41,7 @@ run = start=$$(date +%s); mkdir -p $(LOGS) $(BUILD)/reports; \
   $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-.PHONY: synth scan floorplan pdn global_place place ci-place clean-flow FORCE
+.PHONY: synth scan floorplan pdn global_place place cts route eco final ci-place clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -50,6 +50,10 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
 
 # run-time views
 $(STAMPS)/kit: scripts/macro_views.py scripts/wire_rc.py $(MEMORY_KIT)/lef/$(MEMORY).lef \
@@ -103,6 +107,45 @@ $(STAMPS)/place: $(BUILD)/global_place.odb $(FLOW)/place.tcl $(SETUP) $(SDC) FOR
 
 $(BUILD)/place.odb: $(STAMPS)/place
 	@$(call run,place,$(OPENROAD) -no_init -exit $(FLOW)/place.tcl)
+
+# fast corner wires, for the stages from the clock tree on
+FAST_WIRE_RC := $(KIT)/wire_rc_fast.tcl
+$(STAMPS)/fast_rc: scripts/wire_rc.py $(RC_RULES).min.calibre FORCE
+	@$(call stamp)
+
+$(FAST_WIRE_RC): $(STAMPS)/fast_rc
+	mkdir -p $(KIT)
+	$(PYTHON) scripts/wire_rc.py --corner fast $(RC_RULES).min.calibre > $@
+
+LATE_SETUP := $(FLOW)/corners.tcl $(FAST_WIRE_RC)
+
+# clock tree, lane capture paths and repair at both corners
+$(STAMPS)/cts: $(BUILD)/place.odb $(FLOW)/cts.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
+	@$(call stamp,$(FLOW_SDC))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	@$(call run,cts,$(OPENROAD) -no_init -exit $(FLOW)/cts.tcl)
+
+# global route, antennas, detailed route
+$(STAMPS)/route: $(BUILD)/cts.odb $(FLOW)/route.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
+	@$(call stamp,$(FLOW_SDC))
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	@$(call run,route,$(OPENROAD) -no_init -exit $(FLOW)/route.tcl)
+
+# repair of what routing left
+$(STAMPS)/eco: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
+	@$(call stamp,$(FLOW_SDC))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	@$(call run,eco,$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+
+# fill, supplies, final database and DEF
+$(STAMPS)/final: $(BUILD)/eco.odb $(FLOW)/finish.tcl $(SETUP) $(LATE_SETUP) FORCE
+	@$(call stamp)
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final
+	@$(call run,final,$(OPENROAD) -no_init -exit $(FLOW)/finish.tcl)
 
 # the continuous-integration run stops after global placement
 ci-place: $(BUILD)/global_place.odb

@@ -164,15 +164,15 @@ item macro_rows {
 item macro_grid {
   set off {}
   foreach inst $macros {
-    set south [um [[$inst getBBox] yMin]]
-    set residue [expr {fmod($south - 0.8, 6.9)}]
+    set top [um [[$inst getBBox] yMax]]
+    set residue [expr {fmod($top - 0.8, 6.9)}]
     set distance [expr {min(abs($residue), abs(6.9 - abs($residue)))}]
     if {$distance > 0.01} {
-      lappend off [format "%s at %.3f" [plain [$inst getName]] $south]
+      lappend off [format "%s at %.3f" [plain [$inst getName]] $top]
     }
   }
   list [expr {[llength $macros] > 0 && [llength $off] == 0}] \
-    "south edges on 6.9 um multiples plus 0.8 um: [llength $off] of [llength $macros] off [lrange $off 0 3]"
+    "top edges on 6.9 um multiples plus 0.8 um: [llength $off] of [llength $macros] off [lrange $off 0 3]"
 }
 
 item macro_spacing {

@@ -6,6 +6,17 @@ read_stage pdn
 
 set block [ord::get_db_block]
 
+# hard blockages over every macro and its halo, which the placer and its timing buffers otherwise fill
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set units [$block getDbUnitsPerMicron]
+    create_blockage -region [list [expr {[$box xMin] / double($units) - $macro_halo}] \
+      [expr {[$box yMin] / double($units) - $macro_halo}] [expr {[$box xMax] / double($units) + $macro_halo}] \
+      [expr {[$box yMax] / double($units) + $macro_halo}]]
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # clock domain of every scan flop: a lane clock mux or the core clock port
@@ -119,6 +130,43 @@ unbuffer_net $scan_enable
 clock_tree_synthesis -clk_nets scan_en -root_buf $scan_enable_root -buf_list $scan_enable_buffers \
   -sink_clustering_enable -sink_clustering_size $scan_enable_cluster -sink_clustering_max_diameter $scan_enable_diameter \
   -dont_use_dummy_load
+
+# the placer stops at 10% overflow and the shift enable buffers sit where the tree puts them, so cells left
+# inside a halo move to its nearest edge
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set zones {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend zones [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach zone $zones {
+    lassign $zone x0 y0 x1 y1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    set steps [list [list [expr {$x0 - [$box xMax]}] 0] [list [expr {$x1 - [$box xMin]}] 0] \
+      [list 0 [expr {$y0 - [$box yMax]}]] [list 0 [expr {$y1 - [$box yMin]}]]]
+    set step [lindex [lsort -command {apply {{a b} {
+      expr {abs([lindex $a 0]) + abs([lindex $a 1]) - abs([lindex $b 0]) - abs([lindex $b 1])}
+    }}} $steps] 0]
+    $inst setLocation [expr {[$box xMin] + [lindex $step 0]}] [expr {[$box yMin] + [lindex $step 1]}]
+    incr moved
+    break
+  }
+}
+set stream [open $report_dir/global_place_halos.txt w]
+puts $stream "cells moved out of macro halos after global placement: $moved"
+close $stream
+
 connect_supplies
 
 write_stage global_place

@@ -1,0 +1,452 @@
+source flow/ctap/setup.tcl
+source flow/ctap/corners.tcl
+source flow/lib/openroad.tcl
+source flow/lib/scan.tcl
+
+read_stage place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_stage_length 2200.0
+set clock_cluster_size 25
+set clock_cluster_diameter 80
+set capture_buffer sky130_fd_sc_hd__clkbuf_8
+set data_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
+set data_delays {
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1
+  sky130_fd_sc_hd__dlymetal6s6s_1
+}
+set tap_tolerance 0.14
+set pad_delay 0.28
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_cell {master name x y} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# a chain of clock buffers through the given points, from a net; returns the last buffer
+proc clock_chain {name input points} {
+  global block clock_buffer
+  set index 0
+  foreach point $points {
+    set buffer [add_cell $clock_buffer ${name}_$index {*}$point]
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block ${name}_$index]
+    [$buffer findITerm X] connect $input
+    incr index
+  }
+  return $buffer
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# register and macro clock pins below a net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(clkbuf|buf|sdlclkp)_} [$master getName]]} {
+      set next [output_net [$iterm getInst]]
+      if {$next ne "NULL"} {
+        lappend sinks {*}[clock_sinks $next]
+      }
+    } elseif {[$master isBlock] || [$iterm getMTerm] eq [$master findMTerm CLK]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sink_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# mean clock arrival over pins: late at the slow corner, early at the fast one
+proc mean_arrival {iterms side} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [sink_pin $iterm] arrival_${side}_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# macros by lane and bank
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    regexp {lanes\\?\[(\d+)\\?\]\.lane_unit\.bank(\d)\.} [$inst getName] -> lane bank
+    set memory($lane,$bank) $inst
+    lappend memories $inst
+  }
+}
+
+# trunk line in the middle channel, columns from the macros, west region up to lane 0
+set channel_bottom [tcl::mathfunc::max {*}[lmap lane {0 1 2 3} {[$memory($lane,0) getBBox] yMax}]]
+set channel_top [tcl::mathfunc::min {*}[lmap lane {0 1 2 3} {[$memory($lane,1) getBBox] yMin}]]
+set trunk_y [expr {($channel_bottom + $channel_top) / 2}]
+set region_edges [list [$core xMin]]
+foreach lane {0 1 2 3} {
+  lappend region_edges [[$memory($lane,0) getBBox] xMin]
+}
+lappend region_edges [$core xMax]
+set regions {west lane0 lane1 lane2 lane3}
+set block_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+
+proc region_of {x} {
+  global regions region_edges
+  for {set index 1} {$index < [llength $region_edges] - 1} {incr index} {
+    if {$x < [lindex $region_edges $index]} {
+      return [lindex $regions [expr {$index - 1}]]
+    }
+  }
+  return [lindex $regions end]
+}
+
+# memory clock pins leave the tree for now and join a register leaf once it is built
+set clock_net [[$block findBTerm core_clk] getNet]
+set memory_clocks {}
+foreach inst $memories {
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    lappend memory_clocks $iterm
+  }
+}
+
+# lane clocks: the 20 capture flops on one leaf after the root mux, the rest of the lane on its own branch
+set branch_nets {}
+set matched {}
+foreach lane {0 1 2 3} {
+  set mux [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
+  set lane_net [[$mux findITerm X] getNet]
+  lassign [centre $mux] mux_x mux_y
+  set captures {}
+  set others {}
+  foreach iterm [$lane_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp "^lanes\\\[$lane\\\]\\.lane_unit\\.aligner\\.capture\\\[" [plain_name [[$iterm getInst] getName]]]} {
+      lappend captures $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $captures] != 20} {
+    error "lane $lane clock reaches [llength $captures] capture flops"
+  }
+  set leaf [add_cell $capture_buffer lane${lane}_capture_clock $mux_x [expr {$mux_y + 2720}]]
+  set leaf_net [odb::dbNet_create $block lane${lane}_capture_clock]
+  [$leaf findITerm A] connect $lane_net
+  [$leaf findITerm X] connect $leaf_net
+  foreach iterm $captures {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  set branch [add_cell $clock_buffer lane${lane}_clock_branch $mux_x [expr {$mux_y + 2 * 2720}]]
+  set branch_net [odb::dbNet_create $block lane${lane}_clock_branch]
+  [$branch findITerm A] connect $lane_net
+  [$branch findITerm X] connect $branch_net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  lappend branch_nets $branch_net
+
+  # each data pin through an input buffer and a delay cell beside its capture flop
+  foreach iterm $captures {
+    set flop [$iterm getInst]
+    set data [$flop findITerm D]
+    set pin_net [$data getNet]
+    set port [lindex [$pin_net getBTerms] 0]
+    regexp {\[(\d+)\]} [$port getName] -> bit
+    lassign [centre [lindex [$port getBPins] 0]] px py
+    lassign [centre $flop] fx fy
+    set buffer [add_cell [lindex $data_buffers 0] lane${lane}_data_buffer_$bit $px [expr {[$core yMin] + 2720}]]
+    set delay [add_cell [lindex $data_delays 0] lane${lane}_data_delay_$bit $fx [expr {$fy + 2720}]]
+    set buffered [odb::dbNet_create $block lane${lane}_data_buffered_$bit]
+    set delayed [odb::dbNet_create $block lane${lane}_data_delayed_$bit]
+    $data disconnect
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $buffered
+    [$delay findITerm A] connect $buffered
+    [$delay findITerm X] connect $delayed
+    $data connect $delayed
+    lappend matched [list $lane $bit $buffer $delay $port $flop]
+  }
+}
+
+# core clock: a spine along the middle channel from the west pin to the block centre
+set spine_start [expr {[$core xMin] + 5 * $units}]
+set spine_stages [expr {int(ceil(($block_centre - $spine_start) / ($clock_stage_length * $units)))}]
+set points {}
+for {set index 0} {$index < $spine_stages} {incr index} {
+  lappend points [list [expr {$spine_start + $index * ($block_centre - $spine_start) / $spine_stages}] $trunk_y]
+}
+set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
+set spine [clock_chain core_clk_spine $clock_net $points]
+set spine_net [output_net $spine]
+
+# from the centre one trunk buffer runs west and one east, each feeding the taps on its side, so every tap
+# is three buffers from the pin
+set region_x [dict create]
+for {set index 0} {$index < [llength $regions]} {incr index} {
+  dict set region_x [lindex $regions $index] \
+    [expr {([lindex $region_edges $index] + [lindex $region_edges [expr {$index + 1}]]) / 2}]
+}
+set taps [dict create]
+foreach side {west east} offset {-2 2} {
+  set trunk [clock_chain core_clk_trunk_$side $spine_net [list [list [expr {$block_centre + $offset * $units}] $trunk_y]]]
+  dict for {region x} $region_x {
+    if {($x < $block_centre) == ($side eq "west")} {
+      set tap [clock_chain core_clk_$region [output_net $trunk] [list [list $x $trunk_y]]]
+      dict set taps $region $tap
+      set tap_net($region) [output_net $tap]
+    }
+  }
+}
+
+# sinks to the tap of their region; the lane muxes join their column's tap after the tree is built
+set shift_clocks {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {[regexp {lanes\\?\[(\d+)\\?\]\.lane_unit\.clock_mux\.mux} [$inst getName] -> lane]} {
+    lappend shift_clocks [list $iterm lane$lane]
+    continue
+  }
+  $iterm connect $tap_net([region_of [lindex [centre $inst] 0]])
+}
+
+# clock tree below each tap, each lane branch and each clock gate
+set tree_nets [lmap region $regions {set tap_net($region)}]
+lappend tree_nets {*}$branch_nets
+
+# clock gates leave the trees for now, so that the builder sees registers only
+set gates {}
+set gated_nets {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      set gated [output_net [$iterm getInst]]
+      lappend gates [list $iterm $net $gated]
+      lappend gated_nets $gated
+    }
+  }
+}
+lappend tree_nets {*}$gated_nets
+
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr none -dont_use_dummy_load
+foreach entry $shift_clocks {
+  lassign $entry iterm region
+  $iterm connect $tap_net($region)
+}
+
+# height of each net of a built tree above the registers: 0 for a leaf net
+proc tree_heights {root} {
+  set parents [dict create]
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {__clkbuf_} [$master getName]]} {
+        set next [output_net [$iterm getInst]]
+        dict set parents $next $net
+        lappend pending $next
+      } elseif {[$iterm getMTerm] eq [$master findMTerm CLK]} {
+        set registers 1
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  set heights [dict create]
+  foreach net $leaves {
+    set height 0
+    while {1} {
+      if {![dict exists $heights $net] || [dict get $heights $net] < $height} {
+        dict set heights $net $height
+      }
+      if {![dict exists $parents $net]} {
+        break
+      }
+      set net [dict get $parents $net]
+      incr height
+    }
+  }
+  return $heights
+}
+
+proc nearest_net {nets iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach net $nets {
+    lassign [centre [[net_driver $net] getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $net
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
+# a gate costs about one buffer, so it hangs one level above the leaves plus the depth of its own tree;
+# memories hang on a leaf
+foreach entry $gates {
+  lassign $entry iterm root gated
+  set level [expr {[tcl::mathfunc::max {*}[dict values [tree_heights $gated]]] + 1}]
+  set heights [tree_heights $root]
+  set level [expr {min($level, [tcl::mathfunc::max {*}[dict values $heights]])}]
+  $iterm connect [nearest_net [dict keys [dict filter $heights value $level]] $iterm]
+}
+set leaves {}
+foreach region $regions {
+  lappend leaves {*}[dict keys [dict filter [tree_heights $tap_net($region)] value 0]]
+}
+foreach iterm $memory_clocks {
+  $iterm connect [nearest_net $leaves $iterm]
+}
+
+# sinks of each region as the tree left them
+foreach region $regions {
+  set region_pins($region) [clock_sinks $tap_net($region)]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# taps with a lighter tree wait behind extra trunk buffers until every region's mean meets the latest
+set_case_analysis 0 [get_ports scan_mode]
+set padding 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [dict create]
+  foreach region $regions {
+    dict set means $region [mean_arrival $region_pins($region) max]
+  }
+  puts "tap means, round $round: $means"
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set inserted 0
+  dict for {region mean} $means {
+    set count [expr {int(($latest - $mean) / $pad_delay + 0.5)}]
+    if {$latest - $mean <= $tap_tolerance || $count == 0} {
+      continue
+    }
+    set tap [dict get $taps $region]
+    lassign [centre $tap] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $clock_buffer -net [get_nets [[[$tap findITerm A] getNet] getName]] \
+        -load_pins [get_pins [$tap getName]/A] -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 2.72}]] \
+        -buffer_name core_clk_${region}_pad -net_name core_clk_${region}_pad
+      incr inserted
+    }
+  }
+  if {$inserted == 0} {
+    break
+  }
+  incr padding $inserted
+  estimate_parasitics -placement
+}
+set stream [open $report_dir/cts_taps.txt w]
+puts $stream [format "%-8s %8s %10s %10s" region sinks slow_ns fast_ns]
+foreach region $regions {
+  puts $stream [format "%-8s %8d %10.3f %10.3f" $region [llength $region_pins($region)] \
+    [mean_arrival $region_pins($region) max] [mean_arrival $region_pins($region) min]]
+}
+puts $stream "spine buffers $spine_stages, padding buffers $padding"
+
+# data delay of each lane bit matched to its capture clock at the slow corner
+foreach entry $matched {
+  lassign $entry lane bit buffer delay port flop
+  set clock_pin [get_pins "[$flop getName]/CLK"]
+  set clock_port [sta::find_pin lane${lane}_clk]
+  set target [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_port arrival_max_rise]}]
+  set data_pin [get_pins "[$flop getName]/D"]
+  set port_pin [sta::find_pin [$port getName]]
+  set best ""
+  foreach first $data_buffers {
+    replace_cell [get_cells [$buffer getName]] $first
+    foreach second $data_delays {
+      replace_cell [get_cells [$delay getName]] $second
+      set data [expr {max([get_property $data_pin arrival_max_rise] - [get_property $port_pin arrival_max_rise], \
+        [get_property $data_pin arrival_max_fall] - [get_property $port_pin arrival_max_fall])}]
+      set error [expr {abs($data - $target)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $first $second $data]
+      }
+    }
+  }
+  replace_cell [get_cells [$buffer getName]] [lindex $best 1]
+  replace_cell [get_cells [$delay getName]] [lindex $best 2]
+  puts $stream [format "lane %d bit %2d clock %.3f ns data %.3f ns through %s %s" $lane $bit $target \
+    [lindex $best 3] [lindex $best 1] [lindex $best 2]]
+}
+close $stream
+unset_case_analysis [get_ports scan_mode]
+
+# repair must leave the matched capture paths as they are
+set_dont_touch [get_nets {lane*_capture_clock lane*_data_*}]
+set_dont_touch [get_cells {lane*_capture_clock lane*_data_*}]
+
+# timing repair at both corners, port budgets now counted from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+report_clock_slack $report_dir/cts_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/cts_hold.txt
+report_worst_slack -min -digits 3 > $report_dir/cts_hold_slack.txt
+report_design_area > $report_dir/cts_area.txt
+report_utilization $report_dir/cts_utilization.txt
+
+write_stage cts

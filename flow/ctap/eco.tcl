@@ -1,0 +1,90 @@
+source flow/ctap/setup.tcl
+source flow/ctap/corners.tcl
+source flow/lib/openroad.tcl
+
+set ::clock_tree_built 1
+read_stage route
+
+set block [ord::get_db_block]
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# extracted parasitics, maximum RC for the slow corner and minimum for the fast one
+define_process_corner -ext_model_index 0 extraction
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rc_rules.$rules.calibre
+  write_spef $build_dir/eco_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_$corner.spef
+}
+
+proc report_misses {file} {
+  set stream [open $file w]
+  puts $stream [format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  close $stream
+}
+
+report_misses $report_dir/eco_before.txt
+set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || \
+  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+
+# repair only what is missed: unchanged cells stay locked, touched nets are routed again
+if {$misses} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.05
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $tie_cell -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  connect_supplies
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+  foreach corner $corners rules {max min} {
+    extract_parasitics -ext_model_file $rc_rules.$rules.calibre
+    write_spef $build_dir/eco_$corner.spef
+    read_spef -corner $corner $build_dir/eco_$corner.spef
+  }
+}
+
+report_misses $report_dir/eco_after.txt
+report_clock_slack $report_dir/eco_slack.txt
+write_stage eco
