@@ -41,7 +41,9 @@
       "+test=faults +seed=4",
       "+test=lane_reset +seed=5",
       "+test=core_reset +seed=6",
-      "+test=reset_sweep +seed=7"
+      "+test=reset_sweep +seed=7",
+      "+test=overflow +seed=8",
+      "+test=limits +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -365,7 +365,7 @@ The idle line is high.
      - the exclusive OR of direction to parity is 0
 
 At least 4 bit times of idle separate frames.
-The receiver tracks a rate within 2% of the rate programmed in ``BC_CONFIG``.
+With the reset loop gains, the receiver tracks a rate within 2% of the rate programmed in ``BC_CONFIG``.
 A frame is dropped and adds one to the frame error count of ``LANE_EVENTS`` when its parity is bad, when a bit has no mid-bit transition, or when its preamble or delimiter is wrong.
 A low glitch on the idle line counts in the same way.
 A frame is received only after the line has been idle for at least two bit times, and a frame that starts earlier is lost without being counted.

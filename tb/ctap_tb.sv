@@ -334,11 +334,8 @@ module ctap_tb;
       aligner_step(lane, raw, now);
       if (tag_now && lock_at_tag[lane]) begin
         lock_at_tag[lane] = 1'b0;
-        if (was_locked || !model_locked[lane]) begin
+        if (was_locked || !model_locked[lane])
           fail($sformatf("bench: lane %0d model did not lock exactly at the word after the idle run", lane));
-          $display("DEBUG was %b now %b offset %0d link %0d raw %h prev %h", was_locked, model_locked[lane], model_offset[lane], lane_link_offset[lane], raw, model_previous[lane]);
-          for (int o = 0; o < 20; o++) $display("DEBUG o %0d count %0d match %b", o, model_counts[lane][o], word_matches(candidate(lane, raw, o)));
-        end
       end
     end
     model_previous[lane] = raw;
@@ -669,6 +666,8 @@ module ctap_tb;
   // the word that found no room is replaced by the abort record
   function automatic void overflow_cut(Epoch e, real cause);
     record_t record;
+    note($sformatf("%s: overflow abort after %0d words held", beat_context,
+                   (e.halfwords - e.cut_low) / 2 + 1036));
     e.pending.delete();
     e.cut_armed = 1'b0;
     e.dropping = 1'b1;
@@ -710,7 +709,7 @@ module ctap_tb;
     end
     if (e.cut_armed && halfword === CODE_ABORT && !(e.pending[0].kind == ITEM_FIXED && e.pending[0].value == CODE_ABORT)) begin
       if (e.pending[0].kind == ITEM_FIXED && e.pending[0].value == CODE_FRAME_START)
-        return "bench: overflow at a frame start, where the specification leaves open what is written";
+        return "abort record where a frame start found no room, which opens no frame";
       if (e.halfwords % 2 != 0 || e.halfwords < e.cut_low)
         return $sformatf("abort record at halfword %0d, inside a word or before %0d halfwords were held", e.halfwords,
                          e.cut_low);
@@ -1332,11 +1331,17 @@ module ctap_tb;
     wait_queue(lane, 48);
   endtask
 
-  task automatic send_frame(int lane, int lines, int shortest, int longest, int blank = 6);
+  // spaced frames keep two words between sync words, as the camera link guarantees
+  task automatic send_frame(int lane, int lines, int shortest, int longest, int blank = 6, bit spaced = 1'b0);
     wait_lock(lane);
     lane_in_frame[lane] = 1'b1;
     push_sync(lane, CODE_FRAME_START);
-    for (int i = 0; i < lines; i++) send_line(lane, $urandom_range(longest, shortest), $urandom_range(blank, 0));
+    if (spaced) push_filler(lane, 2);
+    for (int i = 0; i < lines; i++) begin
+      int gap = $urandom_range(blank, 0);
+      int length = $urandom_range(longest, shortest);
+      send_line(lane, length, (spaced && gap < 2) ? 2 : gap);
+    end
     push_sync(lane, CODE_FRAME_END);
     push_filler(lane, $urandom_range(8, 1));
     wait_queue(lane, 8);
@@ -2299,12 +2304,13 @@ module ctap_tb;
   task automatic long_frame(int lane, real end_time);
     wait_lock(lane);
     push_sync(lane, CODE_FRAME_START);
-    while ($realtime < end_time) send_line(lane, $urandom_range(250, 150), $urandom_range(2, 0));
+    push_filler(lane, 2);
+    while ($realtime < end_time) send_line(lane, $urandom_range(250, 150), $urandom_range(3, 2));
     push_sync(lane, CODE_FRAME_END);
     push_filler(lane, 4);
   endtask
 
-  // a full lane holds 1,036 words, and a start record may leave up to two of them unused
+  // a full lane holds 1,036 words, room is checked word by word, and beats in the drain stages add up to 12
   task automatic overflow_stall_begin(output real start);
     @(negedge core_clk);
     ready_level = 1'b0;
@@ -2313,7 +2319,7 @@ module ctap_tb;
       Epoch e = epochs[lane][$];
       if (check_epoch[lane] != epochs[lane].size() - 1) fail($sformatf("bench: lane %0d has no stream yet", lane));
       e.cut_armed = 1'b1;
-      e.cut_low = e.halfwords + 2 * (1036 - 2);
+      e.cut_low = e.halfwords + 2 * 1036;
       e.cut_high = e.halfwords + 2 * (1036 + 12);
       e.cut_release = 1.0e12;
     end
@@ -2352,7 +2358,7 @@ module ctap_tb;
       automatic int l = lane;
       fork
         begin
-          send_frame(l, 2, 40, 120);
+          send_frame(l, 2, 40, 120, 6, 1'b1);
           join_count--;
         end
       join_none
@@ -2370,7 +2376,7 @@ module ctap_tb;
         begin
           long_frame(l, resume + 3000.0);
           wait_until(resume + 4000.0);
-          send_frame(l, 2, 40, 120);
+          send_frame(l, 2, 40, 120, 6, 1'b1);
           join_count--;
         end
       join_none
@@ -2391,10 +2397,10 @@ module ctap_tb;
         begin
           #(500.0 * real'(l));
           long_frame(l, stall + 29000.0 + 500.0 * real'(l));
-          while ($realtime < resume - 3000.0) send_frame(l, 1, 30, 60, 1);
+          while ($realtime < resume - 3000.0) send_frame(l, 1, 30, 60, 2, 1'b1);
           wait_until(resume + 2500.0);
-          send_frame(l, 2, 40, 120);
-          send_frame(l, 1, 40, 120);
+          send_frame(l, 2, 40, 120, 6, 1'b1);
+          send_frame(l, 1, 40, 120, 6, 1'b1);
           join_count--;
         end
       join_none
@@ -2406,9 +2412,9 @@ module ctap_tb;
     overflow_counts(2, 1'b0);
   endtask
 
-  // a word after the idle run that no other offset matches, followed by a frame start. The idle run
-  // must still be ambiguous in the lane cycle of its last word, which holds candidates up to 19 - last
-  // bits after that word's end (last is the raw bit at which link words end).
+  // a data word that only the right offset matches, ahead of a frame start. The last idle word must
+  // still see a second match in its own lane cycle, which lies 15 bits back when link words end at raw
+  // bit 15 or later, and otherwise between the idle word and this one.
   function automatic logic [19:0] telling_word(logic [19:0] previous, logic [19:0] next, int last);
     for (int tries = 0; tries < 100000; tries++) begin
       logic [19:0] word = random_word(random_payload());
@@ -2427,29 +2433,31 @@ module ctap_tb;
   endfunction
 
   // counts past 15 matches must hold, so the lane locks at the first word that only one offset matches
-  task automatic lock_after_idle(int lane, int run_length);
+  task automatic lock_after_idle(int lane, int run_length, int offset);
     logic [19:0] idle = encode_word(16'h0FF0, 1'b0);
     // the inverted frame start always matches two bits early, so it is sent plain
     logic [19:0] start = encode_word(CODE_FRAME_START, 1'b0);
     logic [19:0] telling;
     link_stop(lane);
-    wait_lane_cycles(lane, 40);
+    wait_lane_cycles(lane, 16);
     if (model_locked[lane]) fail($sformatf("bench: lane %0d still locked on an idle link", lane));
-    link_start(lane);
+    link_start(lane, offset);
     telling = telling_word(idle, start, (lane_link_offset[lane] + 19) % 20);
     for (int i = 0; i < run_length - 1; i++) push_word(lane, idle);
     lock_at_tag[lane] = 1'b1;
     push_word(lane, telling, 1'b1);
     push_word(lane, start);
+    push_filler(lane, 2);
     push_sync(lane, CODE_LINE_START);
-    for (int i = 0; i < 24; i++) push_word(lane, random_word(random_payload()));
+    for (int i = 0; i < 8; i++) push_word(lane, random_word(random_payload()));
     push_sync(lane, CODE_LINE_END);
+    push_filler(lane, 2);
     push_sync(lane, CODE_FRAME_END);
     push_filler(lane, 4);
     wait_queue(lane, 0);
     wait_lane_cycles(lane, 10);
     if (lock_at_tag[lane]) fail($sformatf("bench: lane %0d never captured the word after the idle run", lane));
-    read_check(ADDR_STATUS);
+    if (offset % 5 == 0) read_check(ADDR_STATUS);
   endtask
 
   // CLOCK_TIMEOUT above 4096, checked on both sides of the timeout
@@ -2458,7 +2466,8 @@ module ctap_tb;
     real timeout = real'(clock_timeout_model) * core_period;
     wait_lock(lane);
     push_sync(lane, CODE_FRAME_START);
-    send_line(lane, 30, 1);
+    push_filler(lane, 2);
+    send_line(lane, 30, 2);
     push_sync(lane, CODE_LINE_START);
     for (int i = 0; i < 200; i++) push_word(lane, random_word(random_payload()));
     wait_queue(lane, 100);
@@ -2473,16 +2482,19 @@ module ctap_tb;
     read_check(ADDR_LANE_EVENTS + 8'(lane));
     start_lane_clock(lane);
     push_sync(lane, CODE_LINE_END);
+    push_filler(lane, 2);
     push_sync(lane, CODE_FRAME_END);
     wait_lane_cycles(lane, 40);
     read_check(ADDR_STATUS);
-    send_frame(lane, 2, 20, 60);
+    send_frame(lane, 2, 20, 60, 6, 1'b1);
   endtask
 
   task automatic test_limits();
     int counts [4] = '{4, 2, 3, 5};
 
-    note("idle runs of 32 and 48 words, then the word that tells the offsets apart");
+    // runs one word past a multiple of 16, where a count that wrapped instead of holding at 15 falls
+    // short, at every offset of every lane
+    note("idle runs of 33 and 49 words at all 20 offsets, then the word that tells the offsets apart");
     for (int lane = 0; lane < 4; lane++) begin
       reg_write_value(ADDR_LANE_CONFIG + 8'(lane), {24'h0, 4'h2, 4'(counts[(lane + int'(seed)) % 4])});
     end
@@ -2492,10 +2504,11 @@ module ctap_tb;
       automatic int l = lane;
       fork
         begin
-          lock_after_idle(l, 32);
-          send_frame(l, 1, 20, 40);
-          lock_after_idle(l, 48);
-          send_frame(l, 1, 20, 40);
+          int offsets [$];
+          for (int i = 0; i < 20; i++) offsets.push_back(i);
+          offsets.shuffle();
+          foreach (offsets[i]) lock_after_idle(l, (i % 4 == 3) ? 49 : 33, offsets[i]);
+          send_frame(l, 1, 20, 40, 6, 1'b1);
           join_count--;
         end
       join_none
@@ -2549,7 +2562,7 @@ module ctap_tb;
     case (test_name)
       "workload": watchdog_ns = 150000.0;
       "faults": watchdog_ns = 120000.0;
-      "drain", "core_reset", "overflow", "limits": watchdog_ns = 250000.0;
+      "drain", "core_reset", "overflow": watchdog_ns = 250000.0;
       default: watchdog_ns = 350000.0;
     endcase
     $display("test %s seed %0d core period %0.3f ns lane periods %0.3f %0.3f %0.3f %0.3f ns", test_name, seed,
