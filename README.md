@@ -15,12 +15,13 @@ Figures name the commit of the design and the run that gave them.
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Planned size | about 36,000 cells | 34,094 cells at a FIFO depth of 32 | 4012f39, `make synth` | met |
-| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 (workload and DR-1 runs) | 4e1461a, `signoff run --only bench` | met |
-| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget, worst over the runs | 4e1461a, `signoff run --only bench` | met |
+| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 (workload and DR-1 runs) | 09e3406, `signoff run --only bench` | met |
+| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget, worst over the nine runs | 09e3406, `signoff run --only bench` | met |
 | Coverage | 90% of lines and branches | 96.6% of lines, 97.4% of branches | 4e1461a, `signoff run --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 | 4e1461a, `signoff run --only mutants` | open |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control | 09e3406, `signoff run --only mutants` | met |
 | core_clk setup at placement, ss, OCV | within 5% of the period | +0.34 ns, ideal clocks | 4012f39, `make place` | met |
 | lane clock setup at placement, ss, OCV | within 5% of the period | +0.73 ns, ideal clocks | 4012f39, `make place` | met |
+| shift mode setup and hold at placement, ss | met | setup +14.96 ns, hold +0.14 ns, ideal clocks, `ctap_shift.sdc` | 4012f39, placed database timed alone | met |
 | Outline | 3:1 at 46% starting utilization | core 4165.30 x 1384.48 um (3.009:1), 46.1% | 4012f39, `make check-floorplan` | met |
 | Clock insertion and skew | core 3.5 ns and 0.7 ns, lanes 3.0 ns | not yet built | | open |
 | Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | not yet built | | open |
