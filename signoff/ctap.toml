@@ -46,3 +46,36 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits above 23, so the top byte of write data is not captured"
+
+# crossings between the core and the lanes
+[[crossing]]
+scheme = "synchroniser"
+from = ["lanes[*].lane_unit.aligner.heartbeat", "lanes[*].lane_unit.aligner.locked", "lanes[*].lane_unit.aligner.settings_ack", "lanes[*].lane_unit.fifo.read_binary", "lanes[*].lane_unit.fifo.read_gray", "lanes[*].lane_unit.fifo.write_gray", "regs.settings_req"]
+reason = "single-bit levels and toggles, and Gray pointers (synthesis merges the top bits of the binary and Gray read pointers), each into a two-stage ctap_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous block reset, asserted at once and released through a two-stage ctap_reset_sync in every domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["lanes[*].lane_unit.lane_reset_sync.stage2", "regs.lane_reset"]
+modes = ["func"]
+reason = "the lane reset bit asserts both sides of a lane at once and is released on each side's own clock; the lane side's reset state returns to the core through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lanes[*].lane_unit.fifo.storage[*].entry"]
+reason = "FIFO words are read only behind the synchronized Gray write pointer, so they are held while the core side reads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.settings_bus"]
+reason = "lane settings are a held bus, loaded on the synchronized request of a four-phase handshake"
