@@ -32,8 +32,8 @@ A finding stays open until that test or run exists and passes, and its state is 
      - medium
      - Lock counts crossing as separate synchronized bits can show 0000 for one lane cycle between 0111 and 1000.
      - Settings cross as a held bus with a four-phase handshake.
-     - bench run ``test=settings``, counts rewritten during acquisition and lock; the crossing list of the sign-off configuration
-     - bench closed, crossing check open
+     - bench run ``test=settings``, counts rewritten during acquisition and lock; sign-off ``crossings`` with the settings bus listed as qualified, passed on the clock-tree netlist
+     - closed
    * - DR-4
      - high
      - A lane that loses lock, its clock or its frame end leaves its frame open and the lock status at 1.
