@@ -41,7 +41,7 @@ run = start=$$(date +%s); mkdir -p $(LOGS) $(BUILD)/reports; \
   $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-.PHONY: synth scan floorplan pdn global_place place cts route eco final ci-place clean-flow FORCE
+.PHONY: synth scan floorplan pdn global_place place cts global_route route eco final ci-place clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -51,6 +51,7 @@ pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
@@ -126,9 +127,16 @@ $(STAMPS)/cts: $(BUILD)/place.odb $(FLOW)/cts.tcl $(SETUP) $(LATE_SETUP) $(SDC) 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	@$(call run,cts,$(OPENROAD) -no_init -exit $(FLOW)/cts.tcl)
 
-# global route, antennas, detailed route
-$(STAMPS)/route: $(BUILD)/cts.odb $(FLOW)/route.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
+# global route, repair on its parasitics, antennas
+$(STAMPS)/global_route: $(BUILD)/cts.odb $(FLOW)/global_route.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
+
+$(BUILD)/global_route.odb: $(STAMPS)/global_route
+	@$(call run,global_route,$(OPENROAD) -no_init -exit $(FLOW)/global_route.tcl)
+
+# detailed route
+$(STAMPS)/route: $(BUILD)/global_route.odb $(FLOW)/route.tcl $(SETUP) $(LATE_SETUP) FORCE
+	@$(call stamp)
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	@$(call run,route,$(OPENROAD) -no_init -exit $(FLOW)/route.tcl)
@@ -161,6 +169,7 @@ clean-flow:
 # own checks and reports
 include mk/checks.mk
 include mk/reports.mk
+include mk/signoff.mk
 
 # continuous integration: sign-off of the function and the flow through global placement, side by side
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -44,7 +44,7 @@ proc clock_chain {name input points} {
   global block clock_buffer
   set index 0
   foreach point $points {
-    set buffer [add_cell $clock_buffer ${name}_$index {*}$point]
+    set buffer [add_cell $clock_buffer ${name}_buffer_$index {*}$point]
     [$buffer findITerm A] connect $input
     set input [odb::dbNet_create $block ${name}_$index]
     [$buffer findITerm X] connect $input
@@ -160,7 +160,7 @@ foreach lane {0 1 2 3} {
   if {[llength $captures] != 20} {
     error "lane $lane clock reaches [llength $captures] capture flops"
   }
-  set leaf [add_cell $capture_buffer lane${lane}_capture_clock $mux_x [expr {$mux_y + 2720}]]
+  set leaf [add_cell $capture_buffer lane${lane}_capture_clock_buffer $mux_x [expr {$mux_y + 2720}]]
   set leaf_net [odb::dbNet_create $block lane${lane}_capture_clock]
   [$leaf findITerm A] connect $lane_net
   [$leaf findITerm X] connect $leaf_net
@@ -168,7 +168,7 @@ foreach lane {0 1 2 3} {
     $iterm disconnect
     $iterm connect $leaf_net
   }
-  set branch [add_cell $clock_buffer lane${lane}_clock_branch $mux_x [expr {$mux_y + 2 * 2720}]]
+  set branch [add_cell $clock_buffer lane${lane}_clock_branch_buffer $mux_x [expr {$mux_y + 2 * 2720}]]
   set branch_net [odb::dbNet_create $block lane${lane}_clock_branch]
   [$branch findITerm A] connect $lane_net
   [$branch findITerm X] connect $branch_net
@@ -268,6 +268,14 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root
 foreach entry $shift_clocks {
   lassign $entry iterm region
   $iterm connect $tap_net($region)
+}
+
+# the builder moves each lane branch buffer towards its registers; back beside the mux it keeps the mux
+# load, and with it the capture clock, small
+foreach lane {0 1 2 3} {
+  set mux [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
+  lassign [centre $mux] mux_x mux_y
+  [$block findInst lane${lane}_clock_branch_buffer] setLocation [expr {int($mux_x)}] [expr {int($mux_y + 2 * 2720)}]
 }
 
 # height of each net of a built tree above the registers: 0 for a leaf net
@@ -375,7 +383,7 @@ for {set round 0} {$round < 3} {incr round} {
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $clock_buffer -net [get_nets [[[$tap findITerm A] getNet] getName]] \
         -load_pins [get_pins [$tap getName]/A] -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 2.72}]] \
-        -buffer_name core_clk_${region}_pad -net_name core_clk_${region}_pad
+        -buffer_name core_clk_${region}_pad_buffer -net_name core_clk_${region}_pad
       incr inserted
     }
   }
@@ -424,7 +432,7 @@ unset_case_analysis [get_ports scan_mode]
 
 # repair must leave the matched capture paths as they are
 set_dont_touch [get_nets {lane*_capture_clock lane*_data_*}]
-set_dont_touch [get_cells {lane*_capture_clock lane*_data_*}]
+set_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
 
 # timing repair at both corners, port budgets now counted from the built tree
 set ::clock_tree_built 1
@@ -432,12 +440,16 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+# scan shift paths are timed here at the functional period, so their setup may not stop hold repair
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# dont_touch cells are skipped by global_connect
+unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
 connect_supplies
 
 estimate_parasitics -placement

@@ -26,8 +26,20 @@ proc report_misses {file} {
   close $stream
 }
 
+# setup by clock group: the flow constraints leave scan_mode free, so the crossing bounds also see shift
+# paths at the functional period, which repair cannot meet and sign-off does not time
+proc clock_group_slack {} {
+  set worst 0.0
+  foreach group {core_clk lane0_clk lane1_clk lane2_clk lane3_clk asynchronous} {
+    foreach path [find_timing_paths -path_group $group -group_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+
 report_misses $report_dir/eco_before.txt
-set misses [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || \
+set misses [expr {[clock_group_slack] < 0 || [sta::worst_slack_cmd min] < 0 || \
   [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 
 # repair only what is missed: unchanged cells stay locked, touched nets are routed again
@@ -37,10 +49,12 @@ if {$misses} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  set_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0.02
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+  unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -76,7 +90,7 @@ if {$misses} {
   }
   global_route -end_incremental
   connect_supplies
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
   foreach corner $corners rules {max min} {
     extract_parasitics -ext_model_file $rc_rules.$rules.calibre

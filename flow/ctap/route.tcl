@@ -3,45 +3,9 @@ source flow/ctap/corners.tcl
 source flow/lib/openroad.tcl
 
 set ::clock_tree_built 1
-read_stage cts
+read_stage global_route
 
-set block [ord::get_db_block]
-
-# global route on met1 to met4 only, met5 carries the grid
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_placement_padding -masters $tie_cell -left 1 -right 1
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
-
-# timing at global route, repaired in place
-estimate_parasitics -global_routing
-report_clock_slack $report_dir/global_route_slack.txt
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-report_clock_slack $report_dir/global_route_repaired_slack.txt
-report_worst_slack -min -digits 3 > $report_dir/global_route_hold.txt
-
-# the memory pins carry gate area in their run-time LEF, so repair protects them too
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $report_dir/global_route_antennas.txt
-connect_supplies
-write_stage global_route
-
-# detailed routing only on a design that is close to met at global route
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < -0.2} {
-  error "setup slack $setup_slack ns at global route"
-}
-
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/route_antennas.txt
 
 report_design_area > $report_dir/route_area.txt

@@ -1,0 +1,38 @@
+source flow/ctap/setup.tcl
+source flow/ctap/corners.tcl
+source flow/lib/openroad.tcl
+
+set ::clock_tree_built 1
+read_stage cts
+
+set block [ord::get_db_block]
+
+# global route on met1 to met4 only, met5 carries the grid
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# timing at global route, repaired in place
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/global_route_slack.txt
+set_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_clock_slack $report_dir/global_route_repaired_slack.txt
+report_worst_slack -min -digits 3 > $report_dir/global_route_hold.txt
+
+# the memory pins carry gate area in their run-time LEF, so repair protects them too
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/global_route_antennas.txt
+unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+connect_supplies
+write_stage global_route

@@ -1,0 +1,70 @@
+source flow/ctap/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set view_dir $::env(VIEW_DIR)
+read_db $::env(VIEW_DB)
+
+# abstract and netlists, without a corner
+set corner $::env(VIEW_CORNER)
+if {$corner eq ""} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+  set physical {}
+  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+    set signal 0
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {!$signal} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $view_dir/$design.v
+  write_verilog -include_pwr_gnd $view_dir/$design.pg.v
+  exit
+}
+
+# extraction rules by corner, as sign-off takes them
+set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+
+# the platform LEF gives the cuts no resistance, so they take the kit's nominal LEF values
+set stream [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+set cut ""
+foreach line [split [read $stream] \n] {
+  if {[regexp {^LAYER (\S+)} $line -> layer]} {
+    set cut ""
+  }
+  if {[regexp {TYPE CUT} $line]} {
+    set cut $layer
+  }
+  if {$cut ne "" && [regexp {^\s*RESISTANCE ([\d.]+)} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+}
+close $stream
+
+# parasitics
+set spef $view_dir/${design}_$corner.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef
+if {[catch {exec grep -m1 -c {^\*D_NET} $spef}]} {
+  error "$spef holds no routed net"
+}
+
+# one corner in the session, or every view would get the slow corner's delays
+define_corners $corner
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+read_liberty $memory_lib
+read_spef $spef
+
+# the timing model would carry the input driver into every arc, so inputs stay undriven
+rename ::set_driving_cell ""
+proc ::set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $view_dir/${design}_func.sdc
+
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
