@@ -261,3 +261,47 @@ In shift mode both are 1: every lane root mux selects ``core_clk``, the raw inpu
 The raw input must be forced as well as the output, because the lane reset bits are scan flops that drive the raw inputs while patterns shift.
 Eight scan chains are inserted after synthesis.
 Chains 0 to 3 hold the flops of lane 0 to 3's clock domain and chains 4 to 7 those of the core domain, so no chain mixes functional clock domains.
+
+Floorplan
+---------
+
+The core is the synthesized cell area (384,456 um2) and the macro area (2,276,308 um2) over 0.46, at 3:1.
+That gives a core of 4,165.30 um by 1,384.48 um inside a die of 4,185.76 um by 1,407.20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, south to north
+     - Contents
+   * - south band, about 230 um
+     - per lane: capture group at its pins, aligner, FIFO, receiver, packer
+   * - bank 0 row, from y = 246.66 um
+     - four macros, one per lane, orientation N
+   * - middle channel
+     - bank 0 read registers, bank 1 write registers, core clock spine
+   * - bank 1 row, from y = 771.06 um
+     - four macros, one per lane, orientation N
+   * - north band
+     - bank 1 read registers, beat buffers, drain, storage-link pins
+
+A west region of 267 um holds the register port, event log, reset synchronizers and time-spine register.
+Each lane owns a column of 977.05 um with its two macros stacked at the column's west side.
+The macro rows are placed so that each macro's top edge lies 0.8 um above a multiple of 6.9 um, where the router reaches the macro pins without overflow.
+The placer is kept out of a 10 um halo round each macro, and soft blockages cover the channel between each lane's two banks.
+Each lane's 22 south pins form one group centred on its column, with the clock pin amid the data pins and the back-channel pin at the east end.
+The storage-link pins are centred on the north edge, and the west pins run south to north as scan, reset and clock, time bus and register port, with ``core_clk`` level with the middle channel.
+
+Signals route on met1 to met4.
+The grid has met1 rails and met4 and met5 straps, and met5 straps cross the macros to reach their met4 supply pins.
+
+Clock structure
+---------------
+
+``core_clk`` enters level with the middle channel and runs on a buffered spine along it to the block's centre.
+From there a trunk runs east and west to one tap for the west region and one for each lane column, and padding buffers bring every tap to the same delay.
+Below each tap the tree builder balances the column's registers and its four SRAM clock pins together.
+Each lane's root mux takes its shift input from its column's tap.
+
+Each lane clock passes its root mux.
+The 20 capture flops hang on one leaf buffer right after the mux, and the rest of the lane domain is a separate branch.
+Each data pin reaches its capture flop through an input buffer and a delay cell chosen to match the clock path, so each bit's pin-to-flop delay lies within 0.06 ns of the clock's at the slow corner after the tree.
