@@ -23,8 +23,9 @@ Figures name the commit of the design and the run that gave them.
 | lane clock setup at placement, ss, OCV | within 5% of the period | +0.73 ns, ideal clocks | 4012f39, `make place` | met |
 | shift mode setup and hold at placement, ss | met | setup +14.96 ns, hold +0.14 ns, ideal clocks, `ctap_shift.sdc` | 4012f39, placed database timed alone | met |
 | Outline | 3:1 at 46% starting utilization | core 4165.30 x 1384.48 um (3.009:1), 46.1% | 4012f39, `make check-floorplan` | met |
-| Clock insertion and skew | core 3.5 ns and 0.7 ns, lanes 3.0 ns | not yet built | | open |
-| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | not yet built | | open |
+| Clock insertion and skew, func | core 3.5 ns and 0.7 ns, lanes 3.0 ns | core 4.36 ns insertion, 0.75 ns skew at ss; lanes 2.38 to 3.27 ns (lane 3 over) | 391075d, `make clock-report` after the tree, estimated parasitics | open |
+| Clock insertion and skew, shift | core 3.5 ns and 0.7 ns over every flop | 6.79 ns insertion, 3.85 ns skew at ss | 391075d, `make clock-report` after the tree | open |
+| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | spread 0.001 ns, worst data offset 0.070 ns, all four lanes at both corners | 391075d, `make capture-budget` after the tree, estimated parasitics | met before routing |
 | Routed timing, DRC, LVS, IR drop | sign-off | not yet routed | | open |
 
 ## Building
