@@ -21,4 +21,5 @@ The capture budget, by contrast, holds at both corners on every lane:
    lane 2 PASS: ss_100C_1v60 spread 0.000 ns, worst difference 0.070 ns (0 bits over); ff_n40C_1v95 spread 0.000 ns, worst difference -0.042 ns (0 bits over)
 
 Not yet done: a shorter trunk with fewer, stronger buffers and no padding on the far taps, and lane placement kept in the columns so that each lane tree stays near its mux.
-Setup met at both corners after the tree's repair; hold repair left 48 endpoints at global route, which the ECO stage takes up.
+After the tree's repair the slack report lists no failing endpoint in the clock groups, while its total over all groups reads -3.12 ns, which was not traced before the session ended.
+At global route the asynchronous group (recovery at the reset synchronizer outputs) is 0.33 ns short on 59 endpoints, with no routing overflow on any layer.
