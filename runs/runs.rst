@@ -58,3 +58,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      -
      -
      - r02_stamp_latency.rst
+   * - clock tree and global route
+     - 391075d
+     - global route
+     - clock groups met, asynchronous -0.33 ns
+     - -5.36 ns (asynchronous)
+     - 48 endpoints left after the tree
+     - 0 on met1 to met4
+     - not routed
+     - 384,456 um2 synthesized
+     - r03_clock_tree.rst
