@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff; sign-off ``clocks``
-     - open
+     - open: after the tree, 4.36 ns insertion and 0.75 ns skew at ss
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -75,7 +75,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - In shift mode the core clock reaches lane 3's root mux 4.3 mm from its pin, over the insertion limit.
      - Each lane mux takes its shift input from its column's tap on the core tree.
      - clock report in shift mode at ss and ff over every core clock sink
-     - open
+     - open: after the tree, 6.79 ns insertion and 3.85 ns skew at ss in shift mode
    * - DR-11
      - low
      - The plan placed some SRAM address pins on the wrong edge.
