@@ -68,3 +68,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - not routed
      - 384,456 um2 synthesized
      - r03_clock_tree.rst
+   * - first route, before the ECO stage
+     - 391075d
+     - detailed route
+     - -3.14 ns (scan_in in func)
+     - -8.14 ns
+     - -0.060 ns at tt, 9 endpoints
+     - 0
+     - 0 routing violations, 85 antenna nets
+     - 384,456 um2 synthesized, 50% with taps and macros
+     - r04_first_route.rst

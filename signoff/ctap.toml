@@ -79,3 +79,8 @@ reason = "FIFO words are read only behind the synchronized Gray write pointer, s
 scheme = "qualified"
 from = ["regs.settings_bus"]
 reason = "lane settings are a held bus, loaded on the synchronized request of a four-phase handshake"
+
+# each lane's capture flops hang on their own leaf right after the root mux, matched to the data pins
+[[timing.offset]]
+name = ["lanes[*].lane_unit.aligner.capture*"]
+reason = "the 20 capture flops of a lane are clocked early on purpose, on one leaf after the root mux, so that each data bit's pin-to-flop delay matches the lane clock's; the rest of the lane domain sits at the lane tree's insertion"
