@@ -26,7 +26,10 @@ Figures name the commit of the design and the run that gave them.
 | Clock insertion and skew, func | core 3.5 ns and 0.7 ns, lanes 3.0 ns | core 4.36 ns insertion, 0.75 ns skew at ss; lanes 2.38 to 3.27 ns (lane 3 over) | 391075d, `make clock-report` after the tree, estimated parasitics | open |
 | Clock insertion and skew, shift | core 3.5 ns and 0.7 ns over every flop | 6.79 ns insertion, 3.85 ns skew at ss | 391075d, `make clock-report` after the tree | open |
 | Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | spread 0.001 ns, worst data offset 0.070 ns, all four lanes at both corners | 391075d, `make capture-budget` after the tree, estimated parasitics | met before routing |
-| Routed timing, DRC, LVS, IR drop | sign-off | not yet routed | | open |
+| Routing | no overflow, no violation, met1 to met4 | global route 0 overflow, detailed route 0 violations, 85 antenna nets before the ECO stage | 391075d, `make route` | open (antennas) |
+| Routed timing, ss and ff, both modes | setup and hold met | setup -3.14 ns (23 scan-input endpoints), hold -0.060 ns at tt (9 endpoints), before the ECO stage | 391075d, sign-off timing groups on the routed database | open |
+| Slew, capacitance, clock-pin slew | Liberty, SDC, 150 ps at tt | 2,226 slew and 163 capacitance misses at ss, clock-pin slew 781 ps at tt | 391075d, sign-off `electrical` and `clocks` | open |
+| DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not run | | open |
 
 ## Building
 
