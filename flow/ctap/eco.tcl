@@ -18,14 +18,6 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/eco_$corner.spef
 }
 
-proc report_misses {file} {
-  set stream [open $file w]
-  puts $stream [format "setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-  close $stream
-}
-
 # setup by clock group: the flow constraints leave scan_mode free, so the crossing bounds also see shift
 # paths at the functional period, which repair cannot meet and sign-off does not time
 proc clock_group_slack {} {
@@ -38,9 +30,20 @@ proc clock_group_slack {} {
   return $worst
 }
 
+proc report_misses {file} {
+  set stream [open $file w]
+  puts $stream [format "setup %.3f ns (clock groups %.3f ns), hold %.3f ns, slew %d, capacitance %d" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [clock_group_slack] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $stream "antenna violations [ant::antenna_violation_count]"
+  close $stream
+}
+
+check_antennas -report_file $report_dir/eco_antennas_before.txt
 report_misses $report_dir/eco_before.txt
+set antennas [ant::antenna_violation_count]
 set misses [expr {[clock_group_slack] < 0 || [sta::worst_slack_cmd min] < 0 || \
-  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || $antennas > 0}]
 
 # repair only what is missed: unchanged cells stay locked, touched nets are routed again
 if {$misses} {
@@ -55,6 +58,11 @@ if {$misses} {
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+
+  # the detailed router's long wires can break antenna rules that held at global route
+  if {$antennas > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -99,6 +107,7 @@ if {$misses} {
   }
 }
 
+check_antennas -report_file $report_dir/eco_antennas_after.txt
 report_misses $report_dir/eco_after.txt
 report_clock_slack $report_dir/eco_slack.txt
 write_stage eco
