@@ -5,7 +5,7 @@ It captures four source-synchronous camera lanes (20-bit words on forwarded cloc
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 The block is not signed off: the state of every target is in the table below and in `signoff/pending`.
 
-![placed ctap, detailed placement of commit 4012f39](runs/layout.png)
+![ctap after detailed routing, commit 391075d, before the ECO stage: the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ## Targets and results
 
