@@ -31,6 +31,10 @@ Figures name the commit of the design and the run that gave them.
 | Slew, capacitance, clock-pin slew | Liberty, SDC, 150 ps at tt | 2,226 slew and 163 capacitance misses at ss, clock-pin slew 781 ps at tt | 391075d, sign-off `electrical` and `clocks` | open |
 | DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not run | | open |
 
+The locked limits give a planned size of 72,000 cells, while the requirements plan about 36,000; the item stands in `signoff/pending` (`ctap_planned_cells`) and the size check is judged against the locked figure.
+Figures that involve the SRAM macros rest on their typical-only timing view and are estimates.
+Not yet done: a clock tree within its insertion and skew limits, the ECO stage's results, a full `make signoff` verdict (DRC, LVS, IR drop, equivalence, gate-level simulation), and the RTL freeze.
+
 ## Building
 
 The tools are those installed on the machine: OpenROAD, Yosys with `read_slang`, Verilator, Icarus, KLayout and the project's sign-off command `signoff`, which judges every check and is a tool this project needs.
