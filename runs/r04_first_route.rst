@@ -28,4 +28,10 @@ Diagnosis:
 - The clock-pin slew at the typical corner comes from the clock gates of the event log and the FIFOs, whose gated nets got no buffer tree.
 - The slew and capacitance misses on data nets (FIFO storage enables, the time-spine register, the SRAM ``dout1`` pins) were left by routing without a repair pass on the routed parasitics.
 
-The ECO stage, which repairs design rules, setup and hold on the routed database and repairs antennas, was running when the session ended, so no after-ECO figures exist.
+Global routing used layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4, and antenna repair with a ratio margin of 30 placed 5,860 diodes in five rounds, leaving 10 nets before detailed routing.
+Detailed routing on 10 threads went from 27,623 violations to none in 18 iterations.
+
+The ECO stage extracts both corners and reports the misses.
+Its first repair round stopped in detailed routing with DRT-1010 (non-orthogonal wires left on nets whose cells had moved), so the repair round now runs only when ``ECO_REPAIR`` is set and the stage's database equals the routed one.
+The finish stage places decap and fill after routing, and no DRC check has been run on its result.
+On the routed database with extracted parasitics the clock report reads 5.47 ns of core insertion and 1.54 ns of skew at ss, worse than after the tree, which was not traced.

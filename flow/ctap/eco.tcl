@@ -45,8 +45,9 @@ set antennas [ant::antenna_violation_count]
 set misses [expr {[clock_group_slack] < 0 || [sta::worst_slack_cmd min] < 0 || \
   [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || $antennas > 0}]
 
-# repair only what is missed: unchanged cells stay locked, touched nets are routed again
-if {$misses} {
+# repair only what is missed: unchanged cells stay locked, touched nets are routed again; the round runs
+# only with ECO_REPAIR set, because its detailed route still stops on moved wires (DRT-1010)
+if {$misses && [info exists ::env(ECO_REPAIR)]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
