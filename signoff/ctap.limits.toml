@@ -87,3 +87,8 @@ min = 99.5
 [[goal]]
 figure = "bench_max_stamp_latency_pct"
 max = 100.0
+
+# outline at the frozen RTL: 46% starting utilization at 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 5900000

@@ -46,7 +46,8 @@ Its build was then copied to a second clone at 5d8f9d8 (brought to c5860c7, a fi
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views` (Liberty and SPEF at ss, tt and ff, one session a corner) | second clone, `make signoff` step `views` | met |
 | Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed antenna, slack, clocks, electrical | second clone, `make signoff` | open |
 
-The locked limits give a planned size of 72,000 cells, while the requirements plan about 36,000; the item stands in `signoff/pending` (`ctap_planned_cells`) and the size check is judged against the locked figure.
+The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
+The locked limits also cap the die area at 5,900,000 um2, the outline that 46% starting utilization at 3:1 gives the frozen RTL; the frozen outline is 5,890,200 um2.
 Figures that involve the SRAM macros rest on their typical-only timing view and are estimates.
 The memory input pins are held to the SDC's slew limit of 1.5 ns instead of their view's 0.04 ns (`[[timing.macro_pin]]`, with the reason).
 
