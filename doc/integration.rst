@@ -1,43 +1,579 @@
 CTAP integration notes
 ======================
 
-``ctap`` is delivered as a hard block with its GDS, LEF, Liberty views for the slow, typical and fast corners, the netlist, parasitics and the constraints of both modes.
-The block is placed between the analog front end on its south side and the storage fabric on its north side.
+``ctap`` is a hard block of 4,185.76 um by 1,407.20 um that sits between the analog front end on its south side and the storage fabric on its north side.
+It has one supply pair, one functional mode and one scan shift mode, and it is handed over as the views that ``make views`` writes from the final routed database.
 
-Supplies
---------
+The figures below come from the clean run at commit 5d8f9d8 (runs/r08).
+Tables marked "views" hold figures that ``make views`` computed on that run's final database, and the others come from that run's reports and sign-off.
+The block is not signed off, and the open items are named where they touch the parent.
 
-The block has one supply pair, ``VPWR`` and ``VGND``, on met5 straps that run across the whole block, macros included.
-The parent grid connects to these straps.
-The SRAM macros take their supply on met4 through the block's own met5 straps.
-The static drop limit of 3% per rail is the block's share, measured with the supply fed at its met5 straps.
+Views
+-----
 
-Routing
--------
+.. list-table::
+   :header-rows: 1
 
-Signals inside the block use met1 to met4.
-The parent may route over the block on met5 only, between the block's supply straps.
+   * - File
+     - Content
+   * - ``ctap.gds``
+     - layout with the standard cells and the SRAM macros
+   * - ``ctap.lef``
+     - abstract, with signal pins on met2 and met3, supply pins on met5 and every layer obstructed
+   * - ``ctap.v``, ``ctap.pg.v``
+     - netlist without and with supply connections
+   * - ``ctap_ss_100C_1v60.lib``, ``ctap_tt_025C_1v80.lib``, ``ctap_ff_n40C_1v95.lib``
+     - timing model of each corner, made with the functional SDC of that corner
+   * - ``ctap_ss_100C_1v60.spef`` and the other two corners
+     - parasitics extracted with the kit's rules of each corner
+   * - ``ctap_func_ss_100C_1v60.sdc``, ``ctap_shift_ss_100C_1v60.sdc`` and the other corners
+     - constraints of each mode at each corner, in plain SDC
+   * - ``ctap_capture_budget.txt``
+     - capture budget of every lane at ss and ff
+   * - ``ctap_scan_chains.txt``
+     - every scan flop in chain order
 
-Pins
-----
+The block's own constraints count the core clock's port budgets from the mean arrival of ``core_clk`` at the block's registers, which is found when the constraints are read.
+The hand-off SDCs carry that arrival as a number, so each SDC holds for one corner, and only with the ``sky130_fd_sc_hd__buf_4`` driver that it puts on ``core_clk``.
+``make views`` reads every hand-off SDC in a fresh OpenSTA session with the cell Liberty, the kit's SRAM Liberty, the netlist and the SPEF of its corner.
+It fails unless the setup and hold slack of every port, rise and fall, equals that of the block's own constraints within 0.2 ps.
+On the clean run's database all 380 signal ports matched in both modes at all three corners, with a largest difference of 0.1 ps from the rounding of the SDC's numbers (views).
 
-The lane pins of lane ``N`` lie in one group on the south edge, centred on that lane's column, with ``laneN_clk`` in the middle of the data pins and ``laneN_bc`` at the east end of the group.
-Each lane's capture flops are placed next to its pins, so the front end must route each lane's clock and data to the block edge with matched lengths.
-The storage-link pins are centred on the north edge.
-The clock, reset, time bus, register port and scan pins are on the west edge, with ``core_clk`` level with the channel between the two rows of macros.
+.. list-table:: Mean arrival of ``core_clk`` in the hand-off SDCs (views)
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Mode
+     - Corner
+     - Reference register clock pin
+     - Late, ns
+     - Early, ns
+   * - func
+     - ss
+     - ``lanes[1].lane_unit.packer.word_errors[5]$_DFFE_PN0P_/CLK``
+     - 3.4201
+     - 3.0944
+   * - func
+     - tt
+     - ``lanes[1].lane_unit.packer.held_half[14]$_DFFE_PP_/CLK``
+     - 1.9446
+     - 1.7594
+   * - func
+     - ff
+     - ``lanes[3].lane_unit.packer.bank0_write_data[25]$_DFF_P_/CLK``
+     - 1.2775
+     - 1.1558
+   * - shift
+     - ss
+     - ``lanes[2].lane_unit.packer.stamp[62]$_DFFE_PP_/CLK``
+     - 3.7007
+     - 3.3483
+   * - shift
+     - tt
+     - ``lanes[3].lane_unit.packer.arrival_stamps[0][22]$_DFFE_PP_/CLK``
+     - 2.0857
+     - 1.8871
+   * - shift
+     - ff
+     - ``drain.st_data[118]$_DFFE_PP_/CLK``
+     - 1.3674
+     - 1.2372
 
-``core_clk`` is balanced inside the block to one insertion delay for every sink, and the port budgets count from the mean arrival at the block's port registers.
-The parent clock tree must treat the block's ``core_clk`` pin as a sink with that insertion delay, which the Liberty view gives.
-The lane clocks are forwarded clocks and are not balanced against anything outside the block.
-``core_rst_n`` is asynchronous and must stay low for at least 4 core cycles.
+An input delay adds the late arrival to its ``-max`` value and the early arrival to its ``-min`` value, and an output delay subtracts them.
+
+Clocks
+------
+
+``core_clk`` enters on the west edge and is balanced inside the block to one insertion for every register and SRAM clock pin.
+The parent's tree must treat the ``core_clk`` pin as a sink with the insertion that the Liberty views give.
+The lane clocks are forwarded with their data and are not balanced against anything outside the block.
+
+.. list-table:: Clock tree path in the Liberty views, rising edge, functional mode (views)
+   :header-rows: 1
+
+   * - Clock
+     - ss min, ns
+     - ss max, ns
+     - tt min, ns
+     - tt max, ns
+     - ff min, ns
+     - ff max, ns
+   * - ``core_clk``
+     - 2.746
+     - 3.522
+     - 1.541
+     - 2.019
+     - 1.012
+     - 1.325
+   * - ``lane0_clk``
+     - 0.815
+     - 2.209
+     - 0.429
+     - 1.201
+     - 0.285
+     - 0.791
+   * - ``lane1_clk``
+     - 1.020
+     - 2.396
+     - 0.536
+     - 1.295
+     - 0.350
+     - 0.849
+   * - ``lane2_clk``
+     - 1.096
+     - 2.453
+     - 0.588
+     - 1.328
+     - 0.382
+     - 0.864
+   * - ``lane3_clk``
+     - 1.123
+     - 2.459
+     - 0.587
+     - 1.324
+     - 0.381
+     - 0.865
+
+The Liberty views take the clock pins undriven.
+The clock report measures from the port with its ``buf_4`` driver over every register and SRAM clock pin, with late arrivals at ss and early arrivals at ff, both derated by 5%.
+The clean run's clock report did not cover tt.
+
+.. list-table:: Insertion at the clock pins (clean run, clock report)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock
+     - Sinks
+     - Earliest, ns
+     - Latest, ns
+     - Mean, ns
+     - Skew, ns
+   * - func
+     - ss
+     - ``core_clk``
+     - 7,236
+     - 2.899
+     - 3.782
+     - 3.419
+     - 0.883
+   * - func
+     - ss
+     - ``lane0_clk`` to ``lane3_clk``
+     - 873 each
+     - 0.901 to 1.222
+     - 2.362 to 2.624
+     - 2.206 to 2.472
+     - 1.402 to 1.461
+   * - func
+     - ff
+     - ``core_clk``
+     - 7,236
+     - 0.987
+     - 1.284
+     - 1.156
+     - 0.297
+   * - func
+     - ff
+     - ``lane0_clk`` to ``lane3_clk``
+     - 873 each
+     - 0.282 to 0.375
+     - 0.763 to 0.834
+     - 0.716 to 0.799
+     - 0.458 to 0.481
+   * - shift
+     - ss
+     - ``core_clk``
+     - 10,728
+     - 2.806
+     - 4.722
+     - 3.700
+     - 1.916
+   * - shift
+     - ff
+     - ``core_clk``
+     - 10,728
+     - 0.911
+     - 1.534
+     - 1.236
+     - 0.623
+
+The core clock misses its limits of 3.5 ns insertion and 0.7 ns skew at ss in both modes, which is an open item of the block.
+The lane figures include the 20 capture flops of each lane, which hang on their own leaf right after the lane's root mux and are clocked early on purpose.
+In shift mode the four lane domains are clocked by ``core_clk`` through the lane root muxes.
+
+Port timing
+-----------
+
+The block times its core-clock ports against the mean arrival above, and its lane data against the lane clock at the pin.
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Delay
+     - Counted from
+   * - ``time_bus``
+     - func
+     - input, 4.8 ns max, 0 min
+     - mean arrival of ``core_clk``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - func
+     - input, 6.0 ns max, 0 min
+     - mean arrival of ``core_clk``
+   * - ``reg_ack``, ``reg_rdata``
+     - func
+     - output, 6.0 ns max, 0 min
+     - mean arrival of ``core_clk``
+   * - ``st_ready``
+     - func
+     - input, 6.0 ns max, 0 min
+     - mean arrival of ``core_clk``
+   * - ``st_valid``, ``st_data``, ``st_lane``, ``st_restart``
+     - func
+     - output, 5.4 ns max, 0 min
+     - mean arrival of ``core_clk``
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 6.0 ns max, 0 min
+     - mean arrival of ``core_clk``
+   * - ``laneN_data``
+     - func
+     - input, 10.9 ns max, 1.6 ns min
+     - ``laneN_clk`` at its pin
+   * - ``core_rst_n``, ``laneN_bc``
+     - func
+     - 12.0 ns to their synchronizers, no hold
+     -
+   * - every data port
+     - shift
+     - 8.0 ns max, 0 min
+     - mean arrival of ``core_clk``
+
+.. list-table:: Worst port slack, functional mode (views)
+   :header-rows: 1
+
+   * - Ports
+     - ss setup, ns
+     - ss hold, ns
+     - tt setup, ns
+     - tt hold, ns
+     - ff setup, ns
+     - ff hold, ns
+   * - ``time_bus``
+     - 4.680
+     - 0.422
+     - 5.814
+     - 0.122
+     - 6.225
+     - 0.082
+   * - register port inputs
+     - 1.571
+     - 0.443
+     - 3.554
+     - 0.134
+     - 4.395
+     - 0.089
+   * - ``reg_ack``, ``reg_rdata``
+     - 3.666
+     - 1.085
+     - 4.591
+     - 0.528
+     - 4.996
+     - 0.311
+   * - ``st_ready``
+     - 0.607
+     - 1.368
+     - 3.127
+     - 0.550
+     - 4.117
+     - 0.303
+   * - storage-link outputs
+     - 4.910
+     - 0.860
+     - 5.581
+     - 0.434
+     - 5.837
+     - 0.266
+   * - ``scan_in``
+     - -0.577
+     - 1.007
+     - 2.422
+     - 0.447
+     - 3.686
+     - 0.284
+   * - ``lane0_data`` to ``lane3_data``
+     - 0.324
+     - 1.373
+     - 0.842
+     - 1.450
+     - 0.979
+     - 1.479
+
+The negative slack on ``scan_in`` at ss is the open setup item of the block (``scan_in[1]`` to a lane 1 FIFO entry, against the 12 ns crossing bound).
+``reg_wdata[31:24]`` reach no register.
+``scan_out`` is held at 0 in functional mode, so it has no timed path there.
+In shift mode every data port meets its budget with at least 25.3 ns of setup slack, and the worst hold slack is 0.607 ns at ss, 0.249 ns at tt and 0.163 ns at ff (views).
+
+Lane pins and the front end
+---------------------------
+
+Each lane's 22 pins form one group on the south edge, on met2, 0.14 um wide at a pitch of 1.84 um.
+From west to east a group holds ``laneN_data[0]`` to ``laneN_data[9]``, ``laneN_clk``, ``laneN_data[10]`` to ``laneN_data[19]`` and ``laneN_bc``.
+
+.. list-table:: Lane pin groups, pin centres from the west edge
+   :header-rows: 1
+
+   * - Lane
+     - First data pin, um
+     - Clock pin, um
+     - Last data pin, um
+     - Back-channel pin, um
+   * - 0
+     - 736.23
+     - 754.63
+     - 773.03
+     - 774.87
+   * - 1
+     - 1713.27
+     - 1731.67
+     - 1750.07
+     - 1751.91
+   * - 2
+     - 2690.31
+     - 2708.71
+     - 2727.11
+     - 2728.95
+   * - 3
+     - 3667.35
+     - 3685.75
+     - 3704.15
+     - 3705.99
+
+The specification's window applies at these pins, where each data bit must be valid from 1.6 ns before to 1.6 ns after the rising edge of its lane clock.
+Inside the block each bit's pin-to-flop delay is matched to its clock's pin-to-flop insertion, so the front end must deliver clock and data to the pins matched as well.
+The lane data slack above is what the block leaves of the window.
+At ss the front end may therefore let a data bit arrive up to 0.32 ns later or 1.37 ns earlier against its clock than the window allows, and at ff 0.98 ns later or 1.48 ns earlier.
+
+.. list-table:: Capture budget, pin-to-flop delay of data less that of the clock (views)
+   :header-rows: 1
+
+   * - Lane
+     - ss clock spread, ns
+     - ss worst difference, ns
+     - ff clock spread, ns
+     - ff worst difference, ns
+   * - 0
+     - 0.002
+     - 0.144
+     - 0.002
+     - -0.079
+   * - 1
+     - 0.004
+     - 0.348
+     - 0.002
+     - 0.077
+   * - 2
+     - 0.002
+     - 0.305
+     - 0.002
+     - 0.057
+   * - 3
+     - 0.004
+     - 0.197
+     - 0.002
+     - 0.037
+
+The limits are 0.25 ns of clock spread over the 20 capture flops and 0.5 ns of difference for every bit, at ss and ff.
+The capture budget was not measured at tt.
+
+Other pins
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Extent, um
+   * - ``st_valid``, ``st_ready``, ``st_data``, ``st_lane``, ``st_restart``
+     - north
+     - met2
+     - x from 1,971.26 to 2,214.28, above the drain
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - met3
+     - y from 665.23 to 711.77
+   * - ``core_rst_n``
+     - west
+     - met3
+     - y from 714.19 to 714.49
+   * - ``core_clk``
+     - west
+     - met3
+     - y from 716.91 to 717.21, level with the channel between the macro rows
+   * - ``time_bus``
+     - west
+     - met3
+     - y from 719.63 to 891.29
+   * - register port
+     - west
+     - met3
+     - y from 893.71 to 1,095.29
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, ``VPWR`` and ``VGND``, and its pins are met5 straps that run east to west across the whole block, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, um
+     - Pitch of one net, um
+     - Use
+   * - met1
+     - east to west
+     - 0.48
+     - cell rows
+     - rails
+   * - met4
+     - north to south
+     - 1.6
+     - 27.6
+     - straps over the cells, joined to the rails and to met5
+   * - met5
+     - east to west
+     - 1.6
+     - 27.2
+     - supply pins, 50 of ``VPWR`` and 51 of ``VGND``, from x = 10.12 um to 4,175.42 um
+
+The SRAM macros take their supply on their met4 pins through the met5 straps that cross them.
+The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 130.4 mW at tt, of which the sign-off puts 76.7 mW in the SRAM macros.
+That analysis held every point of every met5 pin shape at the supply, since no feed is given for the block.
+The drop of the parent's grid up to the straps adds to it, and the two together must stay within the 3% per rail.
+A feed at the strap ends alone was not analysed.
+By hand, a strap of 4,165 um at 0.0285 ohm a square has about 74 ohm, and with the block's current shared evenly over 50 straps and fed at both ends, the middle of a strap would lie about 13 mV (0.7%) below its ends.
+
+Routing over the block
+----------------------
+
+Signals inside the block use met1 to met4, and met5 carries only the supply straps.
+The abstract obstructs every layer from li1 to met5 over the whole outline, so the parent routes nothing over the block and reaches its pins at the edges.
+Between its straps met5 holds no shape of the block, but the abstract does not open those gaps, and no abstract that opens them was made.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Minimum length
+     - Release
+   * - ``core_rst_n``
+     - asynchronous, low
+     - 4 cycles of ``core_clk``
+     - through a two-stage synchronizer in the core domain and in each lane domain
+   * - lane reset, a bit of ``CONTROL`` for each lane
+     - asynchronous on both sides of the lane
+     - 4 cycles of ``core_clk``
+     - on each side's own clock through its synchronizer
+
+The core side samples its first register request at the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
+A lane side leaves reset on the third rising edge of its lane clock, so a lane whose clock is stopped stays in reset and shows so in ``STATUS``.
+``core_rst_n`` is timed only as a bounded path of 12.0 ns to its synchronizers, without a hold check.
+In shift mode ``scan_mode`` holds every reset synchronizer inactive, so ``core_rst_n`` resets nothing there.
+The behaviour at the ports around each reset is given in the interface document (CTAP interface, Resets).
 
 Test
 ----
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1 and ``core_clk`` carries the 25 MHz scan clock to every flop, the lane domains included.
-The eight chains run from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 3 hold lane 0 to 3's flops, and chains 4 to 7 the core domain.
-The chain order is given in the chain report of the build.
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and ``core_clk`` carries a 25 MHz scan clock to every flop, the lane domains included, and every clock gate is open.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is the last flop of the chain gated by ``scan_en``.
+Every link goes from a flop's ``Q`` to the next flop's scan input without inversion.
+``ctap_scan_chains.txt`` lists every flop with its chain and its order, order 0 being the flop next to ``scan_in``.
+
+.. list-table:: Scan chains (clean run, chain report)
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+     - First flop
+     - Last flop
+   * - 0
+     - ``lane0_clk``
+     - 873
+     - ``lanes[0].lane_unit.fifo.storage[20].entry[6]$_DFF_P_``
+     - ``lanes[0].lane_unit.fifo.storage[20].entry[5]$_DFF_P_``
+   * - 1
+     - ``lane1_clk``
+     - 873
+     - ``lanes[1].lane_unit.fifo.storage[16].entry[5]$_DFF_P_``
+     - ``lanes[1].lane_unit.fifo.storage[29].entry[3]$_DFF_P_``
+   * - 2
+     - ``lane2_clk``
+     - 873
+     - ``lanes[2].lane_unit.fifo.storage[8].entry[12]$_DFF_P_``
+     - ``lanes[2].lane_unit.aligner.heartbeat$_DFF_PN0_``
+   * - 3
+     - ``lane3_clk``
+     - 873
+     - ``lanes[3].lane_unit.fifo.storage[1].entry[7]$_DFF_P_``
+     - ``lanes[3].lane_unit.lane_reset_sync.stage2$_DFF_PN0_``
+   * - 4
+     - ``core_clk``
+     - 1,793
+     - ``lanes[0].lane_unit.packer.arrival_stamps[2][5]$_DFFE_PP_``
+     - ``event_log.storage[4].entry[67]$_DFF_P_``
+   * - 5
+     - ``core_clk``
+     - 1,821
+     - ``lanes[0].lane_unit.fifo.head_entry[6]$_DFFE_PP_``
+     - ``event_log.storage[13].entry[20]$_DFF_P_``
+   * - 6
+     - ``core_clk``
+     - 1,808
+     - ``lanes[1].lane_unit.fifo.visible_binary[0]$_DFFE_PN0P_``
+     - ``lanes[0].lane_unit.bc_rx.bit_count[2]$_DFFE_PN0P_``
+   * - 7
+     - ``core_clk``
+     - 1,798
+     - ``lanes[2].lane_unit.fifo.read_binary[3]$_DFFE_PN0P_``
+     - ``drain.st_data[66]$_DFFE_PP_``
+
+The chains hold all 10,712 flops, and the SRAM macros are in none of them.
+The scan shift simulation flushed all eight chains on the clean run's final database.
+Only shift is constrained.
+A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, has no SDC of its own and was not timed.
+
+SRAM typical-only model
+-----------------------
+
+The SRAM macro has a Liberty view only for the typical corner (1.8 V, 25 C).
+At ss and ff the block times each macro with that view, derated by 10% instead of 5%, so the figures below are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - How it rests on the typical view
+   * - setup and hold of the paths from ``dout1`` to the read registers, and into ``din0``, ``addr0``, ``addr1``, ``csb0`` and ``csb1``
+     - macro arcs of the typical corner at every corner
+   * - clock insertion and skew of ``core_clk``
+     - the macro clock pins are sinks, loaded with their typical pin capacitance
+   * - slew at the macro input pins
+     - held to the SDC's 1.5 ns instead of the view's 0.04 ns, beyond which the view's tables are extrapolated
+   * - power and static IR drop
+     - the macro power is what the view and the sign-off's per-macro figure give
+   * - Liberty views of the block at ss and ff
+     - internal paths through the macros use the typical arcs
+
+No port path passes through a macro, and the macros' clock pins are not among the registers whose mean sets the port budgets.
+The port slacks and the hand-off SDCs' numbers therefore rest on the typical view only through the load that the macro clock pins put on the core clock tree, and the capture budget does not rest on it at all.

@@ -125,14 +125,15 @@ All ports are single-ended CMOS signals of the core supply.
      - First beat of a lane after that lane's reset
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_out`` is 0.
-Every output is driven from a register of ``core_clk``.
+Every output except ``scan_out`` is driven from a register of ``core_clk``.
+In the RTL ``scan_out`` is tied to 0, and in the netlist each ``scan_out[k]`` is the last flop of chain ``k`` gated by ``scan_en``.
 
 Resets
 ------
 
 ``core_rst_n`` asserts asynchronously and must be held low for at least 4 cycles of ``core_clk``.
 Every register of the block is cleared while it is low, including the lane side of every lane, whether or not its lane clock runs.
-The core side leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
+The core side leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises, which is the first edge at which it samples ``reg_req``.
 The lane side of a lane leaves reset on the third rising edge of its lane clock after ``core_rst_n`` rises.
 
 A lane reset is held by writing 1 to its bit in ``CONTROL`` and released by writing 0.
@@ -141,11 +142,17 @@ While the bit is 1, the lane's capture and aligner, both sides of its FIFO, its 
 The lane side enters reset at once, even with a stopped lane clock, and leaves it on the third rising edge of its own lane clock after the bit clears.
 ``STATUS`` shows the lane side in reset until its reset synchronizer releases, after the second rising edge of the lane clock and at most 3 core cycles after the third.
 Other lanes, the drain, the event log and the registers are not affected, and the lane's settings in ``LANE_CONFIG`` are kept and sent again to the lane side when it leaves reset.
+Until they arrive, the lane side runs with the reset values, a match count of 4 and a miss count of 2.
+The lane's events that are already in the log stay there, and events still waiting in its receiver are lost.
 
 No port accepts a transfer while the logic behind it is in reset.
 While the core side is in reset, ``reg_ack`` and ``st_valid`` stay 0 and requests are ignored.
+``core_rst_n`` clears ``reg_ack`` and ``st_valid`` at once, so a request in progress gets no acknowledge and a beat on offer is withdrawn and lost.
+A request that is still held when the core side leaves reset is taken as a new request, first sampled at the third edge.
 Lane words that arrive while a lane is in reset are discarded.
-A beat of a lane that the drain already holds in its output stage when that lane's reset is applied is still delivered, because ``st_valid`` is never withdrawn.
+A lane reset takes effect at the edge at which the ``CONTROL`` write takes effect.
+A beat of that lane that the drain has taken by that edge, into its output register or its skid buffer, is still delivered, because ``st_valid`` is never withdrawn.
+The lane's stream is cut where it stands, without an abort record, and the words in its FIFO, banks and beat buffer are discarded.
 Every beat that follows belongs to the new stream.
 The first beat of a lane after a lane reset or after ``core_rst_n`` carries ``st_restart`` at 1.
 
@@ -397,6 +404,7 @@ Back-to-back requests therefore take four cycles each.
 A write takes effect at edge ``t + 2``.
 A read returns the register's value in the cycle from edge ``t + 1`` to edge ``t + 2``, before any effect of that cycle.
 Unused addresses read 0 and ignore writes, and writes to read-only registers are ignored.
+Bits that a register does not define read 0 and ignore writes, and no register uses ``reg_wdata[31:24]``.
 
 Register map
 ~~~~~~~~~~~~
@@ -422,7 +430,7 @@ Register map
    * - 0x02
      - ``STATUS``
      - RO
-     - see below
+     - 0x0000_2222
      - four bits a lane at bits ``4N+3:4N``: bit 0 locked, bit 1 lane side in reset, bit 2 lane clock running, bit 3 zero
    * - 0x03
      - ``CLOCK_TIMEOUT``
@@ -472,6 +480,7 @@ Register map
 
 The lane counters clear on ``core_rst_n`` and on that lane's reset.
 ``STATUS`` locked reads 1 only while the lane is locked, its clock is running and its lane side is out of reset.
+After ``core_rst_n`` every lane reads 2 (lane side in reset) until its lane side has left reset, which needs its lane clock to run.
 
 ``EVENT_DATA2`` holds:
 
@@ -496,6 +505,8 @@ The lane counters clear on ``core_rst_n`` and on that lane's reset.
      - 1 when the entry exists
 
 Reading ``EVENT_DATA2`` with an empty log returns 0 and changes nothing.
+The oldest entry changes only when ``EVENT_DATA2`` is read or when an event enters an empty log.
+Once ``EVENT_STATUS`` shows at least one entry, reads of ``EVENT_DATA0``, ``EVENT_DATA1`` and ``EVENT_DATA2`` in that order therefore return one whole entry, whatever the arbiter writes between them.
 ``EVENT_DATA0`` and ``EVENT_DATA1`` read 0 with an empty log.
 An event written in the same cycle as a read of ``EVENT_DATA2`` is kept, and ``EVENT_STATUS`` counts both changes.
 
@@ -505,22 +516,40 @@ The reset value 1589 gives 2 Mbit/s.
 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~
 
+The register port takes one request at a time, so requests meet only the block's own activity.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - a counter read in the cycle of an increment
-     - the read returns the value before the increment
+   * - a counter or status read in the cycle of a change
+     - the read returns the value before the change
+   * - ``LANE_CONFIG`` read while its value is on the way to the lane
+     - the read returns the last written value
    * - ``LANE_CONFIG`` written twice before the first value reaches the lane
      - the lane applies the second value, and may apply the first before it
+   * - ``LANE_CONFIG`` written while the lane clock is stopped or the lane side is in reset
+     - the lane applies the value once its lane side runs
+   * - ``CONTROL`` sets a lane reset while a ``LANE_CONFIG`` value is on the way
+     - the transfer starts again when the lane side leaves reset, and the lane runs with the reset values until it arrives
    * - ``CONTROL`` clears a lane reset while a ``LANE_CONFIG`` write is pending
      - the lane applies the value after it leaves reset
+   * - ``CLOCK_TIMEOUT`` written while a lane clock is quiet
+     - the new value applies from edge ``t + 2``, and a value not above the count reached by then takes the clock as stopped at edge ``t + 3``
+   * - ``BC_CONFIG`` written while a frame is being received
+     - the receivers use the new rate step and shifts from edge ``t + 2``, inside that frame too
    * - a lane reset during traffic
-     - the lane's stream ends where it stands, and its next beat carries ``st_restart``
+     - beats the drain has taken are delivered, the rest of the lane's stream is discarded without an abort record, and its next beat carries ``st_restart``
+   * - a lane reset while the lane has events waiting
+     - the waiting events are lost, and the lane's entries in the log are kept
+   * - ``core_rst_n`` during a register request
+     - no acknowledge, and a request still held when the reset ends is taken as a new one
+   * - ``core_rst_n`` while ``st_valid`` is 1
+     - ``st_valid`` falls at once and the beat is lost
    * - events of several lanes in one cycle
      - taken round-robin, one a cycle
-   * - a log read while the log is full
+   * - a read of ``EVENT_DATA2`` while the log is full
      - an event arriving in that cycle is dropped, later ones find room
-   * - a log read while the log is being written
-     - both take effect, and the written event is not the one read unless the log was empty, in which case the read returns 0
+   * - a read of ``EVENT_DATA2`` in the cycle an event is written
+     - both take effect, and the read returns the oldest entry, or 0 if the log was empty, never the event being written

@@ -6,7 +6,8 @@ REPORT_MODES := func shift
 # extracted parasitics per corner, else estimates from placement
 SPEF_SLOW ?=
 SPEF_FAST ?=
-spef_of = $(if $(findstring ss_,$(1)),$(SPEF_SLOW),$(SPEF_FAST))
+SPEF_TYPICAL ?=
+spef_of = $(if $(findstring ss_,$(1)),$(SPEF_SLOW),$(if $(findstring tt_,$(1)),$(SPEF_TYPICAL),$(SPEF_FAST)))
 
 # one openroad session: environment, script, measurement file
 measure = rm -f $(3); CHECK_DB=$(DB) CHECK_KIT=$(KIT) CHECK_THREADS=$(REPORT_THREADS) CHECK_OUT=$(3) $(1) \
@@ -23,7 +24,8 @@ $(REPORTS)/capture_budget/%.txt: FORCE
 
 # clock insertion and skew, one session a mode and corner
 clock-report: DB ?= $(BUILD)/final.odb
-clock-report: $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/clocks/$(mode)_$(corner).txt))
+clock-report: $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS)/clocks/$(mode)_$(corner).txt)) \
+    $(REPORTS)/clocks/func_tt_025C_1v80.txt
 	$(PYTHON) scripts/clock_report.py $^ --output $(REPORTS)/clocks.txt
 
 $(REPORTS)/clocks/%.txt: FORCE

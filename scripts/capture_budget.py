@@ -23,7 +23,7 @@ def read_corner(path):
                 corner["end"] = True
             elif fields[0] == "corner" and len(fields) == 3 and fields[2] in SIDES:
                 corner["name"], corner["side"] = fields[1], fields[2]
-            elif fields[0] in ("database", "parasitics") and len(fields) > 1:
+            elif fields[0] in ("database", "parasitics", "constraints") and len(fields) > 1:
                 corner[fields[0]] = " ".join(fields[1:])
             elif fields[0] == "clock_tree_leaves" and len(fields) == 2:
                 corner["tree_leaves"] = int(fields[1])
@@ -34,7 +34,7 @@ def read_corner(path):
                 corner["flops"][(lane, bit)] = (fields[3], fields[4], float(fields[5]), float(fields[6]))
             else:
                 raise ValueError(f"{path}:{number}: unreadable line: {line.strip()}")
-    for key in ("end", "name", "side", "database", "parasitics", "tree_leaves"):
+    for key in ("end", "name", "side", "database", "parasitics", "constraints", "tree_leaves"):
         if key not in corner:
             raise ValueError(f"{path}: no {key} line")
     expected = {(lane, bit) for lane in range(LANES) for bit in range(BITS)}
@@ -80,7 +80,8 @@ def main():
             over = [bit for bit in range(BITS) if abs(mismatches[bit]) > MATCH_LIMIT_NS]
             worst = max(mismatches, key=abs)
 
-            lines.append(f"lane {lane} at {corner['name']}, {SIDES[corner['side']]}, parasitics {corner['parasitics']}")
+            lines.append(f"lane {lane} at {corner['name']}, {SIDES[corner['side']]}, parasitics {corner['parasitics']}, "
+                         f"constraints {corner['constraints']}")
             lines.append(f"{'bit':>3}  {'capture flop':<48} {'data_ns':>8} {'clock_ns':>9} {'diff_ns':>8}")
             for bit, (port, flop, data, clock) in enumerate(rows):
                 mark = "" if abs(data - clock) <= MATCH_LIMIT_NS else "  over"

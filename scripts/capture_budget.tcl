@@ -12,6 +12,7 @@ set stream [open $::env(CHECK_OUT) w]
 puts $stream "corner $corner $side"
 puts $stream "database $database"
 puts $stream "parasitics $parasitics"
+puts $stream "constraints $sdc"
 puts $stream "clock_tree_leaves $clock_tree_leaves"
 
 foreach inst [$block getInsts] {

@@ -9,13 +9,15 @@ LANE_INSERTION_NS = 3.0
 CORE_INSERTION_NS = 3.5
 CORE_SKEW_NS = 0.7
 PORT_SPREAD_NS = 0.2
+CLOCK_SLEW_NS = 0.150
+SLEW_CORNER = "tt_025C_1v80"
 MODES = ["func", "shift"]
 CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
 SIDES = {"max": "late", "min": "early"}
 
 
 def read_session(path):
-    session = {"clocks": [], "sinks": {}, "unclocked": [], "port_registers": []}
+    session = {"clocks": [], "sinks": {}, "unclocked": [], "port_registers": [], "slews": {}}
     with open(path) as stream:
         for number, line in enumerate(stream, start=1):
             fields = line.split()
@@ -37,6 +39,8 @@ def read_session(path):
                 session["clocks"].append(fields[1])
             elif fields[0] == "sink" and len(fields) == 5:
                 session["sinks"].setdefault(fields[1], {})[fields[3]] = (fields[2], float(fields[4]))
+            elif fields[0] == "slew" and len(fields) == 3:
+                session["slews"][fields[1]] = float(fields[2])
             elif fields[0] == "unclocked" and len(fields) == 3:
                 session["unclocked"].append(fields[2])
             elif fields[0] == "port_register" and len(fields) == 2:
@@ -60,7 +64,7 @@ def main():
     try:
         sessions = [read_session(path) for path in options.measurements]
         found = sorted((session["mode"], session["corner"]) for session in sessions)
-        expected = sorted((mode, corner) for mode in MODES for corner in CORNERS)
+        expected = sorted([(mode, corner) for mode in MODES for corner in CORNERS] + [("func", SLEW_CORNER)])
         if found != expected:
             raise ValueError(f"sessions {found} in place of {expected}")
     except (OSError, ValueError) as error:
@@ -79,6 +83,8 @@ def main():
     header = f"{'mode':<6} {'corner':<13} {'clock':<10} {'sinks':>6} {'min_ns':>7} {'max_ns':>7} {'mean_ns':>8} {'skew_ns':>8}  result"
     lines.append(header)
     spreads = []
+    slew_sessions = [session for session in sessions if session["corner"] == SLEW_CORNER]
+    sessions = [session for session in sessions if session["corner"] != SLEW_CORNER]
     for session in sessions:
         mode, corner = session["mode"], session["corner"]
         expected = [CORE] + (LANES if mode == "func" else [])
@@ -153,8 +159,24 @@ def main():
                           f"{PORT_SPREAD_NS} ns in {mode} at {corner}")
 
     lines.append("")
+    lines.append(f"register and macro clock-pin slew at {SLEW_CORNER}, the larger of rise and fall")
+    for session in slew_sessions:
+        slews = session["slews"]
+        if not slews:
+            lines.append(f"{session['mode']:<6} {SLEW_CORNER:<13} no clock-pin slew measured  FAIL")
+            misses.append(f"no clock-pin slew measured at {SLEW_CORNER}")
+            continue
+        worst = max(slews, key=slews.get)
+        over = sum(1 for value in slews.values() if value > CLOCK_SLEW_NS)
+        result = "PASS" if over == 0 else "FAIL"
+        lines.append(f"{session['mode']:<6} {SLEW_CORNER:<13} {len(slews)} pins, worst {slews[worst] * 1000:.0f} ps "
+                     f"at {worst}, {over} over {CLOCK_SLEW_NS * 1000:.0f} ps  {result}")
+        if over:
+            misses.append(f"{over} clock pins over {CLOCK_SLEW_NS * 1000:.0f} ps of slew at {SLEW_CORNER}")
+    lines.append("")
     limits = (f"limits: lane insertion {LANE_INSERTION_NS} ns, core insertion {CORE_INSERTION_NS} ns, "
-              f"core skew {CORE_SKEW_NS} ns, port-path registers within {PORT_SPREAD_NS} ns of their mean")
+              f"core skew {CORE_SKEW_NS} ns, port-path registers within {PORT_SPREAD_NS} ns of their mean, "
+              f"clock-pin slew {CLOCK_SLEW_NS * 1000:.0f} ps at {SLEW_CORNER}")
     lines.append(limits)
     lines.append("clocks FAIL: " + "; ".join(misses) if misses else "clocks PASS")
 

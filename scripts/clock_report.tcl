@@ -55,6 +55,8 @@ foreach pin [sta::all_registers -clock_pins] {
   dict for {clock time} $found {
     puts $stream [format "sink %s %s %s %.4f" $clock $kind $name $time]
   }
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  puts $stream [format "slew %s %.4f" $name $slew]
 }
 
 # registers on port paths: data from or to the time bus, register port or storage link through logic only

@@ -15,6 +15,10 @@ switch $corner {
     set rc min
     set side min
   }
+  tt_025C_1v80 {
+    set rc nom
+    set side max
+  }
   default {
     error "unknown corner $corner"
   }

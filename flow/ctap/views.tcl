@@ -26,45 +26,49 @@ if {$corner eq ""} {
   exit
 }
 
-# extraction rules by corner, as sign-off takes them
-set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+# parasitics alone, since the plain SDC is made from them
+if {![info exists ::env(VIEW_SDC)]} {
+  # extraction rules by corner, as sign-off takes them
+  set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+  set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 
-# the platform LEF gives the cuts no resistance, so they take the kit's nominal LEF values
-set stream [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-set cut ""
-foreach line [split [read $stream] \n] {
-  if {[regexp {^LAYER (\S+)} $line -> layer]} {
-    set cut ""
+  # the platform LEF gives the cuts no resistance, so they take the kit's nominal LEF values
+  set stream [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+  set cut ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut ""
+    }
+    if {[regexp {TYPE CUT} $line]} {
+      set cut $layer
+    }
+    if {$cut ne "" && [regexp {^\s*RESISTANCE ([\d.]+)} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
   }
-  if {[regexp {TYPE CUT} $line]} {
-    set cut $layer
+  close $stream
+
+  set spef $view_dir/${design}_$corner.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  if {[catch {exec grep -m1 -c {^\*D_NET} $spef}]} {
+    error "$spef holds no routed net"
   }
-  if {$cut ne "" && [regexp {^\s*RESISTANCE ([\d.]+)} $line -> ohms]} {
-    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-  }
+  exit
 }
-close $stream
 
-# parasitics
-set spef $view_dir/${design}_$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef
-if {[catch {exec grep -m1 -c {^\*D_NET} $spef}]} {
-  error "$spef holds no routed net"
-}
-
-# one corner in the session, or every view would get the slow corner's delays
+# timing model, one corner in the session, or every view would get the slow corner's delays
 define_corners $corner
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
 read_liberty $memory_lib
-read_spef $spef
+read_spef $view_dir/${design}_$corner.spef
 
 # the timing model would carry the input driver into every arc, so inputs stay undriven
 rename ::set_driving_cell ""
 proc ::set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc $view_dir/${design}_func.sdc
+read_sdc $::env(VIEW_SDC)
 
+# timing is updated first, since the model's clock-to-output arcs come out 0.09 ns shorter without it
+report_worst_slack -max
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
