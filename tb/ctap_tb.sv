@@ -1881,6 +1881,32 @@ module ctap_tb;
     wait_cycles(30);
     read_check(ADDR_LANE_EVENTS + 8'(seed % 4));
 
+    note("frequency term alone against a line 5.75% fast");
+    begin
+      real saved_error [4];
+      saved_error = bc_error;
+      // proportional shift 8 leaves the rate error to the frequency term, so the phase error peaks near
+      // 0.21 bit at integral shift 4 but near 0.30 bit at 5, past the quarter-bit window
+      reg_write_value(ADDR_BC_CONFIG, {8'h0, 4'd4, 4'd8, bc_step_for(2.0e6)});
+      join_count = 4;
+      for (int lane = 0; lane < 4; lane++) begin
+        automatic int l = lane;
+        bc_error[lane] = 0.0575;
+        fork
+          begin
+            bc_random_frame(l);
+            bc_random_frame(l);
+            join_count--;
+          end
+        join_none
+      end
+      wait (join_count == 0);
+      wait_cycles(40);
+      log_read_all();
+      for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+      bc_error = saved_error;
+    end
+
     note("eighteen events into sixteen entries");
     log_poll_on = 1'b0;
     wait_cycles(500);
