@@ -11,13 +11,11 @@ set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_stage_length 2200.0
-# repeater spacing on the shift-mode wires from the trunk to the lane muxes: one buffer beside the trunk drives
-# the whole wire, which the estimate after the tree put 0.2 to 0.3 ns ahead of repeaters every 900 um
-set shift_stage_length 5000.0
-set clock_cluster_size 50
-set clock_cluster_diameter 150
+# no clkbuf_4 and leaves of 20 registers within 60 um: weaker leaves left clock pins at 0.5 ns of slew at tt
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_stage_length 900.0
+set clock_cluster_size 20
+set clock_cluster_diameter 60
 set capture_buffer sky130_fd_sc_hd__clkbuf_8
 set data_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 set data_delays {
@@ -123,14 +121,6 @@ foreach lane {0 1 2 3} {
 }
 lappend region_edges [$core xMax]
 set regions {west lane0 lane1 lane2 lane3}
-set block_centre [expr {([$core xMin] + [$core xMax]) / 2}]
-# the spine ends at the block's centre as planned, or with CLOCK_HUB=load at the median core-clock register
-if {[info exists ::env(CLOCK_HUB)] && $::env(CLOCK_HUB) eq "load"} {
-  set xs [lsort -integer [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] {lindex [centre [$iterm getInst]] 0}]]
-  set block_centre [lindex $xs [expr {[llength $xs] / 2}]]
-  puts "clock hub at the median core-clock register, x [expr {$block_centre / double($units)}] um"
-}
-
 proc region_of {x} {
   global regions region_edges
   for {set index 1} {$index < [llength $region_edges] - 1} {incr index} {
@@ -209,35 +199,46 @@ foreach lane {0 1 2 3} {
   }
 }
 
-# core clock: a spine along the middle channel from the west pin to the block centre
-set spine_start [expr {[$core xMin] + 5 * $units}]
-set spine_stages [expr {int(ceil(($block_centre - $spine_start) / ($clock_stage_length * $units)))}]
-set points {}
-for {set index 0} {$index < $spine_stages} {incr index} {
-  lappend points [list [expr {$spine_start + $index * ($block_centre - $spine_start) / $spine_stages}] $trunk_y]
-}
-set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
-set spine [clock_chain core_clk_spine $clock_net $points]
-set spine_net [output_net $spine]
-
-# from the centre one trunk buffer a region drives the wire to that region; the tree builder's root buffer on
-# that wire, at the middle of the region's registers, is the region's tap, so every tap is two buffers and a
-# trunk wire from the spine
+# core clock: a trunk along the middle channel from the west pin to the middle of the east lane, with a
+# repeater every stage length; each region's tap buffer hangs on the trunk beside the region's middle, so that
+# no wire runs back west, and the tree builder's root buffer on the tap net, among the region's registers,
+# starts the region's tree
 set region_x [dict create]
 for {set index 0} {$index < [llength $regions]} {incr index} {
   dict set region_x [lindex $regions $index] \
     [expr {([lindex $region_edges $index] + [lindex $region_edges [expr {$index + 1}]]) / 2}]
 }
+set spine_start [expr {[$core xMin] + 5 * $units}]
+set spine_end [dict get $region_x [lindex $regions end]]
+set spine_stages [expr {int(ceil(($spine_end - $spine_start) / ($clock_stage_length * $units)))}]
+set spine_points {}
+for {set index 0} {$index < $spine_stages} {incr index} {
+  lappend spine_points [list [expr {int($spine_start + $index * ($spine_end - $spine_start) / $spine_stages)}] \
+    [expr {int($trunk_y)}]]
+}
+set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
+set spine [clock_chain core_clk_spine $clock_net $spine_points]
+
 set taps [dict create]
 set trunk_location [dict create]
-set index 0
+set trunk_buffers [dict create]
 foreach region $regions {
-  set x [expr {$block_centre + (2 * $index - [llength $regions] + 1) * 6 * $units}]
-  set trunk [clock_chain core_clk_trunk_$region $spine_net [list [list $x $trunk_y]]]
-  dict set trunk_location $region [list [expr {int($x)}] [expr {int($trunk_y)}]]
-  dict set taps $region $trunk
-  set tap_net($region) [output_net $trunk]
-  incr index
+  set x [dict get $region_x $region]
+  set stage 0
+  for {set index 0} {$index < $spine_stages} {incr index} {
+    if {[lindex $spine_points $index 0] <= $x} {
+      set stage $index
+    }
+  }
+  set point [list [expr {int($x)}] [expr {int($trunk_y) + 2720}]]
+  set tap [clock_chain core_clk_trunk_$region [$block findNet core_clk_spine_$stage] [list $point]]
+  dict set trunk_buffers $tap $point
+  dict set trunk_location $region $point
+  dict set taps $region $tap
+  set tap_net($region) [output_net $tap]
+}
+foreach point $spine_points index [lsearch -all $spine_points *] {
+  dict set trunk_buffers [$block findInst core_clk_spine_buffer_$index] $point
 }
 
 # sinks to the tap of their region; the lane muxes join their column's tap after the tree is built
@@ -283,18 +284,20 @@ foreach entry $capture_leaves {
   [$leaf findITerm A] connect $lane_net
 }
 
-# the builder moves the driver of each net it is given towards that net's registers; the trunk buffers go back
-# to the centre, so that the spine ends there and each trunk wire runs from it to its region
-dict for {region trunk} $taps {
-  $trunk setLocation {*}[dict get $trunk_location $region]
+# the builder moves the driver of each net it is given towards that net's registers; the trunk and tap buffers
+# go back to the trunk line
+dict for {buffer point} $trunk_buffers {
+  $buffer setLocation {*}$point
 }
 
 # the spine and trunk wires run up to 2 mm: double width and spacing on met2 to met4 halves their resistance
 create_ndr -name clock_trunk \
   -width {li1 0.17 met1 0.14 met2 0.28 met3 0.6 met4 0.6 met5 1.6} \
   -spacing {li1 0.17 met1 0.28 met2 0.28 met3 0.6 met4 0.6 met5 1.6}
-foreach net [list $spine_net {*}[lmap region $regions {set tap_net($region)}]] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+foreach net [$block getNets] {
+  if {[regexp {^core_clk_(spine|trunk_\w+)_\d+$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 
 # height of each net of a built tree above the registers: 0 for a leaf net
@@ -375,8 +378,18 @@ set leaves {}
 foreach region $regions {
   lappend leaves {*}[dict keys [dict filter [tree_heights $tap_net($region)] value 0]]
 }
+# each memory clock pin gets a leaf buffer of its own beside the macro, on the level above the nearest leaf, so
+# that the wire across to the pin loads no register leaf
+set index 0
 foreach iterm $memory_clocks {
-  $iterm connect [nearest_net $leaves $iterm]
+  set parent [[[[net_driver [nearest_net $leaves $iterm]] getInst] findITerm A] getNet]
+  set box [$iterm getBBox]
+  set buffer [add_cell $clock_buffer memory_clock_buffer_$index [$box xMin] [$box yMin]]
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block memory_clock_$index]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  incr index
 }
 
 # sinks of each region as the tree left them
@@ -423,9 +436,45 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# shift mode: each lane mux takes core_clk from its column's tap path through a buffer of its own beside the
-# trunk, so that the wire to the mux loads no core net; the buffer's input sits on the point of that path (the
-# tap net, the padding nets before it, or the spine) at which the lane registers land nearest the core mean
+# shift mode: each lane mux takes core_clk through a chain of its own, so that the wire to the mux loads no core
+# net; the chain starts beside the driver of the point on the core path (the tap net, the padding nets before
+# it, the trunk) at which the lane registers land nearest the core mean, with a repeater every stage length
+proc shift_chain {lane iterm net} {
+  global block units clock_stage_length
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp "^lane${lane}_shift_clock_buffer_\\d+\$" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach old [$block getNets] {
+    if {[regexp "^lane${lane}_shift_clock_\\d+\$" [$old getName]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  lassign [centre [[net_driver $net] getInst]] tx ty
+  set ty [expr {$ty + 3 * 2720}]
+  lassign [centre [$iterm getInst]] mx my
+  set run [expr {abs($mx - $tx)}]
+  set distance [expr {$run + abs($my - $ty)}]
+  set stages [expr {max(1, int(ceil($distance / ($clock_stage_length * $units))))}]
+  set points {}
+  for {set index 0} {$index < $stages} {incr index} {
+    # along the trunk line first, then down the column
+    set along [expr {double($index) / $stages * $distance}]
+    if {$along <= $run} {
+      lappend points [list [expr {$tx + ($mx > $tx ? 1 : -1) * $along}] $ty]
+    } else {
+      lappend points [list $mx [expr {$ty + ($my > $ty ? 1 : -1) * ($along - $run)}]]
+    }
+  }
+  set last [clock_chain lane${lane}_shift_clock $net $points]
+  $iterm connect [output_net $last]
+  estimate_parasitics -placement
+}
+
 set_case_analysis 1 [get_ports scan_mode]
 set core_pins {}
 foreach region $regions {
@@ -438,62 +487,31 @@ foreach entry $shift_clocks {
   lassign $entry iterm region
   set mux [$iterm getInst]
   regexp {lanes\\?\[(\d+)\\?\]} [$mux getName] -> lane
-  set tap_net_here [$iterm getNet]
-  lassign [dict get $trunk_location $region] tx ty
-  # repeaters along the way to the mux, one every shift_stage_length, the first beside the trunk
-  lassign [centre $mux] mx my
-  set distance [expr {abs($mx - $tx) + abs($my - $ty)}]
-  set stages [expr {max(1, int(ceil($distance / ($shift_stage_length * $units))))}]
-  set points {}
-  for {set index 0} {$index < $stages} {incr index} {
-    set fraction [expr {double($index) / $stages}]
-    # along the trunk line first, then down the column
-    set along [expr {$fraction * $distance}]
-    set run [expr {abs($mx - $tx)}]
-    if {$along <= $run} {
-      lappend points [list [expr {$tx + ($mx > $tx ? 1 : -1) * $along}] [expr {$ty + 3 * 2720}]]
-    } else {
-      lappend points [list $mx [expr {$ty + ($my > $ty ? 1 : -1) * ($along - $run)}]]
-    }
-  }
-  $iterm disconnect
-  set first_input [odb::dbNet_create $block lane${lane}_shift_clock_in]
-  set last [clock_chain lane${lane}_shift_clock $first_input $points]
-  set buffer [$block findInst lane${lane}_shift_clock_buffer_0]
-  $iterm connect [output_net $last]
-  [$buffer findITerm A] disconnect
-  odb::dbNet_destroy $first_input
-  [$buffer findITerm A] connect $tap_net_here
-  estimate_parasitics -placement
   set lane_pins [clock_sinks [output_net $mux]]
-  set below [expr {[mean_arrival $lane_pins max] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-  # candidate nets from the tap back to the spine, each with the arrival at its driver
+
+  # candidate nets from the tap back to the clock pin
   set candidates {}
-  set net $tap_net_here
+  set net $tap_net($region)
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
       break
     }
-    lappend candidates [list $net [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]]
-    if {[$driver getInst] eq $spine} {
-      break
-    }
+    lappend candidates $net
     set net [[[$driver getInst] findITerm A] getNet]
   }
   set best ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival
-    set error [expr {abs($arrival + $below - $core_mean)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $net $error $arrival]
+  foreach net $candidates {
+    shift_chain $lane $iterm $net
+    set error [expr {[mean_arrival $lane_pins max] - $core_mean}]
+    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+      set best [list $net $error]
     }
   }
-  lassign $best net error arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  puts $stream [format "%s: %.3f ns from the shift buffer's input to the lane registers, input on %s (driver arrival %.3f ns), %d candidates" \
-    [$mux getName] $below [$net getName] $arrival [llength $candidates]]
+  lassign $best net error
+  shift_chain $lane $iterm $net
+  puts $stream [format "%s: input on %s, lane mean %+.3f ns from the core mean, %d candidates" \
+    [$mux getName] [$net getName] $error [llength $candidates]]
 }
 close $stream
 set_case_analysis 0 [get_ports scan_mode]
@@ -580,13 +598,89 @@ for {set round 0} {$round < 1} {incr round} {
   estimate_parasitics -placement
 }
 
+# clock pins whose edge is still slow (far from their leaf buffer, or a memory's heavy pin) get a clock buffer
+# beside them; 0.17 ns at the slow corner keeps them near 0.1 ns at tt once routed
+set clock_slew_limit 0.17
+set slow_groups [dict create]
+set slow_nets [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  if {[string match "lane*_capture_clock*" [get_full_name $net]]} {
+    continue
+  }
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_limit} {
+    dict set slow_nets [get_full_name $net] $net
+    dict lappend slow_groups [get_full_name $net] $pin
+  }
+}
+dict for {net pins} $slow_groups {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [centre [[sta::sta_to_db_pin $pin] getInst]] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell $clock_buffer -net [dict get $slow_nets $net] -load_pins $pins \
+    -location [list [expr {$x / $count / double($units)}] [expr {$y / $count / double($units)}]] \
+    -buffer_name clock_slew_buffer -net_name clock_slew
+}
+puts "slow clock pins: [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_groups] {llength $pins}]] on [dict size $slow_groups] nets"
+estimate_parasitics -placement
+
 set stream [open $report_dir/cts_taps.txt w]
 puts $stream [format "%-8s %8s %10s %10s" region sinks slow_ns fast_ns]
 foreach region $regions {
   puts $stream [format "%-8s %8d %10.3f %10.3f" $region [llength $region_pins($region)] \
     [mean_arrival $region_pins($region) max] [mean_arrival $region_pins($region) min]]
 }
-puts $stream "spine buffers $spine_stages, padding buffers $padding, port register buffers $port_buffers, early register buffers $early_buffers"
+puts $stream "spine buffers $spine_stages, padding buffers $padding, port register buffers $port_buffers, early register buffers $early_buffers, slew buffers [dict size $slow_groups]"
+
+# the capture flops hang right after the root mux and would lead the rest of their lane by over a nanosecond,
+# in shift mode too: the same delay cells go ahead of the capture leaf and of every data bit of the lane, as
+# many as bring the leaf to its lane's mean, so that clock and data still match at every corner
+set capture_delay sky130_fd_sc_hd__clkdlybuf4s25_1
+foreach entry $capture_leaves {
+  lassign $entry leaf lane_net
+  regexp {^lane(\d+)_} [$leaf getName] -> lane
+  set others {}
+  set captures {}
+  foreach iterm [clock_sinks $lane_net] {
+    if {[regexp {\.aligner\.capture\[} [plain_name [[$iterm getInst] getName]]]} {
+      lappend captures $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set cells 0
+  set step 0.5
+  while {$cells < 8 && [mean_arrival $others max] - [mean_arrival $captures max] > $step / 2} {
+    set before [mean_arrival $captures max]
+    lassign [centre $leaf] x y
+    insert_buffer -buffer_cell $capture_delay -net [get_nets [[[$leaf findITerm A] getNet] getName]] \
+      -load_pins [get_pins [$leaf getName]/A] -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 2.72}]] \
+      -buffer_name lane${lane}_capture_clock_delay -net_name lane${lane}_capture_clock_delayed
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $captures max] - $before}]
+    incr cells
+  }
+  puts $stream [format "lane %d: %d delay cells ahead of the capture leaf, which leads the lane's mean by %.3f ns" \
+    $lane $cells [expr {[mean_arrival $others max] - [mean_arrival $captures max]}]]
+  foreach item $matched {
+    lassign $item item_lane bit buffer delay
+    if {$item_lane != $lane} {
+      continue
+    }
+    lassign [centre $delay] x y
+    for {set index 0} {$index < $cells} {incr index} {
+      insert_buffer -buffer_cell $capture_delay -net [get_nets [[[$delay findITerm A] getNet] getName]] \
+        -load_pins [get_pins [$delay getName]/A] -location [list [expr {$x / double($units)}] [expr {$y / double($units) - 2.72}]] \
+        -buffer_name lane${lane}_data_chain_$bit -net_name lane${lane}_data_chained_$bit
+    }
+  }
+}
+estimate_parasitics -placement
 
 # data delay of each lane bit matched to its capture clock at the slow corner
 foreach entry $matched {
@@ -618,8 +712,8 @@ close $stream
 unset_case_analysis [get_ports scan_mode]
 
 # repair must leave the matched capture paths as they are
-set_dont_touch [get_nets {lane*_capture_clock lane*_data_*}]
-set_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+set_dont_touch [get_nets {lane*_capture_clock lane*_capture_clock_delayed* lane*_data_*}]
+set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
 
 # timing repair at both corners, port budgets now counted from the built tree
 set ::clock_tree_built 1
@@ -636,7 +730,7 @@ optimize_mirroring
 check_placement -verbose
 
 # dont_touch cells are skipped by global_connect
-unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
 connect_supplies
 
 estimate_parasitics -placement

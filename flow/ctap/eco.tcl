@@ -147,21 +147,29 @@ proc eco_round {name edits} {
   }
   global_route -end_incremental
 
-  # routed again with only the touched nets' wires removed, the detailed router stopped twice with DRT-1010
-  # (oblique segments in wires of nets this round had not touched); so every signal wire is removed and the
-  # whole block is routed again from the incremental global route's guides
-  set oblique 0
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      incr oblique [oblique_wire $net]
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "ECO $name: [dict size $touched] touched nets ($oblique signal wires with oblique segments seen); all $removed signal wires removed and routed again"
+  puts "ECO $name: [dict size $touched] touched nets routed again"
   connect_supplies
-  detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1
+
+  # a wire that the router cannot read (DRT-1010, an oblique segment) stops it before routing starts, so that
+  # net's wire is removed and the route started again
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set code [catch {detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if {!$code} {
+      break
+    }
+    if {$attempt > 200 || ![regexp {DRT-1010\] .* on net (\S+)} $text -> net_name]} {
+      error "ECO $name: detailed route stopped: $message"
+    }
+    set net [$block findNet [string map {\\ ""} $net_name]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO $name: DRT-1010 on $net_name, which has no wire to remove"
+    }
+    puts "ECO $name: wire of $net_name removed after DRT-1010"
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 proc extract_corners {} {
@@ -174,16 +182,13 @@ proc extract_corners {} {
 }
 
 # timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are
-# the repair round runs only with ECO_REPAIR=1: on the second route its incremental global route stopped
-# with GRT-0232 and GRT-0116 (congestion) after the repairs and 584 diodes, so by default the stage keeps the
-# routed database as it is and only extracts and reports what is missed
-if {$misses && [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"} {
+if {$misses && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")} {
   eco_round repair {
-    set_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
-    repair_design
+    set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.02
     repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+    unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
     # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
     if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
       puts "ECO repair: antenna repair stopped: $message"
@@ -192,9 +197,8 @@ if {$misses && [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"} {
   extract_corners
 }
 
-# rerouted long nets can break antenna rules again: more rounds of diodes, each a whole detailed route
-# (about 40 minutes), only as many as ECO_ANTENNA_ROUNDS asks for (none by default)
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+# rerouted nets can break antenna rules again: rounds of diodes, as many as ECO_ANTENNA_ROUNDS asks for
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   check_antennas
   if {[ant::antenna_violation_count] == 0} {

@@ -18,21 +18,32 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 # timing at global route, repaired in place
 estimate_parasitics -global_routing
 report_clock_slack $report_dir/global_route_slack.txt
-set_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 
+# the memory pins carry gate area in their run-time LEF, so repair protects them too
+estimate_parasitics -global_routing
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $report_dir/global_route_antennas.txt
+
+# the diodes load the nets they protect, so slew and load are repaired once more
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_diodes.rpt
+
 estimate_parasitics -global_routing
 report_clock_slack $report_dir/global_route_repaired_slack.txt
 report_worst_slack -min -digits 3 > $report_dir/global_route_hold.txt
-
-# the memory pins carry gate area in their run-time LEF, so repair protects them too
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $report_dir/global_route_antennas.txt
-unset_dont_touch [get_cells {lane*_capture_clock_buffer lane*_data_*}]
+set stream [open $report_dir/global_route_electrical.txt w]
+puts $stream "slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], antenna [ant::antenna_violation_count]"
+close $stream
+unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
 connect_supplies
 write_stage global_route

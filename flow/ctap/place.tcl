@@ -54,8 +54,25 @@ close $stream
 repair_tie_fanout -separation $tie_separation $tie_cell/LO
 repair_tie_fanout -separation $tie_separation $tie_cell/HI
 
+# every digital port meets a buffer; the lane data bits get theirs in the clock tree stage, matched to their
+# capture clock
+set lane_data_nets [get_nets [lmap port [get_ports lane*_data*] {get_full_name $port}]]
+set_dont_touch $lane_data_nets
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+unset_dont_touch $lane_data_nets
+
+# the lane clock pins drive their root muxes, so each gets a clock buffer beside its mux
+foreach lane {0 1 2 3} {
+  set mux_pins [get_pins -of_objects [get_nets lane${lane}_clk] -filter "direction == input"]
+  lassign [inst_centre [[sta::sta_to_db_pin [lindex $mux_pins 0]] getInst]] x y
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $port_clock_buffer -net [get_nets lane${lane}_clk] -load_pins $mux_pins \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 2.72}]] \
+    -buffer_name lane${lane}_clock_port_buffer -net_name lane${lane}_clock_port
+}
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -71,6 +71,10 @@ set ground_pins {VGND VNB vssd1}
 
 # placement
 set place_density 0.55
+set port_clock_buffer sky130_fd_sc_hd__clkbuf_8
+# repair margins in percent: estimates before routing run below the extracted slew and load
+set repair_slew_margin 20
+set repair_cap_margin 20
 # lane-domain registers further than this from their lane's median join the lane's cluster
 set lane_cluster_radius 700.0
 
