@@ -278,7 +278,7 @@ That gives a core of 4,165.30 um by 1,384.48 um inside a die of 4,185.76 um by 1
    * - bank 0 row, from y = 246.66 um
      - four macros, one per lane, orientation N
    * - middle channel
-     - bank 0 read registers, bank 1 write registers, core clock spine
+     - bank 0 read registers, bank 1 write registers, core clock trunk
    * - bank 1 row, from y = 771.06 um
      - four macros, one per lane, orientation N
    * - north band
@@ -297,18 +297,22 @@ The grid has met1 rails and met4 and met5 straps, and met5 straps cross the macr
 Clock structure
 ---------------
 
-``core_clk`` enters level with the middle channel and runs on a buffered spine along it to the block's centre.
-There one trunk buffer for each region (the west region and each lane column) drives that region's trunk wire east or west.
-The spine and trunk wires are routed at double width and spacing.
-At the end of each trunk wire the tree builder's root buffer, at the middle of the region's registers, is the region's tap, and below it the builder balances the region's registers; the SRAM clock pins hang on the nearest leaf.
-Padding buffers in front of the trunk buffers bring every region's mean arrival to that of the latest region, counted once, so that padding never chases its own overshoot.
-A clock gate whose own tree is as deep as its region's hangs on the trunk wire, and a shallower one lower down, so that gated registers land with the others.
+``core_clk`` enters level with the middle channel and runs on a trunk along it, with a ``clkbuf_16`` repeater every 900 um, from the west pin to the middle of lane 3's column.
+Each region (the west region and each lane column) has a tap buffer beside the trunk level with the region's middle, fed from the trunk segment that passes there, so that no wire runs back west.
+The trunk and tap wires are routed at double width and spacing.
+Below each tap the tree builder places its root buffer at the middle of the region's registers and balances the region, with leaves of at most 20 registers within 60 um driven by ``clkbuf_8`` or ``clkbuf_16``.
+Each SRAM clock pin has a leaf buffer of its own beside the macro, fed from the level above the nearest register leaf.
+Padding buffers in front of the tap buffers bring every region's mean arrival to that of the latest region, counted once, so that padding never chases its own overshoot.
+A clock gate whose own tree is as deep as its region's hangs on the tap net, and a shallower one lower down, so that gated registers land with the others.
+The registers behind one clock gate (an event-log entry, a reader entry half, a FIFO entry) are packed into one block of their family's area after global placement, with the gate at its middle, so that a gated tree stays local.
 After padding, registers (and SRAM clock pins) that arrive more than 0.6 ns before the latest wait behind one buffer for their clock net's early group, and then registers on port paths (time bus, register port, storage link) that arrive more than 0.15 ns before their mean get the same.
+Clock pins whose slew at the slow corner still exceeds 0.17 ns after the tree get a clock buffer of their own group beside them.
 
-In shift mode each lane's root mux takes ``core_clk`` from its column's tap path through a buffer of its own beside the trunk, so that the wire to the mux loads no core net.
-That buffer's input sits on the point of the path (the trunk wire, the padding nets before it or the spine) at which the lane registers land nearest the core mean.
+In shift mode each lane's root mux takes ``core_clk`` through a repeated chain of its own, so that the wire to the mux loads no core net.
+The chain starts beside the driver of the point on the core path (the tap net, the padding before it or a trunk segment) at which the lane registers land nearest the core mean.
 
-Each lane clock passes its root mux.
-The 20 capture flops hang on one leaf buffer right after the mux, and the tree builder builds the rest of the lane domain from the mux net itself; clock gates of the lane hang below its root.
+Each lane clock passes a clock buffer beside its pin and then its root mux.
+The 20 capture flops hang on one leaf buffer fed from the mux net, and the tree builder builds the rest of the lane domain from the mux net itself; clock gates of the lane hang below its root.
+Delay cells (``clkdlybuf4s25_1``) ahead of the capture leaf bring the capture flops to their lane's mean arrival, in both modes, and the same number of the same cells stands in each data bit's path, so that clock and data stay matched at every corner.
 Lane-domain registers that global placement pulled more than 700 um from their lane's median (status, settings and reset synchronizers, counters) are moved to the lane's cluster before repair, since one far register moves the root of a lane tree and lengthens every branch.
-Each data pin reaches its capture flop through an input buffer and a delay cell chosen to match the clock path, so each bit's pin-to-flop delay lies within 0.06 ns of the clock's at the slow corner after the tree.
+Each data pin reaches its capture flop through an input buffer, the shared delay cells and a delay cell chosen to match the clock path, so each bit's pin-to-flop delay lies within 0.06 ns of the clock's at the slow corner after the tree.

@@ -535,7 +535,7 @@ dict for {net pins} $early_groups {
   set x 0
   set y 0
   foreach pin $pins {
-    lassign [centre [[sta::sta_to_db_pin $pin] getInst]] ix iy
+    lassign [centre [sta::sta_to_db_pin $pin]] ix iy
     set x [expr {$x + $ix}]
     set y [expr {$y + $iy}]
   }
@@ -585,7 +585,7 @@ for {set round 0} {$round < 1} {incr round} {
     set x 0
     set y 0
     foreach pin $pins {
-      lassign [centre [[sta::sta_to_db_pin $pin] getInst]] ix iy
+      lassign [centre [sta::sta_to_db_pin $pin]] ix iy
       set x [expr {$x + $ix}]
       set y [expr {$y + $iy}]
     }
@@ -613,18 +613,34 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend slow_groups [get_full_name $net] $pin
   }
 }
+set slew_buffers 0
 dict for {net pins} $slow_groups {
   set x 0
   set y 0
   foreach pin $pins {
-    lassign [centre [[sta::sta_to_db_pin $pin] getInst]] ix iy
+    lassign [centre [sta::sta_to_db_pin $pin]] ix iy
     set x [expr {$x + $ix}]
     set y [expr {$y + $iy}]
   }
   set count [llength $pins]
-  insert_buffer -buffer_cell $clock_buffer -net [dict get $slow_nets $net] -load_pins $pins \
-    -location [list [expr {$x / $count / double($units)}] [expr {$y / $count / double($units)}]] \
-    -buffer_name clock_slew_buffer -net_name clock_slew
+  set driver [[net_driver [sta::sta_to_db_net [dict get $slow_nets $net]]] getInst]
+  if {![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+    insert_buffer -buffer_cell $clock_buffer -net [dict get $slow_nets $net] -load_pins $pins \
+      -location [list [expr {$x / $count / double($units)}] [expr {$y / $count / double($units)}]] \
+      -buffer_name clock_slew_buffer -net_name clock_slew
+    continue
+  }
+  # on the level above the leaf buffer, at the pins' middle, so that the pins keep their depth
+  set buffer [add_cell $clock_buffer clock_slew_buffer_$slew_buffers [expr {$x / $count}] [expr {$y / $count}]]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block clock_slew_$slew_buffers]
+  incr slew_buffers
+  [$buffer findITerm X] connect $output
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
 }
 puts "slow clock pins: [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_groups] {llength $pins}]] on [dict size $slow_groups] nets"
 estimate_parasitics -placement
@@ -640,7 +656,7 @@ puts $stream "spine buffers $spine_stages, padding buffers $padding, port regist
 # the capture flops hang right after the root mux and would lead the rest of their lane by over a nanosecond,
 # in shift mode too: the same delay cells go ahead of the capture leaf and of every data bit of the lane, as
 # many as bring the leaf to its lane's mean, so that clock and data still match at every corner
-set capture_delay sky130_fd_sc_hd__clkdlybuf4s25_1
+set capture_delay sky130_fd_sc_hd__clkdlybuf4s18_1
 foreach entry $capture_leaves {
   lassign $entry leaf lane_net
   regexp {^lane(\d+)_} [$leaf getName] -> lane
