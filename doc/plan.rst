@@ -304,7 +304,6 @@ Below each tap the tree builder places its root buffer at the middle of the regi
 Each SRAM clock pin has a leaf buffer of its own beside the macro, fed from the level above the nearest register leaf.
 Padding buffers in front of the tap buffers bring every region's mean arrival to that of the latest region, counted once, so that padding never chases its own overshoot.
 A clock gate whose own tree is as deep as its region's hangs on the tap net, and a shallower one lower down, so that gated registers land with the others.
-The registers behind one clock gate (an event-log entry, a reader entry half, a FIFO entry) are packed into one block of their family's area after global placement, with the gate at its middle, so that a gated tree stays local.
 After padding, registers (and SRAM clock pins) that arrive more than 0.6 ns before the latest wait behind one buffer for their clock net's early group, and then registers on port paths (time bus, register port, storage link) that arrive more than 0.15 ns before their mean get the same.
 Clock pins whose slew at the slow corner still exceeds 0.17 ns after the tree get a clock buffer of their own group beside them.
 

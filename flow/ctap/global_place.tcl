@@ -19,65 +19,6 @@ foreach inst [$block getInsts] {
 
 global_placement -timing_driven -density $place_density
 
-# registers behind one clock gate stand together: the groups of a family (the event-log entries, each lane's
-# reader entries and FIFO entries) overlap after placement, so their registers trade places until each group
-# fills one compact block of the family's area, and the gate moves to the block's centre
-proc split_blocks {points sizes} {
-  if {[llength $sizes] == 1} {
-    return [list $points]
-  }
-  set half [expr {[llength $sizes] / 2}]
-  set count [tcl::mathop::+ {*}[lrange $sizes 0 [expr {$half - 1}]]]
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  return [concat [split_blocks [lrange $sorted 0 [expr {$count - 1}]] [lrange $sizes 0 [expr {$half - 1}]]] \
-    [split_blocks [lrange $sorted $count end] [lrange $sizes $half end]]]
-}
-
-set families [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set name [plain_name [$inst getName]]
-  regexp {^(lanes\[\d+\]\.)?(.*)$} $name -> lane rest
-  regsub -all {\[\d+\]} $rest {[*]} rest
-  dict lappend families "$lane$rest" $inst
-}
-set stream [open $report_dir/global_place_gate_groups.txt w]
-dict for {family gates} $families {
-  set members [dict create]
-  set points {}
-  set sizes {}
-  foreach gate $gates {
-    set registers [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      $iterm getInst
-    }]
-    dict set members $gate [lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-    }}} $registers]
-    foreach register $registers {
-      lappend points [$register getLocation]
-    }
-    lappend sizes [llength $registers]
-  }
-  set blocks [split_blocks $points $sizes]
-  foreach gate $gates area $blocks {
-    set area_points [lsort -integer -index 1 $area]
-    foreach register [dict get $members $gate] point $area_points {
-      $register setLocation {*}$point
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $area {lindex $point 0}]] / [llength $area]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $area {lindex $point 1}]] / [llength $area]}]
-    $gate setLocation $x $y
-  }
-  puts $stream "$family: [llength $gates] gates, [llength $points] registers"
-}
-close $stream
-
 # clock domain of every scan flop: a lane clock mux or the core clock port
 set unit_report $report_dir/synth_units.txt
 set first_stages [lmap path [concat [unit_instances $unit_report ctap_sync] [unit_instances $unit_report ctap_reset_sync]] {
