@@ -31,8 +31,9 @@ estimate_parasitics -global_routing
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $report_dir/global_route_antennas.txt
 
-# the diodes load the nets they protect, so slew and load are repaired once more
-estimate_parasitics -global_routing
+# the diodes load the nets they protect, so slew and load are repaired once more; on placement estimates,
+# since repair on the global route's parasitics after the antenna jumpers stops with EST-0104
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
