@@ -181,20 +181,39 @@ proc extract_corners {} {
   }
 }
 
+# a round that stops leaves the database half edited, so the stage then keeps the last whole database
+proc keep_database {path message} {
+  global build_dir report_dir
+  puts "ECO round stopped, [file tail $path] is kept: $message"
+  set stream [open $report_dir/eco_after.txt w]
+  puts $stream "round stopped, [file tail $path] kept: $message"
+  close $stream
+  file copy -force $path $build_dir/eco.odb
+  exit 0
+}
+set whole $build_dir/route.odb
+
 # timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are
 if {$misses && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")} {
-  eco_round repair {
-    set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-    unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
-    # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
-    if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
-      puts "ECO repair: antenna repair stopped: $message"
+  set code [catch {
+    eco_round repair {
+      set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
+      repair_design -slew_margin 10 -cap_margin 10
+      repair_timing -setup -setup_margin 0.02
+      repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+      unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
+      # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
+      if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
+        puts "ECO repair: antenna repair stopped: $message"
+      }
     }
+    extract_corners
+  } message]
+  if {$code} {
+    keep_database $whole $message
   }
-  extract_corners
+  set whole $build_dir/eco_repaired.odb
+  write_db $whole
 }
 
 # rerouted nets can break antenna rules again: rounds of diodes, as many as ECO_ANTENNA_ROUNDS asks for
@@ -204,10 +223,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {[ant::antenna_violation_count] == 0} {
     break
   }
-  eco_round antennas_$round {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+  if {[catch {
+    eco_round antennas_$round {
+      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    }
+    extract_corners
+  } message]} {
+    keep_database $whole $message
   }
-  extract_corners
 }
 
 check_antennas -report_file $report_dir/eco_antennas_after.txt
