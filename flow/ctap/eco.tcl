@@ -150,8 +150,8 @@ proc eco_round {name edits} {
   puts "ECO $name: [dict size $touched] touched nets routed again"
   connect_supplies
 
-  # a wire that the router cannot read (DRT-1010, an oblique segment) stops it before routing starts, so that
-  # net's wire is removed and the route started again
+  # wires that the router cannot read back (DRT-1010, oblique segments at macro and cell pins, also on nets the
+  # round did not touch) stop it before routing starts, so the named nets' wires are removed and it starts again
   for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set code [catch {detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1} message]
@@ -160,15 +160,18 @@ proc eco_round {name edits} {
     if {!$code} {
       break
     }
-    if {$attempt > 200 || ![regexp {DRT-1010\] .* on net (\S+)} $text -> net_name]} {
+    set names [lmap {line found} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {set found}]
+    if {$attempt > 5 || [llength $names] == 0} {
       error "ECO $name: detailed route stopped: $message"
     }
-    set net [$block findNet [string map {\\ ""} $net_name]]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "ECO $name: DRT-1010 on $net_name, which has no wire to remove"
+    foreach net_name [lsort -unique $names] {
+      set net [$block findNet [string map {\\ ""} $net_name]]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "ECO $name: DRT-1010 on $net_name, which has no wire to remove"
+      }
+      odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO $name: wire of $net_name removed after DRT-1010"
-    odb::dbWire_destroy [$net getWire]
+    puts "ECO $name: wires of [llength [lsort -unique $names]] nets removed after DRT-1010"
   }
 }
 
