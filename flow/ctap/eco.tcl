@@ -165,9 +165,13 @@ proc eco_round {name edits} {
       error "ECO $name: detailed route stopped: $message"
     }
     foreach net_name [lsort -unique $names] {
-      set net [$block findNet [string map {\\ ""} $net_name]]
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $net_name]]
+      }
       if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "ECO $name: DRT-1010 on $net_name, which has no wire to remove"
+        puts "ECO $name: DRT-1010 on $net_name, which has no wire to remove"
+        continue
       }
       odb::dbWire_destroy [$net getWire]
     }
