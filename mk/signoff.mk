@@ -23,11 +23,14 @@ $(FINAL_GDS): $(STAMPS)/gds
 	@$(call run,gds,$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --tech $(STREAM_TECH) \
 	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(STREAM_GDS)) --output $@)
 
-# picture for the README
-picture: $(BUILD)/layout.png
+# pictures for the README: the layout, and the clock nets and tree cells over the macros
+picture: $(BUILD)/layout.png $(BUILD)/clock_tree.png
 
 $(BUILD)/layout.png: $(FINAL_GDS) scripts/layout_picture.py
 	@$(call run,picture,$(KLAYOUT_PYTHON) scripts/layout_picture.py $< --output $@)
+
+$(BUILD)/clock_tree.png: $(FINAL_DB) scripts/clock_picture.tcl
+	@$(call run,clock_picture,PICTURE_DB=$< PICTURE_OUT=$@ $(OPENROAD) -no_init -exit scripts/clock_picture.tcl)
 
 # hand-off views
 VIEW_MODES := func shift

@@ -91,3 +91,64 @@ Routed repair
 The ECO stage's repair round now removes only the wires of the nets it touched, adds diodes without jumpers, and is on by default.
 The two DRT-1010 stops of runs/r07 both named wires with oblique segments on nets the round had not touched, after antenna repair with jumpers on the routed database; if the detailed route still stops on DRT-1010, the stage removes the named net's wire and starts the route again.
 A round that stops for any other reason keeps the last whole database (the routed one, or the repaired one ahead of the antenna rounds) and says so in ``eco_after.txt``, so that the stage always finishes.
+
+The clean run
+-------------
+
+``make signoff THREADS=8`` ran in a fresh clone from an empty build folder at a22c546 and was brought forward before each later stage ran, to 9d66953.
+Two stops came from the new scripts and were fixed before their stage ran again: the second repair at global route (EST-0104, 14c15a8) and the ECO stage's handling of DRT-1010 (5720c15 and 9d66953, where an escaped clock net name was not found).
+
+The ECO stage's repair round found 179 slew and 24 capacitance misses, resized 82 cells, added 34 buffers, 29 clones, 7 hold buffers and 37 diodes, and routed 609 touched nets again.
+Its detailed route stopped each time on wires it could not read back:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3488.93, 247.19) end=(3489.1, 243.1), layer met4 on net lanes\[3\].lane_unit.bank0.write_data\[30\]
+   ECO repair: wires of 91 nets removed after DRT-1010
+   ECO repair: wires of 40 nets removed after DRT-1010
+   ECO repair: wires of 23 nets removed after DRT-1010
+   ECO repair: wires of 17 nets removed after DRT-1010
+   ECO repair: wires of 11 nets removed after DRT-1010
+   round stopped, route.odb kept: ECO repair: detailed route stopped: DRT-1010
+
+A scan of the routed database that follows junctions found no oblique segment in any wire, so the segments appear during the round, at pins of cells that were resized or moved and at macro pins; the cause was not found.
+The stage kept the routed database, and sign-off read it unrepaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean run of r08 (5d8f9d8)
+     - this clean run (9d66953)
+   * - antenna nets
+     - 74
+     - 0
+   * - ports without a buffer
+     - 179
+     - 0
+   * - clock pins over 150 ps at tt, worst
+     - 4,174, 512 ps
+     - 4, 228 ps
+   * - slew pins at ss, worst
+     - 1,536, 3.37 ns
+     - 842, 2.09 ns (antenna-diode pins)
+   * - capacitance pins at ss
+     - 163
+     - 27
+   * - setup at ss, func
+     - -0.577 ns, 3 scan-input endpoints
+     - -1.07 ns, 4 scan-input endpoints
+   * - hold at tt and ff
+     - +0.054 ns
+     - -0.013 ns, 2 endpoints in shift
+   * - core insertion / skew at ss, func
+     - 3.78 / 0.88 ns
+     - 4.41 / 1.18 ns
+   * - core insertion / skew at ss, shift
+     - 4.72 / 1.92 ns
+     - 6.26 / 3.03 ns
+   * - lane insertion at ss
+     - 2.36 to 2.62 ns
+     - 2.67 to 3.11 ns
+
+Not done or not checked: the slew misses on the unrepaired database were not traced net by net; a limit on wire length in the repair before routing (the scan-input nets run 3.5 mm unbuffered) was not tried; the cause of the oblique wires in the ECO round was not found.

@@ -128,3 +128,23 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - routing clean; DRC see README; 74 antenna nets
      - 533,237 um2 of cells
      - r07_eco.rst
+   * - tree-stage trials of the closure (estimated parasitics)
+     - d232632 to 610e12b
+     - clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+     - r09_closure.rst
+   * - closure clean run, make signoff from an empty build
+     - a22c546, brought forward to 9d66953
+     - sign-off, all checks and the own checks
+     - -1.07 ns (4 scan-input endpoints in func)
+     - -1.45 ns
+     - -0.013 ns (2 endpoints in shift)
+     - 0
+     - routing clean; antenna clean; DRC see README
+     - see README
+     - r09_closure.rst

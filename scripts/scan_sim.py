@@ -129,6 +129,16 @@ def trace_chains(instances, chains):
                     pending.append((pins["Y"], inversions + 1))
         return found
 
+    # a net and the nets that buffers drive from it, such as a port buffer in front of scan_out
+    def buffered_nets(net):
+        nets = [net]
+        for current in nets:
+            for name, pin in sinks.get(current, []):
+                master, pins = instances[name]
+                if pin == "A" and BUFFER.match(master) and pins.get("X") not in nets:
+                    nets.append(pins["X"])
+        return nets
+
     problems = []
     for index, listed in enumerate(chains):
         traced = []
@@ -146,7 +156,7 @@ def trace_chains(instances, chains):
             if name.startswith("scan_out_gate_"):
                 if name != f"scan_out_gate_{index}":
                     problems.append((index, f"the chain ends at {name}"))
-                elif instances[name][1].get("X") != f"scan_out[{index}]":
+                elif f"scan_out[{index}]" not in buffered_nets(instances[name][1].get("X")):
                     problems.append((index, f"{name} does not drive scan_out[{index}]"))
                 break
             if name in traced or len(traced) > len(instances):

@@ -16,47 +16,50 @@ Outline of the floorplan: die 4185.76 x 1407.20 um, core 4165.30 x 1384.48 um (3
 ## Targets and results
 
 Figures name the commit of the design and the run that gave them.
-"Clean run" is `make signoff THREADS=8` run in a fresh clone whose build folder started empty: it started at ceaf3aa, was brought forward before the ECO stage to 1f9b599 (later commits there changed only the ECO and finish stages, whose stages then ran), and gave SIGNOFF FAIL with 23 checks passed and failures in routing, antenna, drc, slack, clocks and electrical (drc and routing only on minimum-area patches off the 5 nm grid).
-Its build was then copied to a second clone at 5d8f9d8 (brought to c5860c7, a fix of the floorplan and scan check, before that check ran), where `make signoff` reran the finish stage (patches on the grid) and everything after it; the figures below come from that run unless a row says otherwise, and the stages before the finish stage are the clean run's.
+"Clean run" is `make signoff THREADS=8` in a fresh clone whose build folder started empty at a22c546; it was brought forward, stage by stage and before each stage ran, to 9d66953 (fixes of the global-route repair after the diodes at 14c15a8 and of the ECO stage up to 9d66953, each found by the stage stopping), so every stage ran once from committed files at 9d66953's content.
+Its verdict is SIGNOFF FAIL, with failures in electrical and slack only among the sign-off command's checks; see the last row and `runs/r09_closure.rst`.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Planned size | about 36,000 cells | 34,092 cells at a FIFO depth of 32 (sign-off `size`) | clean run | met |
+| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells at a FIFO depth of 32 (sign-off `size`) | clean run | met |
 | Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | clean run, sign-off `bench` | met |
-| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget | clean run, sign-off `bench` | met |
-| Coverage (in CI) | 90% of lines and branches | 98.9% of lines (644 of 651), 98.9% of branches (269 of 272), no exclusion | sign-off `coverage` in the clean run and in CI (`.ci/run` passed on a clean clone at 89a7796, about 18 min; later commits change only documents and pending rows) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | clean run, sign-off `mutants` | met |
-| Outline | 3:1 at 46% starting utilization | core 4165.30 x 1384.48 um, 46.1% at the floorplan, 49.7% after routing | clean run, `make check-floorplan`, final utilization | met |
-| Routing | no overflow, no violation, met1 to met4 | global route 0 overflow, detailed route 0 violations, sign-off `routing` passed | clean run, second clone | met |
-| Antennas | no violation | 74 nets | clean run, sign-off `antenna` | open |
-| DRC | clean | the kit's deck finds nothing (SRAMs as black boxes, density not checked by the command) | second clone, sign-off `drc` | met |
-| LVS | clean | 10 of 10 items, every pin and port on its net (SRAMs as black boxes) | clean run, sign-off `lvs` | met |
-| Static IR drop | 3% per rail | 0.047% (0.85 mV) at the workload's power, supplies fed over the met5 pins | clean run, sign-off `ir` | met (ideal feed, see below) |
-| Routed setup, both modes, ss | met | -0.577 ns at ss in func on 3 scan-input endpoints (scan_in[1] to a lane 1 FIFO entry); every clock group and shift mode met | clean run, sign-off `slack` | open |
-| Routed hold, both modes, tt and ff | met | +0.054 ns worst over func and shift at tt and ff | clean run, sign-off `slack` | met |
-| Slew and capacitance | Liberty and SDC | 1,536 slew pins at ss (mostly antenna-diode pins of slow nets), 163 capacitance pins at ss, SRAM dout1 loads at tt and ff; 179 ports without a buffer | clean run, sign-off `electrical` | open |
-| Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 3.78 ns insertion, 0.88 ns skew at ss; 1.28 ns and 0.30 ns at ff (after the tree, estimated: 3.63 ns and 0.66 ns) | clean run, `make clock-report` on the final database | open |
-| Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 4.72 ns insertion, 1.92 ns skew at ss; 1.53 ns and 0.62 ns at ff | clean run, `make clock-report` | open |
-| Clock-pin slew at tt | 150 ps | 512 ps worst, 4,174 of 10,712 clock pins over (leaves of up to 50 registers) | second clone, sign-off `clocks` | open |
-| Lane clock insertion | 3.0 ns | 2.36 to 2.62 ns at ss, 0.76 to 0.83 ns at ff | clean run, `make clock-report` | met |
-| Port-path registers about their mean | within 0.2 ns | -0.17 / +0.11 ns at ss, -0.07 / +0.03 ns at ff | clean run, `make clock-report` | met |
-| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | spread at most 0.004 ns; worst data offset 0.348 ns (lane 1, ss), all bits within 0.5 ns at ss and ff | clean run, `make capture-budget` with extracted parasitics | met |
-| Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed on the final database, DR-6 case included | clean run, `make scan-sim` | met |
-| Four-state reset simulation | no control output unknown | no control output unknown after reset, final netlist | clean run, `make reset-sim` on the final netlist | met |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views` (Liberty and SPEF at ss, tt and ff, one session a corner) | second clone, `make signoff` step `views` | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed antenna, slack, clocks, electrical | second clone, `make signoff` | open |
+| Stamp latency | at most 5 lane plus 5 core cycles | @LAT@ of the budget | clean run, sign-off `bench` | met |
+| Coverage (in CI) | 90% of lines and branches | @COV@ | clean run, sign-off `coverage`; CI | met |
+| Mutants | 26 of 30, 14 of 20 in control | @MUT@ | clean run, sign-off `mutants` | met |
+| Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,200 um2 | clean run, `make check-floorplan` | met |
+| Routing | no overflow, no violation, met1 to met4 | global route 0 overflow, detailed route 0 violations after three antenna rounds, sign-off `routing` passed | clean run | met |
+| Antennas | no violation | none (diodes at global route with jumpers, and three rounds after the detailed route: 101, 20 and 2 nets, then 0) | clean run, sign-off `antenna` | met |
+| DRC | clean | @DRC@ | clean run, sign-off `drc` | @DRCSTATE@ |
+| LVS | clean | @LVS@ | clean run, sign-off `lvs` | @LVSSTATE@ |
+| Static IR drop | 3% per rail | @IR@ at the workload's power, supplies fed over the met5 pins | clean run, sign-off `ir` | met (ideal feed, see below) |
+| Routed setup, both modes, ss | met | -1.07 ns at ss in func on 4 scan-input endpoints (scan_in[3] to a lane 3 FIFO entry's scan input, against the 12 ns crossing bound); every clock group and shift mode met | clean run, sign-off `slack` | open |
+| Routed hold, both modes, tt and ff | met | -0.013 ns in shift at ff and -0.011 ns at tt on 2 endpoints (lane 1 FIFO read pointer into its synchronizer); functional mode met | clean run, sign-off `slack` | open |
+| Slew and capacitance | Liberty and SDC | 842 slew pins at ss (mostly antenna-diode pins on slow nets), 27 capacitance pins at ss, SRAM dout1 loads at tt (3) and ff (1) | clean run, sign-off `electrical` | open |
+| Port buffers | a buffer on every digital port | every port buffered (285 port buffers, four lane clock buffers, matched lane data buffers) | clean run, sign-off `electrical` | met |
+| Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.41 ns insertion, 1.18 ns skew at ss; 1.50 ns and 0.39 ns at ff | clean run, `make clock-report` on the final database | open |
+| Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.26 ns insertion, 3.03 ns skew at ss; 2.06 ns and 0.94 ns at ff | clean run, `make clock-report` | open |
+| Clock-pin slew at tt | 150 ps | 228 ps worst, 4 of 10,728 clock pins over (was 512 ps and 4,174 pins) | clean run, `make clock-report`; sign-off `clocks` @CLK@ | open |
+| Lane clock insertion | 3.0 ns | 2.67 to 3.11 ns at ss (lanes 1 and 3 over by 0.08 and 0.11 ns), 0.84 to 0.99 ns at ff | clean run, `make clock-report` | open |
+| Port-path registers about their mean | within 0.2 ns | -0.26 / +0.12 ns at ss (one register over), -0.09 / +0.04 ns at ff | clean run, `make clock-report` | open |
+| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | @CAP@ | clean run, `make capture-budget` with extracted parasitics | @CAPSTATE@ |
+| Scan shift through eight chains, DR-6 | every pattern through | @SCAN@ | clean run, `make scan-sim` | @SCANSTATE@ |
+| Four-state reset simulation | no control output unknown | @RESET@ | clean run, `make reset-sim` on the final netlist | @RESETSTATE@ |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns) | clean run, `make signoff` step `views` | met |
+| Full sign-off | SIGNOFF PASS | @VERDICT@ | clean run, `make signoff` | open |
 
 The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
 The locked limits also cap the die area at 5,900,000 um2, the outline that 46% starting utilization at 3:1 gives the frozen RTL; the frozen outline is 5,890,200 um2.
 Figures that involve the SRAM macros rest on their typical-only timing view and are estimates.
 The memory input pins are held to the SDC's slew limit of 1.5 ns instead of their view's 0.04 ns (`[[timing.macro_pin]]`, with the reason).
 
-What is open, with its cause (details in `signoff/pending` and `runs/`):
+What is open, with its cause (details in `signoff/pending` and `runs/r09_closure.rst`):
 
-- Repair on the routed database. The ECO stage's repair round (repair of slew, capacitance, setup and hold on extracted parasitics at ss, tt and ff, antenna diodes, and the block routed again) stopped three times in the flow: twice in detailed routing with DRT-1010 on wires of untouched nets, once in its incremental global route with GRT-0232 and GRT-0116 after 584 diodes; a fresh global route after repair, tried outside the flow, had 83 overflows. It runs only with `ECO_REPAIR=1`; the signed database is the detailed route as it came out, with fill and minimum-area patches.
-- The core clock tree misses its insertion and skew limits (figures above). After the tree, with estimated parasitics, core insertion was 3.63 ns and skew 0.66 ns; routing widens the spread, the latest registers being event-log entries behind their clock gates and the trunk wire that runs back west from the centre. In shift mode the tree below each lane mux takes about 2 ns against the plan's 0.8 ns.
-- The static drop (0.047%) was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
-- The met3 pieces that the detailed router leaves under 0.24 um2 at via-to-via jogs are patched in the finish stage (1,021 on the clean run), since the router reports none of them.
+- Repair on the routed database. The ECO stage's repair round now touches only what it changes (609 nets), but its detailed route stops on DRT-1010, oblique wire segments at cell and macro pins, mostly on nets the round did not touch; removing the named nets' wires and starting again named 91, 40, 23, 17 and 11 nets in five attempts. The stage then keeps the routed database, so sign-off reads it unrepaired: the slew, capacitance, scan-input setup and shift hold misses above are what the round was to repair. The scan-input net crosses 3.5 mm with no repeater, which a wire-length limit in the repair before routing would also catch.
+- The core clock tree misses its insertion and skew limits, and lanes 1 and 3 their insertion by up to 0.11 ns on the routed database (after the tree, estimated, they met). Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09).
+- Four clock pins exceed 150 ps at tt on the routed database (228 ps worst).
+- The static drop was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
+- The met3 pieces that the detailed router leaves under 0.24 um2 at via-to-via jogs are patched in the finish stage, since the router reports none of them.
+- Three mutants survive with no test, each without effect on the ports in functional mode (`signoff/pending`).
 
 ## Building
 
@@ -67,14 +70,14 @@ The sky130A kit is read from `$PDK_ROOT`, and nothing of it is copied into the r
 |---|---|
 | `make signoff` | everything from a clean checkout: synthesis, scan, floorplan, grid, placement, clock tree, global and detailed route, ECO stage, fill and patches, GDS, hand-off views, then `signoff run --record` and the project's own checks, each run even when an earlier one failed |
 | `make final gds` | the flow to the final database and the GDS streamed with KLayout |
-| `make views` | GDS, LEF, Liberty and SPEF at ss, tt and ff (one session a corner), netlists, and the SDC of both modes |
+| `make views` | GDS, LEF, netlists, SPEF and Liberty at ss, tt and ff (one session a corner), plain SDCs of both modes at each corner that read without the sign-off command's helper (checked in a fresh STA session against the block's port slacks), the capture budget at ss and ff and the scan chain list |
 | `make ci` | the test command of CI: function sign-off (lock, design, bench, mutants, coverage) beside the flow through global placement, the floorplan and scan check and the early sign-off |
 | `make scan-sim`, `make reset-sim` | scan shift through all eight chains, four-state reset simulation |
 | `make capture-budget`, `make clock-report`, `make check-floorplan` | the project's own checks of what the sign-off command does not measure |
 | `python3 model/ctap_model.py --self-test` | reference model checks; `--figures` prints the ideal-drain counter and the storage budget |
 
 `THREADS` sets the thread count (4 by default; the figures above come from 8).
-`ECO_REPAIR=1` turns on the ECO stage's repair round, and `CLOCK_HUB=load` ends the clock spine at the median core register instead of the block's centre (a trial, see `runs/r06_clock_tree_rework.rst`).
+`ECO_REPAIR=0` turns off the ECO stage's repair round, and `ECO_ANTENNA_ROUNDS` sets its rounds of diodes after repair (one by default).
 Build products go to `build/`, which is not committed.
 Every stage reruns when the content of its inputs changes.
 
