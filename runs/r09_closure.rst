@@ -151,4 +151,22 @@ The stage kept the routed database, and sign-off read it unrepaired.
      - 2.36 to 2.62 ns
      - 2.67 to 3.11 ns
 
+Sign-off on the clean run's final database (``signoff run --record`` inside ``make signoff``), the failing items:
+
+::
+
+   FAIL  electrical   11 of 19 items passed
+         slew/func/ss_100C_1v60: 842 pins over; worst ANTENNA_4987/DIODE 2.091 ns (at most 1.5)
+         capacitance/func/ss_100C_1v60: 27 pins over; worst input7990/X 424.6 fF (at most 353.4)
+         capacitance/func/tt_025C_1v80: 3 pins over; worst lanes[3].lane_unit.bank1.macro/dout1[2] 33.65 fF (at most 27.56)
+   FAIL  slack        39 of 42 items passed
+         setup/func/ss_100C_1v60: -1.0688 ns, scan_in[3] to lanes[3].lane_unit.fifo.storage[1].entry[7]/SCD; 4 of 22089 endpoints miss
+         hold/shift/tt_025C_1v80: -0.01059 ns, lanes[1].lane_unit.fifo.read_gray[2]/Q to lanes[1].lane_unit.fifo.read_pointer_sync.stage1[2]/D
+         hold/shift/ff_n40C_1v95: -0.012741 ns, the same path
+   FAIL  clocks       7 of 10 items passed
+         slew/func/tt_025C_1v80: 228.12 ps (at most 150), lanes[3].lane_unit.packer.bank1_write_data[30]/CLK; 4 of 10712 pins over
+         port_skew/shift/ss_100C_1v60/core_clk: 1.6302 ns (at most 1.2), lanes[3].lane_unit.fifo.storage[1].entry[7]/CLK at 5.843, mean 4.213
+
+The project's own checks on the same database: scan-sim PASS (after 8af8e4b), reset-sim PASS, check-floorplan PASS, capture-budget FAIL (lane 0 bits 0 and 14 at -0.519 and -0.517 ns at ss, limit 0.5), clock-report FAIL (figures above).
+
 Not done or not checked: the slew misses on the unrepaired database were not traced net by net; a limit on wire length in the repair before routing (the scan-input nets run 3.5 mm unbuffered) was not tried; the cause of the oblique wires in the ECO round was not found.

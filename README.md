@@ -5,7 +5,9 @@ It captures four source-synchronous camera lanes (20-bit words on forwarded cloc
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 The block is not signed off: `make signoff` runs from a clean checkout to a verdict, which is SIGNOFF FAIL; the state of every target is in the table below and every open item in `signoff/pending`.
 
-![ctap after detailed routing and the finish stage (second clone at 5d8f9d8): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
+![ctap after detailed routing and the finish stage (closure clean run at 9d66953): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
+
+![clock nets and clock-tree cells of every clock over the macros, same run: the core trunk along the middle channel, the region trees, and each lane's tree from its root mux near the south pins](runs/clock_tree.png)
 
 ## RTL freeze and outline
 
@@ -21,32 +23,33 @@ Its verdict is SIGNOFF FAIL, with failures in electrical and slack only among th
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells at a FIFO depth of 32 (sign-off `size`) | clean run | met |
+| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells by sign-off `size`, 34,092 after synthesis, at a FIFO depth of 32 | clean run | met |
 | Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | clean run, sign-off `bench` | met |
-| Stamp latency | at most 5 lane plus 5 core cycles | @LAT@ of the budget | clean run, sign-off `bench` | met |
-| Coverage (in CI) | 90% of lines and branches | @COV@ | clean run, sign-off `coverage`; CI | met |
-| Mutants | 26 of 30, 14 of 20 in control | @MUT@ | clean run, sign-off `mutants` | met |
+| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget (sign-off figure; the settings run's new step reads 72.2%) | clean run, sign-off `bench` | met |
+| Coverage (in CI) | 90% of lines and branches | 99.2% of lines (646 of 651), 99.3% of branches (270 of 272), no exclusion (helper run of the same bench, sign-off `coverage` with bench, coverage and mutants only) | clean run, sign-off `coverage` passed; CI | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) in control; survivors ctap.sv:130 and ctap_bc_rx.sv:251 (and ctap_bc_rx.sv:261 in control) | clean run, sign-off `mutants` | met |
 | Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,200 um2 | clean run, `make check-floorplan` | met |
 | Routing | no overflow, no violation, met1 to met4 | global route 0 overflow, detailed route 0 violations after three antenna rounds, sign-off `routing` passed | clean run | met |
 | Antennas | no violation | none (diodes at global route with jumpers, and three rounds after the detailed route: 101, 20 and 2 nets, then 0) | clean run, sign-off `antenna` | met |
-| DRC | clean | @DRC@ | clean run, sign-off `drc` | @DRCSTATE@ |
-| LVS | clean | @LVS@ | clean run, sign-off `lvs` | @LVSSTATE@ |
-| Static IR drop | 3% per rail | @IR@ at the workload's power, supplies fed over the met5 pins | clean run, sign-off `ir` | met (ideal feed, see below) |
+| DRC | clean | the kit's deck finds nothing (SRAMs as black boxes, density not checked by the command) | clean run, sign-off `drc` | met |
+| LVS | clean | 10 of 10 items, every pin and port on its net (SRAMs as black boxes) | clean run, sign-off `lvs` | met |
+| Static IR drop | 3% per rail | 0.05% (0.85 mV) at the workload's power, supplies fed over the met5 pins | clean run, sign-off `ir` | met (ideal feed, see below) |
 | Routed setup, both modes, ss | met | -1.07 ns at ss in func on 4 scan-input endpoints (scan_in[3] to a lane 3 FIFO entry's scan input, against the 12 ns crossing bound); every clock group and shift mode met | clean run, sign-off `slack` | open |
 | Routed hold, both modes, tt and ff | met | -0.013 ns in shift at ff and -0.011 ns at tt on 2 endpoints (lane 1 FIFO read pointer into its synchronizer); functional mode met | clean run, sign-off `slack` | open |
 | Slew and capacitance | Liberty and SDC | 842 slew pins at ss (mostly antenna-diode pins on slow nets), 27 capacitance pins at ss, SRAM dout1 loads at tt (3) and ff (1) | clean run, sign-off `electrical` | open |
 | Port buffers | a buffer on every digital port | every port buffered (285 port buffers, four lane clock buffers, matched lane data buffers) | clean run, sign-off `electrical` | met |
 | Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.41 ns insertion, 1.18 ns skew at ss; 1.50 ns and 0.39 ns at ff | clean run, `make clock-report` on the final database | open |
 | Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.26 ns insertion, 3.03 ns skew at ss; 2.06 ns and 0.94 ns at ff | clean run, `make clock-report` | open |
-| Clock-pin slew at tt | 150 ps | 228 ps worst, 4 of 10,728 clock pins over (was 512 ps and 4,174 pins) | clean run, `make clock-report`; sign-off `clocks` @CLK@ | open |
+| Clock-pin slew at tt | 150 ps | 228 ps worst, 4 of 10,728 clock pins over (was 512 ps and 4,174 pins) | clean run, `make clock-report`; sign-off `clocks` failed on the same 4 pins | open |
 | Lane clock insertion | 3.0 ns | 2.67 to 3.11 ns at ss (lanes 1 and 3 over by 0.08 and 0.11 ns), 0.84 to 0.99 ns at ff | clean run, `make clock-report` | open |
 | Port-path registers about their mean | within 0.2 ns | -0.26 / +0.12 ns at ss (one register over), -0.09 / +0.04 ns at ff | clean run, `make clock-report` | open |
-| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | @CAP@ | clean run, `make capture-budget` with extracted parasitics | @CAPSTATE@ |
-| Scan shift through eight chains, DR-6 | every pattern through | @SCAN@ | clean run, `make scan-sim` | @SCANSTATE@ |
-| Four-state reset simulation | no control output unknown | @RESET@ | clean run, `make reset-sim` on the final netlist | @RESETSTATE@ |
+| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | capture flops within 0.004 ns; lane 0 bits 0 and 14 reach their flops 0.519 and 0.517 ns ahead of the clock at ss, every other bit within 0.42 ns at ss and 0.25 ns at ff | clean run's final database, `make capture-budget` with extracted parasitics | open |
+| Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed intact on the final database, DR-6 case included (after 8af8e4b, which lets the scan-out gate reach its port through the new port buffer) | clean run's final database, `make scan-sim` | met |
+| Four-state reset simulation | no control output unknown | no control output unknown after reset | clean run's final netlist, `make reset-sim` | met |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns) | clean run, `make signoff` step `views` | met |
-| Full sign-off | SIGNOFF PASS | @VERDICT@ | clean run, `make signoff` | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed slack, clocks (4 slow clock pins at tt, shift port skew 1.63 ns against 1.2) and electrical | clean run, `make signoff` | open |
 
+The clean run's power is 139.7 mW at the workload and its cell area 557,680 um2 (runs/signoff.csv).
 The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
 The locked limits also cap the die area at 5,900,000 um2, the outline that 46% starting utilization at 3:1 gives the frozen RTL; the frozen outline is 5,890,200 um2.
 Figures that involve the SRAM macros rest on their typical-only timing view and are estimates.
@@ -59,7 +62,7 @@ What is open, with its cause (details in `signoff/pending` and `runs/r09_closure
 - Four clock pins exceed 150 ps at tt on the routed database (228 ps worst).
 - The static drop was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
 - The met3 pieces that the detailed router leaves under 0.24 um2 at via-to-via jogs are patched in the finish stage, since the router reports none of them.
-- Three mutants survive with no test, each without effect on the ports in functional mode (`signoff/pending`).
+- Two mutants of sign-off's sample survive (ctap.sv:130 and ctap_bc_rx.sv:251), and ctap_bc_rx.sv:261 in the control set; the first two have no effect on the ports in functional mode (`signoff/pending`), and the control survivor was not examined.
 
 ## Building
 
