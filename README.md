@@ -19,7 +19,7 @@ Outline of the floorplan: die 4185.76 x 1407.20 um, core 4165.30 x 1384.48 um (3
 
 Figures name the commit of the design and the run that gave them.
 "Clean run" is `make signoff THREADS=8` in a fresh clone whose build folder started empty at a22c546; it was brought forward, stage by stage and before each stage ran, to 9d66953 (fixes of the global-route repair after the diodes at 14c15a8 and of the ECO stage up to 9d66953, each found by the stage stopping), so every stage ran once from committed files at 9d66953's content.
-Its verdict is SIGNOFF FAIL, with failures in electrical and slack only among the sign-off command's checks; see the last row and `runs/r09_closure.rst`.
+Its verdict is SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical failed; see the last row and `runs/r09_closure.rst`. The project's own checks on its final database: scan-sim, reset-sim and check-floorplan pass, capture-budget and clock-report fail.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
