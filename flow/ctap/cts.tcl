@@ -728,14 +728,14 @@ close $stream
 unset_case_analysis [get_ports scan_mode]
 
 # repair must leave the matched capture paths as they are
-set_dont_touch [get_nets {lane*_capture_clock lane*_capture_clock_delayed* lane*_data_*}]
-set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
+set_dont_touch [get_nets $matched_nets]
+set_dont_touch [get_cells $matched_cells]
 
 # timing repair at both corners, port budgets now counted from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_max_wire_length
 repair_timing -setup -setup_margin 0.05
 # scan shift paths are timed here at the functional period, so their setup may not stop hold repair
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
@@ -745,8 +745,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# dont_touch cells are skipped by global_connect
-unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
+# dont_touch cells are skipped by global_connect, and antenna repair stops on a dont_touch net (ODB-0373)
+unset_dont_touch [get_cells $matched_cells]
+unset_dont_touch [get_nets $matched_nets]
 connect_supplies
 
 estimate_parasitics -placement

@@ -150,32 +150,26 @@ proc eco_round {name edits} {
   puts "ECO $name: [dict size $touched] touched nets routed again"
   connect_supplies
 
-  # wires that the router cannot read back (DRT-1010, oblique segments at macro and cell pins, also on nets the
-  # round did not touch) stop it before routing starts, so the named nets' wires are removed and it starts again
-  for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set code [catch {detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1} message]
-    set text [utl::redirectStringEnd]
-    puts $text
-    if {!$code} {
-      break
-    }
-    set names [lmap {line found} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {set found}]
-    if {$attempt > 5 || [llength $names] == 0} {
+  # A detailed route of a database read back from disk can stop before routing, with DRT-1010 (oblique segments
+  # at pins) or DRT-1231 (a pin without access point), on nets the round did not touch. Removing the named wires
+  # only named new nets, so every signal wire is removed and the block is routed again on its guides.
+  utl::redirectStringBegin
+  set code [catch {detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1} message]
+  set text [utl::redirectStringEnd]
+  puts $text
+  if {$code} {
+    if {![regexp {DRT-1010|DRT-1231} "$message $text"]} {
       error "ECO $name: detailed route stopped: $message"
     }
-    foreach net_name [lsort -unique $names] {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $net_name]]
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
       }
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        puts "ECO $name: DRT-1010 on $net_name, which has no wire to remove"
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
     }
-    puts "ECO $name: wires of [llength [lsort -unique $names]] nets removed after DRT-1010"
+    puts "ECO $name: detailed route stopped ($message); wires of $removed signal nets removed, routing again"
+    detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1
   }
 }
 
@@ -204,11 +198,13 @@ set whole $build_dir/route.odb
 if {$misses && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")} {
   set code [catch {
     eco_round repair {
-      set_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
-      repair_design -slew_margin 10 -cap_margin 10
+      set_dont_touch [get_nets $::matched_nets]
+      set_dont_touch [get_cells $::matched_cells]
+      repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::repair_max_wire_length
       repair_timing -setup -setup_margin 0.02
       repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-      unset_dont_touch [get_cells {lane*_capture_clock_* lane*_data_*}]
+      unset_dont_touch [get_nets $::matched_nets]
+      unset_dont_touch [get_cells $::matched_cells]
       # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
       if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
         puts "ECO repair: antenna repair stopped: $message"
@@ -223,21 +219,24 @@ if {$misses && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")} 
   write_db $whole
 }
 
-# rerouted nets can break antenna rules again: rounds of diodes, as many as ECO_ANTENNA_ROUNDS asks for
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+# Rerouted nets can break antenna rules again. Diodes and a detailed route follow in this session, as in the
+# route stage.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  check_antennas
+  check_antennas -report_file $report_dir/eco_antennas_$round.txt
   if {[ant::antenna_violation_count] == 0} {
     break
   }
   if {[catch {
-    eco_round antennas_$round {
-      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
-    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    detailed_route -output_drc $report_dir/eco_antennas_${round}_drc.rpt -verbose 1
+    connect_supplies
     extract_corners
   } message]} {
     keep_database $whole $message
   }
+  set whole $build_dir/eco_antennas_$round.odb
+  write_db $whole
 }
 
 check_antennas -report_file $report_dir/eco_antennas_after.txt

@@ -71,8 +71,35 @@ foreach lane {0 1 2 3} {
     -buffer_name lane${lane}_clock_port_buffer -net_name lane${lane}_clock_port
 }
 
+# Each memory output drives one buffer beside its pin. The view allows 27.56 fF there, which the extracted read
+# nets broke at tt and ff, and repair's chains from the pin against that limit were slow.
+set units [$block getDbUnitsPerMicron]
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $memory_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? $memory_buffer_offset : -$memory_buffer_offset}]
+    set sta_net [get_nets [$net getName]]
+    insert_buffer -buffer_cell $memory_output_buffer -net $sta_net \
+      -load_pins [get_pins -of_objects $sta_net -filter "direction == input"] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units) + $offset}]] \
+      -buffer_name memory_output_buffer_$memory_buffers -net_name memory_output_$memory_buffers
+    incr memory_buffers
+  }
+}
+puts "memory output buffers: $memory_buffers"
+
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_length
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1

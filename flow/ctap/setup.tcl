@@ -72,9 +72,20 @@ set ground_pins {VGND VNB vssd1}
 # placement
 set place_density 0.55
 set port_clock_buffer sky130_fd_sc_hd__clkbuf_8
-# repair margins in percent: estimates before routing run below the extracted slew and load
-set repair_slew_margin 20
-set repair_cap_margin 20
+# memory output buffers, offset from the macro edge in um
+set memory_output_buffer sky130_fd_sc_hd__buf_4
+set memory_buffer_offset 5.0
+# repair margins in percent
+# The placement estimates read below the extracted load at ss, by a median factor of 1.21 on nets of 150 to 600 um
+# and 1.46 on longer ones (1.97 at the 90th percentile), so repair aims well under the limits.
+set repair_slew_margin 40
+set repair_cap_margin 40
+# A scan input crossed 3.5 mm without a repeater and missed setup at ss. The resizer's best repeater spacing for
+# delay is about 3.3 mm, so the limit stays above most nets.
+set repair_max_wire_length 2000
+# the matched capture paths, which repair leaves as built
+set matched_nets {lane*_capture_clock lane*_capture_clock_delayed* lane*_data_*}
+set matched_cells {lane*_capture_clock_* lane*_data_*}
 # lane-domain registers further than this from their lane's median join the lane's cluster
 set lane_cluster_radius 700.0
 
