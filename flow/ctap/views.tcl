@@ -9,6 +9,25 @@ set corner $::env(VIEW_CORNER)
 if {$corner eq ""} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
+  # The bloated obstructions stop at the last shape, 10.34 um short of the die's east edge, so every
+  # obstruction is widened to the whole outline.
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+  set stream [open $view_dir/$design.lef]
+  set lef [read $stream]
+  close $stream
+  set start [string first "\n  OBS\n" $lef]
+  set end [string first "\n  END\n" $lef $start]
+  if {$start < 0 || $end < 0} {
+    error "no OBS section in $view_dir/$design.lef"
+  }
+  set obstructions [regsub -all {RECT[^;]*;} [string range $lef $start $end] $outline]
+  set stream [open $view_dir/$design.lef w]
+  puts -nonewline $stream [string replace $lef $start $end $obstructions]
+  close $stream
+
   set physical {}
   foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
     set signal 0
