@@ -4,9 +4,10 @@ CTAP integration notes
 ``ctap`` is a hard block of 4,185.76 um by 1,407.20 um that sits between the analog front end on its south side and the storage fabric on its north side.
 It has one supply pair, one functional mode and one scan shift mode, and it is handed over as the views that ``make views`` writes from the final routed database.
 
-The figures below come from the clean run at commit 5d8f9d8 (runs/r08).
+The figures below come from the release run at commit c58112e (runs/r11_release.rst).
 Tables marked "views" hold figures that ``make views`` computed on that run's final database, and the others come from that run's reports and sign-off.
-The block is not signed off, and the open items are named where they touch the parent.
+The run's sign-off ended in SIGNOFF FAIL on the routing, DRC, slack, clocks and electrical checks, so the block is not signed off.
+The open items are named where they touch the parent.
 
 Views
 -----
@@ -19,7 +20,7 @@ Views
    * - ``ctap.gds``
      - layout with the standard cells and the SRAM macros
    * - ``ctap.lef``
-     - abstract, with signal pins on met2 and met3, supply pins on met5 and every layer obstructed
+     - abstract, with signal pins on met2 and met3, supply pins on met5 and every layer obstructed short of the east edge
    * - ``ctap.v``, ``ctap.pg.v``
      - netlist without and with supply connections
    * - ``ctap_ss_100C_1v60.lib``, ``ctap_tt_025C_1v80.lib``, ``ctap_ff_n40C_1v95.lib``
@@ -37,7 +38,7 @@ The block's own constraints count the core clock's port budgets from the mean ar
 The hand-off SDCs carry that arrival as a number, so each SDC holds for one corner, and only with the ``sky130_fd_sc_hd__buf_4`` driver that it puts on ``core_clk``.
 ``make views`` reads every hand-off SDC in a fresh OpenSTA session with the cell Liberty, the kit's SRAM Liberty, the netlist and the SPEF of its corner.
 It fails unless the setup and hold slack of every port, rise and fall, equals that of the block's own constraints within 0.2 ps.
-On the clean run's database all 380 signal ports matched in both modes at all three corners, with a largest difference of 0.1 ps from the rounding of the SDC's numbers (views).
+On the release run's database all 380 signal ports matched in both modes at all three corners, with a largest difference of 0.1 ps from the rounding of the SDC's numbers (views).
 
 .. list-table:: Mean arrival of ``core_clk`` in the hand-off SDCs (views)
    :header-rows: 1
@@ -49,34 +50,34 @@ On the clean run's database all 380 signal ports matched in both modes at all th
      - Early, ns
    * - func
      - ss
-     - ``lanes[1].lane_unit.packer.word_errors[5]$_DFFE_PN0P_/CLK``
-     - 3.4201
-     - 3.0944
+     - ``event_log.storage[15].entry[3]$_DFF_P_/CLK``
+     - 3.9690
+     - 3.5910
    * - func
      - tt
-     - ``lanes[1].lane_unit.packer.held_half[14]$_DFFE_PP_/CLK``
-     - 1.9446
-     - 1.7594
+     - ``lanes[2].lane_unit.bc_rx.event_data[2]$_DFFE_PP_/CLK``
+     - 2.2421
+     - 2.0286
    * - func
      - ff
-     - ``lanes[3].lane_unit.packer.bank0_write_data[25]$_DFF_P_/CLK``
-     - 1.2775
-     - 1.1558
+     - ``drain.st_data[126]$_DFFE_PP_/CLK``
+     - 1.5043
+     - 1.3610
    * - shift
      - ss
-     - ``lanes[2].lane_unit.packer.stamp[62]$_DFFE_PP_/CLK``
-     - 3.7007
-     - 3.3483
+     - ``lanes[0].lane_unit.fifo.storage[28].entry[16]$_DFF_P_/CLK``
+     - 4.3715
+     - 3.9533
    * - shift
      - tt
-     - ``lanes[3].lane_unit.packer.arrival_stamps[0][22]$_DFFE_PP_/CLK``
-     - 2.0857
-     - 1.8871
+     - ``lanes[0].lane_unit.fifo.storage[8].entry[9]$_DFF_P_/CLK``
+     - 2.4554
+     - 2.2210
    * - shift
      - ff
-     - ``drain.st_data[118]$_DFFE_PP_/CLK``
-     - 1.3674
-     - 1.2372
+     - ``lanes[3].lane_unit.bank1.read_register[15]$_DFF_P_/CLK``
+     - 1.6308
+     - 1.4755
 
 An input delay adds the late arrival to its ``-max`` value and the early arrival to its ``-min`` value, and an output delay subtracts them.
 
@@ -98,46 +99,46 @@ The lane clocks are forwarded with their data and are not balanced against anyth
      - ff min, ns
      - ff max, ns
    * - ``core_clk``
-     - 2.746
-     - 3.522
-     - 1.541
-     - 2.019
-     - 1.012
-     - 1.325
+     - 3.032
+     - 4.206
+     - 1.744
+     - 2.376
+     - 1.168
+     - 1.585
    * - ``lane0_clk``
-     - 0.815
-     - 2.209
-     - 0.429
-     - 1.201
-     - 0.285
-     - 0.791
+     - 2.179
+     - 2.492
+     - 1.199
+     - 1.332
+     - 0.790
+     - 0.869
    * - ``lane1_clk``
-     - 1.020
-     - 2.396
-     - 0.536
-     - 1.295
-     - 0.350
-     - 0.849
+     - 2.061
+     - 2.848
+     - 1.113
+     - 1.548
+     - 0.722
+     - 1.009
    * - ``lane2_clk``
-     - 1.096
-     - 2.453
-     - 0.588
-     - 1.328
-     - 0.382
-     - 0.864
+     - 2.506
+     - 2.750
+     - 1.367
+     - 1.475
+     - 0.896
+     - 0.962
    * - ``lane3_clk``
-     - 1.123
-     - 2.459
-     - 0.587
-     - 1.324
-     - 0.381
-     - 0.865
+     - 1.942
+     - 2.712
+     - 1.042
+     - 1.459
+     - 0.677
+     - 0.954
 
 The Liberty views take the clock pins undriven.
 The clock report measures from the port with its ``buf_4`` driver over every register and SRAM clock pin, with late arrivals at ss and early arrivals at ff, both derated by 5%.
-The clean run's clock report did not cover tt.
+At tt the release run's clock report measured only the slew at the clock pins.
 
-.. list-table:: Insertion at the clock pins (clean run, clock report)
+.. list-table:: Insertion at the clock pins (release run, clock report)
    :header-rows: 1
 
    * - Mode
@@ -152,53 +153,55 @@ The clean run's clock report did not cover tt.
      - ss
      - ``core_clk``
      - 7,236
-     - 2.899
-     - 3.782
-     - 3.419
-     - 0.883
+     - 3.266
+     - 4.500
+     - 3.969
+     - 1.234
    * - func
      - ss
      - ``lane0_clk`` to ``lane3_clk``
      - 873 each
-     - 0.901 to 1.222
-     - 2.362 to 2.624
-     - 2.206 to 2.472
-     - 1.402 to 1.461
+     - 2.109 to 2.699
+     - 2.675 to 3.053
+     - 2.470 to 2.885
+     - 0.256 to 0.826
    * - func
      - ff
      - ``core_clk``
      - 7,236
-     - 0.987
-     - 1.284
-     - 1.156
-     - 0.297
+     - 1.136
+     - 1.531
+     - 1.361
+     - 0.396
    * - func
      - ff
      - ``lane0_clk`` to ``lane3_clk``
      - 873 each
-     - 0.282 to 0.375
-     - 0.763 to 0.834
-     - 0.716 to 0.799
-     - 0.458 to 0.481
+     - 0.664 to 0.872
+     - 0.843 to 0.977
+     - 0.799 to 0.920
+     - 0.063 to 0.272
    * - shift
      - ss
      - ``core_clk``
      - 10,728
-     - 2.806
-     - 4.722
-     - 3.700
-     - 1.916
+     - 3.266
+     - 5.996
+     - 4.369
+     - 2.730
    * - shift
      - ff
      - ``core_clk``
      - 10,728
-     - 0.911
-     - 1.534
-     - 1.236
-     - 0.623
+     - 1.136
+     - 1.976
+     - 1.475
+     - 0.841
 
-The core clock misses its limits of 3.5 ns insertion and 0.7 ns skew at ss in both modes, which is an open item of the block.
-The lane figures include the 20 capture flops of each lane, which hang on their own leaf right after the lane's root mux and are clocked early on purpose.
+The core clock misses its limits of 3.5 ns insertion and 0.7 ns skew at ss in both modes, and its skew limit at ff in shift mode.
+``lane1_clk`` reaches 3.053 ns at ss, over its limit of 3.0 ns.
+Both are open items of the block.
+The lane figures include the 20 capture flops of each lane, which hang on their own leaf after the lane's root mux, behind delay cells chosen at clock tree synthesis to bring the leaf to the lane's mean insertion.
 In shift mode the four lane domains are clocked by ``core_clk`` through the lane root muxes.
 
 Port timing
@@ -246,7 +249,11 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 
      - func
      - 12.0 ns to their synchronizers, no hold
      -
-   * - every data port
+   * - ``laneN_bc``
+     - shift
+     - 40.0 ns to their synchronizers, no hold
+     -
+   * - every other data port
      - shift
      - 8.0 ns max, 0 min
      - mean arrival of ``core_clk``
@@ -262,59 +269,61 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 
      - ff setup, ns
      - ff hold, ns
    * - ``time_bus``
-     - 4.680
-     - 0.422
-     - 5.814
-     - 0.122
-     - 6.225
-     - 0.082
+     - 4.577
+     - 0.716
+     - 5.771
+     - 0.306
+     - 6.196
+     - 0.184
    * - register port inputs
-     - 1.571
-     - 0.443
-     - 3.554
-     - 0.134
-     - 4.395
-     - 0.089
+     - 3.447
+     - 0.349
+     - 4.621
+     - 0.162
+     - 5.023
+     - 0.083
    * - ``reg_ack``, ``reg_rdata``
-     - 3.666
-     - 1.085
-     - 4.591
-     - 0.528
-     - 4.996
-     - 0.311
+     - 2.304
+     - 2.179
+     - 3.998
+     - 1.089
+     - 4.620
+     - 0.710
    * - ``st_ready``
-     - 0.607
-     - 1.368
-     - 3.127
-     - 0.550
-     - 4.117
-     - 0.303
+     - 1.911
+     - 1.226
+     - 3.740
+     - 0.588
+     - 4.450
+     - 0.351
    * - storage-link outputs
-     - 4.910
-     - 0.860
-     - 5.581
-     - 0.434
-     - 5.837
-     - 0.266
+     - 2.791
+     - 1.979
+     - 4.541
+     - 0.980
+     - 5.143
+     - 0.621
    * - ``scan_in``
-     - -0.577
-     - 1.007
-     - 2.422
-     - 0.447
-     - 3.686
-     - 0.284
+     - -1.406
+     - 0.437
+     - 1.671
+     - 0.203
+     - 3.124
+     - 0.124
    * - ``lane0_data`` to ``lane3_data``
-     - 0.324
-     - 1.373
-     - 0.842
-     - 1.450
-     - 0.979
-     - 1.479
+     - 0.205
+     - 0.721
+     - 0.804
+     - 1.103
+     - 0.957
+     - 1.260
 
-The negative slack on ``scan_in`` at ss is the open setup item of the block (``scan_in[1]`` to a lane 1 FIFO entry, against the 12 ns crossing bound).
+The negative slack on ``scan_in`` at ss is an open setup item of the block (``scan_in[2]`` to a lane 2 FIFO entry, against the 12 ns crossing bound).
+``scan_in[3]`` misses the same bound into a lane 3 FIFO entry by 0.585 ns.
 ``reg_wdata[31:24]`` reach no register.
 ``scan_out`` is held at 0 in functional mode, so it has no timed path there.
-In shift mode every data port meets its budget with at least 25.3 ns of setup slack, and the worst hold slack is 0.607 ns at ss, 0.249 ns at tt and 0.163 ns at ff (views).
+In shift mode every data port has at least 26.5 ns of setup slack (views).
+The worst hold slack in shift mode is -0.127 ns at ss, -0.046 ns at tt and -0.037 ns at ff, each on ``scan_in[1]`` into the first flop of chain 1 (a lane 1 FIFO entry), which is an open hold item of the block (views).
 
 Lane pins and the front end
 ---------------------------
@@ -354,7 +363,7 @@ From west to east a group holds ``laneN_data[0]`` to ``laneN_data[9]``, ``laneN_
 The specification's window applies at these pins, where each data bit must be valid from 1.6 ns before to 1.6 ns after the rising edge of its lane clock.
 Inside the block each bit's pin-to-flop delay is matched to its clock's pin-to-flop insertion, so the front end must deliver clock and data to the pins matched as well.
 The lane data slack above is what the block leaves of the window.
-At ss the front end may therefore let a data bit arrive up to 0.32 ns later or 1.37 ns earlier against its clock than the window allows, and at ff 0.98 ns later or 1.48 ns earlier.
+At ss the front end may therefore let a data bit arrive up to 0.21 ns later or 0.72 ns earlier against its clock than the window allows, and at ff 0.96 ns later or 1.26 ns earlier.
 
 .. list-table:: Capture budget, pin-to-flop delay of data less that of the clock (views)
    :header-rows: 1
@@ -365,27 +374,28 @@ At ss the front end may therefore let a data bit arrive up to 0.32 ns later or 1
      - ff clock spread, ns
      - ff worst difference, ns
    * - 0
-     - 0.002
-     - 0.144
-     - 0.002
-     - -0.079
+     - 0.004
+     - -0.522
+     - 0.003
+     - -0.241
    * - 1
      - 0.004
-     - 0.348
+     - 0.280
      - 0.002
-     - 0.077
+     - -0.059
    * - 2
+     - 0.003
+     - -0.385
      - 0.002
-     - 0.305
-     - 0.002
-     - 0.057
+     - -0.145
    * - 3
-     - 0.004
-     - 0.197
      - 0.002
-     - 0.037
+     - -0.302
+     - 0.001
+     - -0.121
 
 The limits are 0.25 ns of clock spread over the 20 capture flops and 0.5 ns of difference for every bit, at ss and ff.
+Lane 0 misses the budget at ss, where bits 0 and 14 reach their capture flops 0.522 ns and 0.520 ns ahead of the clock, and the other lanes meet it at both corners.
 The capture budget was not measured at tt.
 
 Other pins
@@ -453,17 +463,19 @@ The block has one supply pair, ``VPWR`` and ``VGND``, and its pins are met5 stra
      - supply pins, 50 of ``VPWR`` and 51 of ``VGND``, from x = 10.12 um to 4,175.42 um
 
 The SRAM macros take their supply on their met4 pins through the met5 straps that cross them.
-The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 130.4 mW at tt, of which the sign-off puts 76.7 mW in the SRAM macros.
+The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 139.0 mW at tt, of which the sign-off puts 76.6 mW in the SRAM macros.
 That analysis held every point of every met5 pin shape at the supply, since no feed is given for the block.
 The drop of the parent's grid up to the straps adds to it, and the two together must stay within the 3% per rail.
 A feed at the strap ends alone was not analysed.
-By hand, a strap of 4,165 um at 0.0285 ohm a square has about 74 ohm, and with the block's current shared evenly over 50 straps and fed at both ends, the middle of a strap would lie about 13 mV (0.7%) below its ends.
+By hand, a strap of 4,165 um at 0.0285 ohm a square has about 74 ohm, and with the block's current shared evenly over 50 straps and fed at both ends, the middle of a strap would lie about 14 mV (0.8%) below its ends.
 
 Routing over the block
 ----------------------
 
 Signals inside the block use met1 to met4, and met5 carries only the supply straps.
-The abstract obstructs every layer from li1 to met5 over the whole outline, so the parent routes nothing over the block and reaches its pins at the edges.
+The abstract of the release obstructs nwell, pwell and every layer from li1 to met5 from the west edge to x = 4,175.42 um.
+The obstructions stop 10.34 um short of the east edge, where the block has no shape.
+Commit acd06e0 widens them to the whole outline, and ``make views`` at that commit writes the corrected abstract, with which the parent routes nothing over the block and reaches its pins at the edges. The parent should use that abstract, or keep its routing out of the strip.
 Between its straps met5 holds no shape of the block, but the abstract does not open those gaps, and no abstract that opens them was made.
 
 Resets
@@ -499,7 +511,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is 
 Every link goes from a flop's ``Q`` to the next flop's scan input without inversion.
 ``ctap_scan_chains.txt`` lists every flop with its chain and its order, order 0 being the flop next to ``scan_in``.
 
-.. list-table:: Scan chains (clean run, chain report)
+.. list-table:: Scan chains (release run, chain report)
    :header-rows: 1
 
    * - Chain
@@ -549,7 +561,7 @@ Every link goes from a flop's ``Q`` to the next flop's scan input without invers
      - ``drain.st_data[66]$_DFFE_PP_``
 
 The chains hold all 10,712 flops, and the SRAM macros are in none of them.
-The scan shift simulation flushed all eight chains on the clean run's final database.
+The scan shift simulation flushed all eight chains on the release run's final database.
 Only shift is constrained.
 A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, has no SDC of its own and was not timed.
 

@@ -148,3 +148,33 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - routing clean; antenna clean; DRC see README
      - see README
      - r09_closure.rst
+   * - placement trials of the repair before routing (SRAM output buffers, wire length 600 and 2,000 um, margins)
+     - c58112e's flow before commit
+     - detailed placement
+     - +0.269 ns (600 um trial -0.85 ns)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+     - r10_repair_before_route.rst
+   * - ECO stage of c58112e on the closure clean run's routed database
+     - 9d66953's build, ECO of c58112e
+     - ECO stage
+     - -0.163 ns in the clock groups (flow constraints)
+     - not judged
+     - -0.288 ns
+     - 0
+     - 0 routing violations, 0 antenna nets
+     - not judged
+     - r10_repair_before_route.rst
+   * - release 1.0 run, make signoff from an empty build
+     - c58112e
+     - sign-off, all checks and the own checks
+     - -1.60 ns (3 endpoints in func)
+     - -3.59 ns
+     - -0.127 ns (1 endpoint in shift)
+     - 1 gcell over by one track after the last incremental global route, 0 routing violations
+     - 2 met1 routing rules and 4 m1.1 DRC markers; antenna clean
+     - 548,509 um2 of cells
+     - r11_release.rst

@@ -3,9 +3,9 @@
 CTAP is the camera-link tap of an automotive data-logger interface chip, built as one flat block, `ctap`, on sky130hd.
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
-The block is not signed off: `make signoff` runs from a clean checkout to a verdict, which is SIGNOFF FAIL; the state of every target is in the table below and every open item in `signoff/pending`.
+Release 1.0 was built from commit c58112e (doc/release.rst). The block is not signed off, because `make signoff` from a clean checkout ends with SIGNOFF FAIL. The state of every target is in the table below and every open item in `signoff/pending`.
 
-![ctap after detailed routing and the finish stage (closure clean run at 9d66953): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
+![ctap after detailed routing, the ECO stage and the finish stage (release run at c58112e): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ![clock nets and clock-tree cells of every clock over the macros, same run: the core trunk along the middle channel, the region trees, and each lane's tree from its root mux near the south pins](runs/clock_tree.png)
 
@@ -17,52 +17,56 @@ Outline of the floorplan: die 4185.76 x 1407.20 um, core 4165.30 x 1384.48 um (3
 
 ## Targets and results
 
-Figures name the commit of the design and the run that gave them.
-"Clean run" is `make signoff THREADS=8` in a fresh clone whose build folder started empty at a22c546; it was brought forward, stage by stage and before each stage ran, to 9d66953 (fixes of the global-route repair after the diodes at 14c15a8 and of the ECO stage up to 9d66953, each found by the stage stopping), so every stage ran once from committed files at 9d66953's content.
-Its verdict is SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical failed; see the last row and `runs/r09_closure.rst`. The project's own checks on its final database: scan-sim, reset-sim and check-floorplan pass, capture-budget and clock-report fail.
+Figures come from the release 1.0 run unless a row says otherwise: `make signoff THREADS=8` in a fresh clone of c58112e whose build folder started empty, with no file changed during the run (runs/r11_release.rst, doc/release.rst).
+Its verdict is SIGNOFF FAIL with 24 checks passed and routing, DRC, slack, clocks and electrical failed, so the block is not signed off and `signoff run --release` was not run.
+The project's own checks on its final database: scan-sim, reset-sim and check-floorplan pass, capture-budget and clock-report fail.
+The closure clean run before it (a22c546 brought forward to 9d66953, runs/r09_closure.rst) passed routing and DRC, and its figures are given where they differ.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells by sign-off `size`, 34,092 after synthesis, at a FIFO depth of 32 | clean run | met |
-| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | clean run, sign-off `bench` | met |
-| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget (sign-off figure; the settings run's new step reads 72.2%) | clean run, sign-off `bench` | met |
-| Coverage (in CI) | 90% of lines and branches | 99.2% of lines (646 of 651), 99.3% of branches (270 of 272), no exclusion (helper run of the same bench, sign-off `coverage` with bench, coverage and mutants only) | clean run, sign-off `coverage` passed; CI | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) in control; survivors ctap.sv:130 and ctap_bc_rx.sv:251 (and ctap_bc_rx.sv:261 in control) | clean run, sign-off `mutants` | met |
-| Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,200 um2 | clean run, `make check-floorplan` | met |
-| Routing | no overflow, no violation, met1 to met4 | global route 0 overflow, detailed route 0 violations after three antenna rounds, sign-off `routing` passed | clean run | met |
-| Antennas | no violation | none (diodes at global route with jumpers, and three rounds after the detailed route: 101, 20 and 2 nets, then 0) | clean run, sign-off `antenna` | met |
-| DRC | clean | the kit's deck finds nothing (SRAMs as black boxes, density not checked by the command) | clean run, sign-off `drc` | met |
-| LVS | clean | 10 of 10 items, every pin and port on its net (SRAMs as black boxes) | clean run, sign-off `lvs` | met |
-| Static IR drop | 3% per rail | 0.05% (0.85 mV) at the workload's power, supplies fed over the met5 pins | clean run, sign-off `ir` | met (ideal feed, see below) |
-| Routed setup, both modes, ss | met | -1.07 ns at ss in func on 4 scan-input endpoints (scan_in[3] to a lane 3 FIFO entry's scan input, against the 12 ns crossing bound); every clock group and shift mode met | clean run, sign-off `slack` | open |
-| Routed hold, both modes, tt and ff | met | -0.013 ns in shift at ff and -0.011 ns at tt on 2 endpoints (lane 1 FIFO read pointer into its synchronizer); functional mode met | clean run, sign-off `slack` | open |
-| Slew and capacitance | Liberty and SDC | 842 slew pins at ss (mostly antenna-diode pins on slow nets), 27 capacitance pins at ss, SRAM dout1 loads at tt (3) and ff (1) | clean run, sign-off `electrical` | open |
-| Port buffers | a buffer on every digital port | every port buffered (285 port buffers, four lane clock buffers, matched lane data buffers) | clean run, sign-off `electrical` | met |
-| Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.41 ns insertion, 1.18 ns skew at ss; 1.50 ns and 0.39 ns at ff | clean run, `make clock-report` on the final database | open |
-| Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.26 ns insertion, 3.03 ns skew at ss; 2.06 ns and 0.94 ns at ff | clean run, `make clock-report` | open |
-| Clock-pin slew at tt | 150 ps | 228 ps worst, 4 of 10,728 clock pins over (was 512 ps and 4,174 pins) | clean run, `make clock-report`; sign-off `clocks` failed on the same 4 pins | open |
-| Lane clock insertion | 3.0 ns | 2.67 to 3.11 ns at ss (lanes 1 and 3 over by 0.08 and 0.11 ns), 0.84 to 0.99 ns at ff | clean run, `make clock-report` | open |
-| Port-path registers about their mean | within 0.2 ns | -0.26 / +0.12 ns at ss (one register over), -0.09 / +0.04 ns at ff | clean run, `make clock-report` | open |
-| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | capture flops within 0.004 ns; lane 0 bits 0 and 14 reach their flops 0.519 and 0.517 ns ahead of the clock at ss, every other bit within 0.42 ns at ss and 0.25 ns at ff | clean run's final database, `make capture-budget` with extracted parasitics | open |
-| Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed intact on the final database, DR-6 case included (after 8af8e4b, which lets the scan-out gate reach its port through the new port buffer) | clean run's final database, `make scan-sim` | met |
-| Four-state reset simulation | no control output unknown | no control output unknown after reset | clean run's final netlist, `make reset-sim` | met |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns) | clean run, `make signoff` step `views` | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed slack, clocks (4 slow clock pins at tt, shift port skew 1.63 ns against 1.2) and electrical | clean run, `make signoff` | open |
+| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells by sign-off `size`, 34,092 after synthesis, at a FIFO depth of 32 | c58112e, release run | met |
+| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | c58112e, sign-off `bench` | met |
+| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget | c58112e, sign-off `bench` | met |
+| Coverage (in CI) | 90% of lines and branches | 99.2% of lines (646 of 651), 99.3% of branches (270 of 272), no exclusion | c58112e, sign-off `coverage`; CI passed on c58112e | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) in control; the survivors ctap.sv:130, ctap_bc_rx.sv:251 and ctap_bc_rx.sv:261 have no effect in functional mode (`signoff/pending`) | c58112e, sign-off `mutants` | met |
+| Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,200 um2; the outline, macro, pin, layer and keep-out items of `make check-floorplan` pass | c58112e, `make check-floorplan` | met |
+| Routing | no overflow, no violation, met1 to met4 | 2 met1 rules at (2187.3, 572.1) and (2090.7, 602.3) um on net6993 and net7604, which the detailed route did not report; one gcell over by one track after the last incremental global route; the closure clean run had none | c58112e, sign-off `routing` | open |
+| Antennas | no violation | none (diodes at global route, three rounds after the detailed route and two in the ECO stage) | c58112e, sign-off `antenna` | met |
+| DRC | clean | 4 markers of m1.1 (met1 width) at the same two places as the routing rules; the closure clean run had none | c58112e, sign-off `drc` | open |
+| LVS | clean | passed, every pin and port on its net (SRAMs as black boxes) | c58112e, sign-off `lvs` | met |
+| Static IR drop | 3% per rail | 0.05% (0.85 mV) at the workload's power, supplies fed over the met5 pins | c58112e, sign-off `ir` | met (ideal feed, see below) |
+| Routed setup, both modes, ss | met | -1.60 ns at ss in func on 3 endpoints: `lanes[0].lane_unit.bank0.macro/dout1[13]` to its read register through a `clkbuf_1` that the ECO round's repair inserted (-1.60 ns), and `scan_in[2]` and `scan_in[3]` into lane FIFO entries against the 12 ns crossing bound (-1.41 and -0.59 ns, was -1.07 ns); shift mode met | c58112e, sign-off `slack` | open |
+| Routed hold, both modes, ss, tt and ff | met | -0.127 ns at ss, -0.045 ns at tt and -0.036 ns at ff in shift, 1 endpoint (`scan_in[1]` to a lane 1 FIFO entry's scan input); functional mode met | c58112e, sign-off `slack` | open |
+| Slew and capacitance | Liberty and SDC | 128 slew pins at ss and 24 at tt and ff, 2 capacitance pins at ss and 1 at tt and ff, nearly all on the net of that `clkbuf_1` with its 22 diodes (6.05 ns at ss); the closure clean run had 842 and 27 at ss | c58112e, sign-off `electrical` | open |
+| Port buffers | a buffer on every digital port | every port buffered | c58112e, sign-off `electrical` | met |
+| Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.50 ns insertion, 1.23 ns skew at ss; 1.53 ns and 0.40 ns at ff | c58112e, `make clock-report` on the final database | open |
+| Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.00 ns insertion, 2.73 ns skew at ss; 1.98 ns and 0.84 ns at ff | c58112e, `make clock-report` | open |
+| Clock-pin slew at tt | 150 ps | 227 ps worst, 5 of 10,712 clock pins over | c58112e, sign-off `clocks` | open |
+| Shift-mode port skew | 1.2 ns | 1.50 ns at ss (`lanes[3].lane_unit.fifo.storage[1].entry[7]`, 2 of 410 port registers over) | c58112e, sign-off `clocks` | open |
+| Lane clock insertion | 3.0 ns | 2.68 to 3.05 ns at ss (lane 1 over by 0.05 ns), 0.84 to 0.98 ns at ff | c58112e, `make clock-report` | open |
+| Port-path registers about their mean | within 0.2 ns | -0.20 / +0.23 ns at ss (97 of 395 registers over, `regs.reg_rdata` among them), -0.07 / +0.07 ns at ff | c58112e, `make clock-report` | open |
+| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | capture flops within 0.004 ns; lane 0 misses with 2 bits at -0.522 ns at ss, every other bit within 0.39 ns at ss and 0.25 ns at ff | c58112e, `make capture-budget` with extracted parasitics | open |
+| Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed intact on the final database, DR-6 case included; `make check-floorplan` fails its scan-chain item (8 links differ from the database stitching, not examined) | c58112e, `make scan-sim` | met (check-floorplan item open) |
+| Four-state reset simulation | no control output unknown | no control output unknown after reset | c58112e, `make reset-sim` | met |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns); the abstract's obstructions stop 10.34 um short of the east edge, widened at acd06e0 | c58112e, `make signoff` step `views` | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; failed routing, DRC, slack, clocks and electrical | c58112e, `make signoff` | open |
 
-The clean run's power is 139.7 mW at the workload and its cell area 557,680 um2 (runs/signoff.csv).
+The release run's power is 139.0 mW at the workload and its cell area 548,509 um2 (runs/signoff.csv).
 The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
 The locked limits also cap the die area at 5,900,000 um2, the outline that 46% starting utilization at 3:1 gives the frozen RTL; the frozen outline is 5,890,200 um2.
 Figures that involve the SRAM macros rest on their typical-only timing view and are estimates.
 The memory input pins are held to the SDC's slew limit of 1.5 ns instead of their view's 0.04 ns (`[[timing.macro_pin]]`, with the reason).
 
-What is open, with its cause (details in `signoff/pending` and `runs/r09_closure.rst`):
+What is open, with its cause (details in `signoff/pending`, runs/r10_repair_before_route.rst and runs/r11_release.rst):
 
-- Repair on the routed database. The ECO stage's repair round now touches only what it changes (609 nets), but its detailed route stops on DRT-1010, oblique wire segments at cell and macro pins, mostly on nets the round did not touch; removing the named nets' wires and starting again named 91, 40, 23, 17 and 11 nets in five attempts. The stage then keeps the routed database, so sign-off reads it unrepaired: the slew, capacitance, scan-input setup and shift hold misses above are what the round was to repair. The scan-input net crosses 3.5 mm with no repeater, which a wire-length limit in the repair before routing would also catch.
-- The core clock tree misses its insertion and skew limits, and lanes 1 and 3 their insertion by up to 0.11 ns on the routed database (after the tree, estimated, they met). Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09).
-- Four clock pins exceed 150 ps at tt on the routed database (228 ps worst).
+- Repair on the routed database. The repair before routing now leaves the global route without slew or capacitance misses, and the routed database had 277 slew and 9 capacitance pins at ss where the closure clean run had 842 and 27. The ECO round repaired them, but its detailed route stopped on DRT-1010 as in every earlier run, so the stage routed the whole block again on its guides. That route left a `clkbuf_1` of the round's own repair driving a long SRAM read net with 22 diodes (setup -1.60 ns and most of the slew misses), a hold miss on `scan_in[1]` in shift mode, and two met1 width faults that the router did not report. A repair round after the new route, in the same session, is the next step. The scan inputs still miss their 12 ns crossing bound in functional mode, although repair now puts repeaters on nets over 2 mm, and why was not traced.
+- The core clock tree misses its insertion and skew limits. Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09).
+- Five clock pins exceed 150 ps at tt on the routed database (227 ps worst).
+- Lane 1's clock insertion reaches 3.05 ns at ss, and 97 port-path registers sit more than 0.2 ns from their mean at ss (up to +0.23 ns).
+- `make check-floorplan` finds 8 links of the scan chains that differ from the database's stitching on the release database, while scan-sim shifts every chain intact on it. Which cell the check stops at was not examined.
+- Lane 0's capture budget misses by 0.022 ns on two bits at ss.
 - The static drop was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
 - The met3 pieces that the detailed router leaves under 0.24 um2 at via-to-via jogs are patched in the finish stage, since the router reports none of them.
-- Two mutants of sign-off's sample survive (ctap.sv:130 and ctap_bc_rx.sv:251), and ctap_bc_rx.sv:261 in the control set; the first two have no effect on the ports in functional mode (`signoff/pending`), and the control survivor was not examined.
 
 ## Building
 
@@ -80,7 +84,7 @@ The sky130A kit is read from `$PDK_ROOT`, and nothing of it is copied into the r
 | `python3 model/ctap_model.py --self-test` | reference model checks; `--figures` prints the ideal-drain counter and the storage budget |
 
 `THREADS` sets the thread count (4 by default; the figures above come from 8).
-`ECO_REPAIR=0` turns off the ECO stage's repair round, and `ECO_ANTENNA_ROUNDS` sets its rounds of diodes after repair (one by default).
+`ECO_REPAIR=0` turns off the ECO stage's repair round, and `ECO_ANTENNA_ROUNDS` sets its rounds of diodes after repair (three by default).
 Build products go to `build/`, which is not committed.
 Every stage reruns when the content of its inputs changes.
 
