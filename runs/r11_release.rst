@@ -72,5 +72,6 @@ The project's own checks on the final database:
 
 Against the closure clean run (runs/r09), the repair before routing cut the routed database's slew pins at ss from 842 to 277 and its capacitance pins from 27 to 9.
 The ECO stage then made the final database worse in setup, routing and DRC, as runs/r10_repair_before_route.rst and ``signoff/pending`` describe.
-Not done: the scan-input setup misses and the two met1 width faults were not traced, and the floorplan check's scan-chain item was not examined.
+The scan inputs' 6 ns input delay counts from the core clock's mean arrival (3.97 ns at ss), which leaves about 2 ns for a path of 3 mm to a lane FIFO entry, and the worst one spends 1.68 ns in one ``buf_16`` stage (``wire9878``).
+Not done: the two met1 width faults were not traced, and the floorplan check's scan-chain item was not examined.
 

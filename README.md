@@ -59,7 +59,7 @@ The memory input pins are held to the SDC's slew limit of 1.5 ns instead of thei
 
 What is open, with its cause (details in `signoff/pending`, runs/r10_repair_before_route.rst and runs/r11_release.rst):
 
-- Repair on the routed database. The repair before routing now leaves the global route without slew or capacitance misses, and the routed database had 277 slew and 9 capacitance pins at ss where the closure clean run had 842 and 27. The ECO round repaired them, but its detailed route stopped on DRT-1010 as in every earlier run, so the stage routed the whole block again on its guides. That route left a `clkbuf_1` of the round's own repair driving a long SRAM read net with 22 diodes (setup -1.60 ns and most of the slew misses), a hold miss on `scan_in[1]` in shift mode, and two met1 width faults that the router did not report. A repair round after the new route, in the same session, is the next step. The scan inputs still miss their 12 ns crossing bound in functional mode, although repair now puts repeaters on nets over 2 mm, and why was not traced.
+- Repair on the routed database. The repair before routing now leaves the global route without slew or capacitance misses, and the routed database had 277 slew and 9 capacitance pins at ss where the closure clean run had 842 and 27. The ECO round repaired them, but its detailed route stopped on DRT-1010 as in every earlier run, so the stage routed the whole block again on its guides. That route left a `clkbuf_1` of the round's own repair driving a long SRAM read net with 22 diodes (setup -1.60 ns and most of the slew misses), a hold miss on `scan_in[1]` in shift mode, and two met1 width faults that the router did not report. A repair round after the new route, in the same session, is the next step. The scan inputs still miss their 12 ns crossing bound in functional mode. Their 6 ns input delay counts from the core clock's mean arrival (3.97 ns at ss), which leaves about 2 ns to reach a lane FIFO entry 3 mm away, and the worst path spends 1.68 ns in one `buf_16` stage of the repair before routing.
 - The core clock tree misses its insertion and skew limits. Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09).
 - Five clock pins exceed 150 ps at tt on the routed database (227 ps worst).
 - Lane 1's clock insertion reaches 3.05 ns at ss, and 97 port-path registers sit more than 0.2 ns from their mean at ss (up to +0.23 ns).
@@ -81,6 +81,7 @@ The sky130A kit is read from `$PDK_ROOT`, and nothing of it is copied into the r
 | `make ci` | the test command of CI: function sign-off (lock, design, bench, mutants, coverage) beside the flow through global placement, the floorplan and scan check and the early sign-off |
 | `make scan-sim`, `make reset-sim` | scan shift through all eight chains, four-state reset simulation |
 | `make capture-budget`, `make clock-report`, `make check-floorplan` | the project's own checks of what the sign-off command does not measure |
+| `python3 scripts/integration_figures.py build/ctap` | every figure that `doc/integration.rst` quotes, read from a finished build with its source file |
 | `python3 model/ctap_model.py --self-test` | reference model checks; `--figures` prints the ideal-drain counter and the storage budget |
 
 `THREADS` sets the thread count (4 by default; the figures above come from 8).
@@ -90,5 +91,5 @@ Every stage reruns when the content of its inputs changes.
 
 ## Documents
 
-The specification is in `doc/`: `plan.rst` (units, pipeline, budgets, clocks, clock structure, resets, modes), `interface.rst` (ports, registers, formats and the outcome of concurrent requests), `integration.rst` and `design_review.rst`.
+The specification is in `doc/`: `plan.rst` (units, pipeline, budgets, clocks, clock structure, resets, modes), `interface.rst` (ports, registers, formats and the outcome of concurrent requests), `integration.rst`, `design_review.rst` and `release.rst` (release 1.0, its verdict and open items).
 `runs/` holds the table of runs and a record of each run that decided something, with the layout picture.
