@@ -484,6 +484,13 @@ item scan_chains {
     if {$port ne "NULL"} {
       foreach iterm [[$port getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
+          # the port's own buffer stands between the shift-enable gate and the pin
+          if {[regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            set iterm [trace_back [[$iterm getInst] findITerm A]]
+            if {![string match "*dbITerm*" $iterm]} {
+              continue
+            }
+          }
           foreach input [[$iterm getInst] getITerms] {
             if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
               set source [trace_back $input]
