@@ -15,3 +15,8 @@ source [file join [file dirname [info script]] ctap_ports_func.sdc]
 # static test controls
 set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_mode scan_en}]
+
+# scan chain inputs: the flow times shift paths at the functional period too, so they keep a clocked budget here
+# and get hold repair
+set_input_delay {*}$core_outside -max 6.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]

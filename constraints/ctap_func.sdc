@@ -17,3 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ctap_common.sdc]
 source [file join [file dirname [info script]] ctap_ports_func.sdc]
+
+# scan chain inputs, static in this mode: the shift enable is held low, so every flop's scan multiplexer passes D
+# and no value on scan_in reaches a register (make check-scan-idle proves it on the final database); the port
+# table of the plan clocks these pins only in shift mode, so they are bounded like the other asynchronous inputs
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports scan_in*]
+# static scan chain inputs, no hold relation in this mode
+set_false_path -hold -from [get_ports scan_in*]

@@ -47,8 +47,7 @@ set storage_outputs [get_ports {st_valid st_data* st_lane* st_restart}]
 set_output_delay {*}$core_outside -max 5.4 $storage_outputs
 set_output_delay {*}$core_outside -min 0.0 $storage_outputs
 
-# scan chain ends, idle in this mode
-set_input_delay {*}$core_outside -max 6.0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+# scan chain outputs, held low in this mode by the shift enable (the scan inputs are constrained by the flow's
+# and the functional mode's own files)
 set_output_delay {*}$core_outside -max 6.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

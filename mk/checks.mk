@@ -24,4 +24,15 @@ reset-sim:
 	$(PYTHON) scripts/reset_sim.py --rtl --netlist $(RESET_NETLIST) --work $(CHECKS)/reset_sim \
 	  $(if $(RESET_PLUSARGS),--plusargs "$(RESET_PLUSARGS)")
 
-.PHONY: scan-sim reset-sim
+# scan inputs idle in functional mode, the proof behind their exceptions in that mode
+SCAN_IDLE_DATABASE ?= $(BUILD)/final.odb
+SCAN_IDLE_FAULT ?=
+
+scan-idle:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(SCAN_IDLE_DATABASE) CHECK_FAULT=$(SCAN_IDLE_FAULT) $(OPENROAD) -no_init -exit scripts/scan_idle.tcl \
+	  > $(CHECKS)/scan_idle$(if $(SCAN_IDLE_FAULT),_$(SCAN_IDLE_FAULT)).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|planted|scan-idle|Error)' $(CHECKS)/scan_idle$(if $(SCAN_IDLE_FAULT),_$(SCAN_IDLE_FAULT)).log; \
+	  exit $$status
+
+.PHONY: scan-sim reset-sim scan-idle

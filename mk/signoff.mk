@@ -130,6 +130,7 @@ verdict() { signoff run $(SIGNOFF_CONFIG) --record && grep -q '^SIGNOFF PASS' $(
 check views $(MAKE) --no-print-directory -j4 $(KEEP_LAYOUT) views; \
 check signoff-run verdict; \
 check scan-sim $(MAKE) --no-print-directory scan-sim SCAN_DATABASE=$(FINAL_DB); \
+check scan-idle $(MAKE) --no-print-directory scan-idle SCAN_IDLE_DATABASE=$(FINAL_DB); \
 check reset-sim $(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(VIEWS)/$(DESIGN).v; \
 check capture-budget $(MAKE) --no-print-directory capture-budget DB=$(FINAL_DB) $(SIGNOFF_SPEFS); \
 check clock-report $(MAKE) --no-print-directory clock-report DB=$(FINAL_DB) $(SIGNOFF_SPEFS); \
