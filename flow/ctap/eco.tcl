@@ -194,49 +194,78 @@ proc keep_database {path message} {
 }
 set whole $build_dir/route.odb
 
-# timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are
-if {$misses && !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")} {
+# timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are.
+# No wire length limit here: the routed nets already carry the repeaters of the repair before routing, and a net
+# that this round splits has no extracted parasitics until the next extraction (EST-0027), so the limit put
+# clkbuf_1 cells on long nets in the release run.
+set repair_edits {
+  set_dont_touch [get_nets $::matched_nets]
+  set_dont_touch [get_cells $::matched_cells]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+  unset_dont_touch [get_nets $::matched_nets]
+  unset_dont_touch [get_cells $::matched_cells]
+  # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
+    puts "ECO repair: antenna repair stopped: $message"
+  }
+}
+
+proc repair_round {name} {
+  global whole build_dir repair_edits
   set code [catch {
-    eco_round repair {
-      set_dont_touch [get_nets $::matched_nets]
-      set_dont_touch [get_cells $::matched_cells]
-      repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::repair_max_wire_length
-      repair_timing -setup -setup_margin 0.02
-      repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-      unset_dont_touch [get_nets $::matched_nets]
-      unset_dont_touch [get_cells $::matched_cells]
-      # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
-      if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
-        puts "ECO repair: antenna repair stopped: $message"
-      }
-    }
+    eco_round $name $repair_edits
     extract_corners
   } message]
   if {$code} {
     keep_database $whole $message
   }
-  set whole $build_dir/eco_repaired.odb
+  set whole $build_dir/eco_$name.odb
   write_db $whole
 }
 
 # Rerouted nets can break antenna rules again. Diodes and a detailed route follow in this session, as in the
 # route stage.
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  check_antennas -report_file $report_dir/eco_antennas_$round.txt
-  if {[ant::antenna_violation_count] == 0} {
-    break
+proc antenna_rounds {name} {
+  global report_dir build_dir whole
+  set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    check_antennas -report_file $report_dir/eco_${name}_antennas_$round.txt
+    if {[ant::antenna_violation_count] == 0} {
+      break
+    }
+    if {[catch {
+      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+      detailed_route -output_drc $report_dir/eco_${name}_antennas_${round}_drc.rpt -verbose 1
+      connect_supplies
+      extract_corners
+    } message]} {
+      keep_database $whole $message
+    }
+    set whole $build_dir/eco_${name}_antennas_$round.odb
+    write_db $whole
   }
-  if {[catch {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
-    detailed_route -output_drc $report_dir/eco_antennas_${round}_drc.rpt -verbose 1
-    connect_supplies
-    extract_corners
-  } message]} {
-    keep_database $whole $message
-  }
-  set whole $build_dir/eco_antennas_$round.odb
-  write_db $whole
+}
+
+proc misses_left {} {
+  expr {[clock_group_slack] < 0 || [sta::worst_slack_cmd min] < 0 || [sta::max_slew_violation_count] > 0 ||
+    [sta::max_capacitance_violation_count] > 0}
+}
+
+set repair [expr {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")}]
+if {$misses && $repair} {
+  repair_round repaired
+}
+antenna_rounds repaired
+
+# The first round usually routes the whole block again (DRT-1010/1231 above), which changes every long net's
+# load, and its antenna rounds add diodes; a second round repairs on the extraction of that route, in the same
+# session, where an incremental detailed route works.
+report_misses $report_dir/eco_settle_before.txt
+if {$repair && [misses_left]} {
+  repair_round settled
+  antenna_rounds settled
 }
 
 check_antennas -report_file $report_dir/eco_antennas_after.txt
