@@ -39,6 +39,73 @@ proc apply_patches {file} {
   return $count
 }
 
+# each bend whose corner point has extension 0 gets a square of the wire width there. The extension holds for
+# both segments that meet at the point, so neither covers the outer corner and a 0.07 um step breaks the width rule.
+proc fill_bend_corners {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set corners {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    set bend ""
+    while {1} {
+      set op [$decoder next]
+      # opcodes 0 to 2 start a path, 4 and 5 are points, 6 and 7 vias, 8 a rectangle and 12 the end
+      if {$op == 12} {
+        break
+      }
+      if {$op <= 2 || $op == 8} {
+        set previous ""
+        set bend ""
+      } elseif {$op == 6 || $op == 7} {
+        set bend ""
+        if {$previous ne ""} {
+          set previous [list [lindex $previous 0] [$decoder getLayer]]
+        }
+      } elseif {$op == 4 || $op == 5} {
+        set layer [$decoder getLayer]
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$bend ne ""} {
+          lassign $bend before corner corner_layer
+          set first_vertical [expr {[lindex $before 0] == [lindex $corner 0]}]
+          set second_vertical [expr {[lindex $corner 0] == [lindex $point 0]}]
+          if {$corner_layer eq $layer && $point ne $corner && $first_vertical != $second_vertical} {
+            lappend corners [list $layer {*}$corner]
+          }
+          set bend ""
+        }
+        if {$op == 5 && [lindex [$decoder getPoint_ext] 2] == 0 && $previous ne "" &&
+            [lindex $previous 1] eq $layer && [lindex $previous 0] ne $point} {
+          set bend [list [lindex $previous 0] $point $layer]
+        }
+        set previous [list $point $layer]
+      }
+    }
+    if {$corners eq ""} {
+      continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append $wire
+    foreach corner $corners {
+      lassign $corner layer x y
+      set half [expr {[$layer getWidth] / 2}]
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect -$half -$half $half $half
+      puts "bend corner: [$net getName] [$layer getName] $x $y"
+      incr count
+    }
+    $encoder end
+  }
+  return $count
+}
+
 read_db $build_dir/eco.odb
 report_utilization $report_dir/final_utilization.txt
 
@@ -47,6 +114,7 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 connect_supplies
+puts "bend corners: [fill_bend_corners]"
 
 # the detailed router leaves met3 pieces under the layer's minimum area at via-to-via jogs without reporting
 # them: each gets a patch rectangle on its net, on a side that keeps the spacing to other nets
