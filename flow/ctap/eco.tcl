@@ -259,11 +259,120 @@ if {$misses && $repair} {
 }
 antenna_rounds repaired
 
+# capture flops of each lane and their bits
+proc capture_flops {} {
+  global block
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^lanes\\?\[(\d)\\?\]\.lane_unit\.aligner\.capture\\?\[(\d+)\\?\]} [$inst getName] -> lane bit]} {
+      dict lappend flops $lane [list $bit $inst]
+    }
+  }
+  return $flops
+}
+
+# data delay less clock insertion at each capture flop, from the lane's pins, late (slow corner) and early (fast)
+proc capture_differences {lane flops} {
+  set clock_port [sta::find_pin lane${lane}_clk]
+  set differences {}
+  foreach side {max min} {
+    foreach entry $flops {
+      lassign $entry bit inst
+      set port [sta::find_pin "lane${lane}_data\[$bit\]"]
+      set data_pin [get_pins "[$inst getName]/D"]
+      set clock_pin [get_pins "[$inst getName]/CLK"]
+      set data [expr {max([get_property $data_pin arrival_${side}_rise] - [get_property $port arrival_${side}_rise],
+        [get_property $data_pin arrival_${side}_fall] - [get_property $port arrival_${side}_fall])}]
+      set clock [expr {[get_property $clock_pin arrival_${side}_rise] - [get_property $clock_port arrival_${side}_rise]}]
+      lappend differences [expr {$data - $clock}]
+    }
+  }
+  return $differences
+}
+
+proc worst_magnitude {values} {
+  tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]
+}
+
+# The capture delays were matched on estimated parasitics after the tree, and routed lane 0 clock paths came out
+# about 0.4 ns slower than their data. A lane whose data lead by more than the trim limit gets one more delay
+# cell on each bit, of the type that centres the lane best at both corners.
+set capture_trim_limit 0.4
+set capture_trims {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd2_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
+proc capture_lanes_to_trim {} {
+  global capture_trim_limit
+  set_case_analysis 0 [get_ports scan_mode]
+  set lanes {}
+  dict for {lane flops} [capture_flops] {
+    set differences [capture_differences $lane $flops]
+    if {[tcl::mathfunc::min {*}$differences] < -$capture_trim_limit} {
+      lappend lanes $lane
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $lanes
+}
+
+proc trim_captures {lanes} {
+  global capture_trims report_dir
+  set stream [open $report_dir/eco_capture_trims.txt w]
+  set_case_analysis 0 [get_ports scan_mode]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {lane flops} [capture_flops] {
+    if {$lane ni $lanes} {
+      continue
+    }
+    set before [capture_differences $lane $flops]
+    set trims {}
+    foreach entry $flops {
+      lassign $entry bit inst
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {[$box yMin] / double($units) + 2.72}]
+      insert_buffer -buffer_cell [lindex $capture_trims 0] -load_pins [get_pins "[$inst getName]/D"] -location [list $x $y] \
+        -buffer_name lane${lane}_data_trim_$bit -net_name lane${lane}_data_trimmed_$bit
+      lappend trims [[[$inst findITerm D] getNet] getName]
+    }
+    set cells [lmap net $trims {
+      set driver ""
+      foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      set driver
+    }]
+    set best ""
+    foreach master $capture_trims {
+      foreach cell $cells {
+        replace_cell [get_cells $cell] $master
+      }
+      set score [worst_magnitude [capture_differences $lane $flops]]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $master]
+      }
+    }
+    foreach cell $cells {
+      replace_cell [get_cells $cell] [lindex $best 1]
+    }
+    puts $stream [format "lane %d: worst difference %.3f ns before, %.3f ns with %s on each of %d bits" $lane \
+      [worst_magnitude $before] [lindex $best 0] [lindex $best 1] [llength $cells]]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  close $stream
+}
+
 # The first round usually routes the whole block again (DRT-1010/1231 above), which changes every long net's
 # load, and its antenna rounds add diodes; a second round repairs on the extraction of that route, in the same
 # session, where an incremental detailed route works.
 report_misses $report_dir/eco_settle_before.txt
-if {$repair && [misses_left]} {
+set trim_lanes [capture_lanes_to_trim]
+if {$repair && ([misses_left] || [llength $trim_lanes] > 0)} {
+  set repair_edits "trim_captures {$trim_lanes}\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
