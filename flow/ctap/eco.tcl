@@ -366,13 +366,111 @@ proc trim_captures {lanes} {
   close $stream
 }
 
+# clock pins whose slew at the typical corner comes near sign-off's 150 ps, with their drivers
+set clock_slew_limit 0.135
+proc slow_clock_pins {} {
+  global clock_slew_limit
+  set scenes [sta::find_scenes typical]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+      }
+    }
+    if {$slew > $clock_slew_limit} {
+      lappend pins [list [get_full_name $pin] $slew]
+    }
+  }
+  return $pins
+}
+
+# The slow-pin buffers of the tree were placed on estimated parasitics, where the worst pin read 110 ps, and a
+# few routed leaves span several hundred um. The slow pins of each leaf, in groups within the split radius, get
+# a buffer of their own at the group's centre.
+set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_split_radius 100.0
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+
+proc split_slow_clocks {pins} {
+  global clock_split_buffer clock_split_radius report_dir
+  set stream [open $report_dir/eco_clock_splits.txt w]
+  # pins near their driver are left, since they are slow only through the long branches of their net
+  set far {}
+  set nets [dict create]
+  foreach entry $pins {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lassign [inst_centre [sta::sta_to_db_inst $driver]] dx dy
+    lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    set entry [list $name $slew [get_full_name $net] $x $y]
+    if {abs($dx - $x) + abs($dy - $y) > $clock_split_radius} {
+      lappend far $entry
+    }
+    dict lappend nets [get_full_name $net] $entry
+  }
+  set chosen $far
+  dict for {net entries} $nets {
+    if {[llength [lsearch -all -exact -index 2 $far $net]] == 0} {
+      lappend chosen {*}$entries
+    }
+  }
+
+  set groups [dict create]
+  foreach entry $chosen {
+    lassign $entry name slew net x y
+    set placed 0
+    if {[dict exists $groups $net]} {
+      set clusters [dict get $groups $net]
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] cx cy members
+        if {abs($cx - $x) + abs($cy - $y) <= $clock_split_radius} {
+          lappend members [list $name $x $y $slew]
+          set count [llength $members]
+          set cx [expr {($cx * ($count - 1) + $x) / $count}]
+          set cy [expr {($cy * ($count - 1) + $y) / $count}]
+          lset clusters $index [list $cx $cy $members]
+          set placed 1
+          break
+        }
+      }
+    } else {
+      set clusters {}
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list [list $name $x $y $slew]]]
+    }
+    dict set groups $net $clusters
+  }
+  set index 0
+  dict for {net clusters} $groups {
+    foreach cluster $clusters {
+      lassign $cluster cx cy members
+      insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
+        -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
+      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d, worst %.3f ns" $net \
+        [llength $members] $cx $cy $index [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
+      incr index
+    }
+  }
+  close $stream
+}
+
 # The first round usually routes the whole block again (DRT-1010/1231 above), which changes every long net's
 # load, and its antenna rounds add diodes; a second round repairs on the extraction of that route, in the same
 # session, where an incremental detailed route works.
 report_misses $report_dir/eco_settle_before.txt
 set trim_lanes [capture_lanes_to_trim]
-if {$repair && ([misses_left] || [llength $trim_lanes] > 0)} {
-  set repair_edits "trim_captures {$trim_lanes}\n$repair_edits"
+set slow_clocks [slow_clock_pins]
+if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clocks] > 0)} {
+  set repair_edits "trim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
