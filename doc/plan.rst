@@ -261,6 +261,9 @@ In shift mode both are 1: every lane root mux selects ``core_clk``, the raw inpu
 The raw input must be forced as well as the output, because the lane reset bits are scan flops that drive the raw inputs while patterns shift.
 Eight scan chains are inserted after synthesis.
 Chains 0 to 3 hold the flops of lane 0 to 3's clock domain and chains 4 to 7 those of the core domain, so no chain mixes functional clock domains.
+The scan inputs are timed against ``core_clk`` in shift mode only.
+In functional mode ``scan_en`` is 0, so every scan flop takes D and no scan input reaches a register.
+There they carry the 12 ns bound of the other asynchronous inputs and no hold check, and ``make scan-idle`` proves on the final database that each ``scan_in`` reaches only scan-data pins of flops whose shift enable comes from ``scan_en`` through buffers.
 
 Floorplan
 ---------

@@ -147,30 +147,22 @@ proc eco_round {name edits} {
   }
   global_route -end_incremental
 
-  puts "ECO $name: [dict size $touched] touched nets routed again"
+  puts "ECO $name: [dict size $touched] touched nets with new guides"
   connect_supplies
 
-  # A detailed route of a database read back from disk can stop before routing, with DRT-1010 (oblique segments
-  # at pins) or DRT-1231 (a pin without access point), on nets the round did not touch. Removing the named wires
-  # only named new nets, so every signal wire is removed and the block is routed again on its guides.
-  utl::redirectStringBegin
-  set code [catch {detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1} message]
-  set text [utl::redirectStringEnd]
-  puts $text
-  if {$code} {
-    if {![regexp {DRT-1010|DRT-1231} "$message $text"]} {
-      error "ECO $name: detailed route stopped: $message"
+  # A detailed route of a database read back from disk stops before routing, with DRT-1010 (oblique segments at
+  # pins) or DRT-1231 (a pin without access point), on nets the round did not touch, and an incremental route
+  # after a whole one in the same session aborted the program on DRT-0073 (no access point for a cloned buffer's
+  # input). Every signal wire is therefore removed and the block is routed again on its guides.
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
-    set removed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
-    }
-    puts "ECO $name: detailed route stopped ($message); wires of $removed signal nets removed, routing again"
-    detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1
   }
+  puts "ECO $name: wires of $removed signal nets removed, routing again"
+  detailed_route -output_drc $report_dir/eco_${name}_drc.rpt -verbose 1
 }
 
 proc extract_corners {} {
@@ -463,9 +455,8 @@ proc split_slow_clocks {pins} {
   close $stream
 }
 
-# The first round usually routes the whole block again (DRT-1010/1231 above), which changes every long net's
-# load, and its antenna rounds add diodes; a second round repairs on the extraction of that route, in the same
-# session, where an incremental detailed route works.
+# The first round routes the whole block again, which changes every long net's load, and its antenna rounds add
+# diodes, so a second round repairs on the extraction of that route.
 report_misses $report_dir/eco_settle_before.txt
 set trim_lanes [capture_lanes_to_trim]
 set slow_clocks [slow_clock_pins]
