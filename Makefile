@@ -155,7 +155,8 @@ $(STAMPS)/eco: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SETUP) $(LATE_SETUP) $(TYPIC
 	@$(call stamp,$(FLOW_SDC))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	@$(call run,eco,$(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+	@$(call run,eco,ECO_SESSION=first $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+	@$(call run,eco_second,ECO_SESSION=second $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
 # fill, supplies, final database and DEF
 $(STAMPS)/final: $(BUILD)/eco.odb $(FLOW)/finish.tcl scripts/min_area_patches.py $(SETUP) $(LATE_SETUP) FORCE

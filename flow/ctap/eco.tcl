@@ -8,8 +8,14 @@ lappend corners typical
 set corner_lib(typical) $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set corner_rules [dict create slow max fast min typical nom]
 
+# Two sessions: an incremental global route after a whole detailed route in the same session aborted the program
+# on DRT-0073 (no access point for a cloned buffer's input), so the second round reads the first one's database.
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "first"}]
+set start [dict get {first route second eco_first} $session]
+set output [dict get {first eco_first second eco} $session]
+
 set ::clock_tree_built 1
-read_stage route
+read_stage $start
 
 set block [ord::get_db_block]
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -72,8 +78,8 @@ proc report_misses {file} {
   close $stream
 }
 
-check_antennas -report_file $report_dir/eco_antennas_before.txt
-report_misses $report_dir/eco_before.txt
+check_antennas -report_file $report_dir/${output}_antennas_before.txt
+report_misses $report_dir/${output}_before.txt
 set antennas [ant::antenna_violation_count]
 set misses [expr {[clock_group_slack] < 0 || [sta::worst_slack_cmd min] < 0 || \
   [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 || $antennas > 0}]
@@ -178,13 +184,13 @@ proc extract_corners {} {
 proc keep_database {path message} {
   global build_dir report_dir
   puts "ECO round stopped, [file tail $path] is kept: $message"
-  set stream [open $report_dir/eco_after.txt w]
+  set stream [open $report_dir/${::output}_after.txt w]
   puts $stream "round stopped, [file tail $path] kept: $message"
   close $stream
-  file copy -force $path $build_dir/eco.odb
+  file copy -force $path $build_dir/$::output.odb
   exit 0
 }
-set whole $build_dir/route.odb
+set whole $build_dir/$start.odb
 
 # timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are.
 # No wire length limit here: the routed nets already carry the repeaters of the repair before routing, and a net
@@ -246,10 +252,15 @@ proc misses_left {} {
 }
 
 set repair [expr {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")}]
-if {$misses && $repair} {
-  repair_round repaired
+if {$session eq "first"} {
+  if {$misses && $repair} {
+    repair_round repaired
+  }
+  antenna_rounds repaired
+  report_misses $report_dir/eco_first_after.txt
+  write_db $build_dir/eco_first.odb
+  exit
 }
-antenna_rounds repaired
 
 # capture flops of each lane and their bits
 proc capture_flops {} {
@@ -379,8 +390,9 @@ proc slow_clock_pins {} {
 }
 
 # The slow-pin buffers of the tree were placed on estimated parasitics, where the worst pin read 110 ps, and a
-# few routed leaves span several hundred um. The slow pins of each leaf, in groups within the split radius, get
-# a buffer of their own at the group's centre.
+# few routed leaves span several hundred um. The far slow pins of each leaf, in groups within the split radius,
+# get a buffer of their own beside the leaf's driver, which then drives a short net and the new buffer the long
+# branch; a buffer at the far group left the branch on the driver (169 ps at tt on the pins next to it).
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_radius 100.0
 proc inst_centre {inst} {
@@ -402,7 +414,7 @@ proc split_slow_clocks {pins} {
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     lassign [inst_centre [sta::sta_to_db_inst $driver]] dx dy
     lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
-    set entry [list $name $slew [get_full_name $net] $x $y]
+    set entry [list $name $slew [get_full_name $net] $x $y $dx $dy]
     if {abs($dx - $x) + abs($dy - $y) > $clock_split_radius} {
       lappend far $entry
     }
@@ -417,14 +429,14 @@ proc split_slow_clocks {pins} {
 
   set groups [dict create]
   foreach entry $chosen {
-    lassign $entry name slew net x y
+    lassign $entry name slew net x y dx dy
     set placed 0
     if {[dict exists $groups $net]} {
       set clusters [dict get $groups $net]
       for {set index 0} {$index < [llength $clusters]} {incr index} {
         lassign [lindex $clusters $index] cx cy members
         if {abs($cx - $x) + abs($cy - $y) <= $clock_split_radius} {
-          lappend members [list $name $x $y $slew]
+          lappend members [list $name $x $y $slew $dx $dy]
           set count [llength $members]
           set cx [expr {($cx * ($count - 1) + $x) / $count}]
           set cy [expr {($cy * ($count - 1) + $y) / $count}]
@@ -437,7 +449,7 @@ proc split_slow_clocks {pins} {
       set clusters {}
     }
     if {!$placed} {
-      lappend clusters [list $x $y [list [list $name $x $y $slew]]]
+      lappend clusters [list $x $y [list [list $name $x $y $slew $dx $dy]]]
     }
     dict set groups $net $clusters
   }
@@ -445,10 +457,11 @@ proc split_slow_clocks {pins} {
   dict for {net clusters} $groups {
     foreach cluster $clusters {
       lassign $cluster cx cy members
+      lassign [lrange [lindex $members 0] 4 5] dx dy
       insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
-        -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
-      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d, worst %.3f ns" $net \
-        [llength $members] $cx $cy $index [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
+        -location [list $dx $dy] -buffer_name clock_split_$index -net_name clock_split_$index
+      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d at (%.1f, %.1f) um, worst %.3f ns" \
+        $net [llength $members] $cx $cy $index $dx $dy [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
       incr index
     }
   }
@@ -457,7 +470,6 @@ proc split_slow_clocks {pins} {
 
 # The first round routes the whole block again, which changes every long net's load, and its antenna rounds add
 # diodes, so a second round repairs on the extraction of that route.
-report_misses $report_dir/eco_settle_before.txt
 set trim_lanes [capture_lanes_to_trim]
 set slow_clocks [slow_clock_pins]
 if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clocks] > 0)} {
