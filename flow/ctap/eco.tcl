@@ -193,15 +193,16 @@ proc keep_database {path message} {
 set whole $build_dir/$start.odb
 
 # timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are.
-# The antenna rounds after a round hang diodes on its long nets, which took repaired nets up to 9% over the slew
-# limit at ss, so repair aims 25% under the limits.
+# The antenna rounds after the last round hang diodes on its long nets, which took repaired nets up to 9% over the
+# slew limit at ss, so that round aims 25% under the limits.
+set repair_margin [dict get {first 10 second 25} $session]
 # No wire length limit here: the routed nets already carry the repeaters of the repair before routing, and a net
 # that this round splits has no extracted parasitics until the next extraction (EST-0027), so the limit put
 # clkbuf_1 cells on long nets in the release run.
 set repair_edits {
   set_dont_touch [get_nets $::matched_nets]
   set_dont_touch [get_cells $::matched_cells]
-  repair_design -slew_margin 25 -cap_margin 25
+  repair_design -slew_margin $::repair_margin -cap_margin $::repair_margin
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   unset_dont_touch [get_nets $::matched_nets]
