@@ -30,33 +30,6 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/eco_$corner.spef
 }
 
-# whether a net's wire has a segment that is neither horizontal nor vertical
-proc oblique_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous ""
-  while {1} {
-    set op [$decoder next]
-    # opcodes: 0 path, 1 junction, 2 short start a new path; 4 point, 5 extended point; 12 end
-    if {$op == 12} {
-      return 0
-    }
-    if {$op == 4 || $op == 5} {
-      set point [$decoder getPoint]
-      if {$previous ne "" && [lindex $point 0] != [lindex $previous 0] && [lindex $point 1] != [lindex $previous 1]} {
-        return 1
-      }
-      set previous $point
-    } elseif {$op <= 2} {
-      set previous ""
-    }
-  }
-}
-
 # setup by clock group: the flow constraints leave scan_mode free, so the crossing bounds also see shift
 # paths at the functional period, which repair cannot meet and sign-off does not time
 proc clock_group_slack {} {
@@ -193,16 +166,15 @@ proc keep_database {path message} {
 set whole $build_dir/$start.odb
 
 # timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are.
-# The antenna rounds after the last round hang diodes on its long nets, which took repaired nets up to 9% over the
-# slew limit at ss, so that round aims 25% under the limits.
-set repair_margin [dict get {first 10 second 25} $session]
+# A margin of 25% in the second round touched 485 nets, and the antenna rounds after it left more slew and
+# capacitance misses than a margin of 10% (183 nets).
 # No wire length limit here: the routed nets already carry the repeaters of the repair before routing, and a net
 # that this round splits has no extracted parasitics until the next extraction (EST-0027), so the limit put
 # clkbuf_1 cells on long nets in the release run.
 set repair_edits {
   set_dont_touch [get_nets $::matched_nets]
   set_dont_touch [get_cells $::matched_cells]
-  repair_design -slew_margin $::repair_margin -cap_margin $::repair_margin
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   unset_dont_touch [get_nets $::matched_nets]
