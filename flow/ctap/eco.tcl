@@ -366,8 +366,8 @@ proc slow_clock_pins {} {
 
 # The slow-pin buffers of the tree were placed on estimated parasitics, where the worst pin read 110 ps, and a
 # few routed leaves span several hundred um. The far slow pins of each leaf, in groups within the split radius,
-# get a buffer of their own beside the leaf's driver, which then drives a short net and the new buffer the long
-# branch; a buffer at the far group left the branch on the driver (169 ps at tt on the pins next to it).
+# get a buffer of their own at the group's centre. Beside the leaf's driver instead, the new buffer drove the
+# long branch alone and its far pin read 421 ps at tt.
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_radius 100.0
 proc inst_centre {inst} {
@@ -432,11 +432,10 @@ proc split_slow_clocks {pins} {
   dict for {net clusters} $groups {
     foreach cluster $clusters {
       lassign $cluster cx cy members
-      lassign [lrange [lindex $members 0] 4 5] dx dy
       insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
-        -location [list $dx $dy] -buffer_name clock_split_$index -net_name clock_split_$index
-      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d at (%.1f, %.1f) um, worst %.3f ns" \
-        $net [llength $members] $cx $cy $index $dx $dy [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
+        -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
+      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d, worst %.3f ns" $net \
+        [llength $members] $cx $cy $index [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
       incr index
     }
   }
