@@ -318,8 +318,9 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 
      - 0.957
      - 1.260
 
-The negative slack on ``scan_in`` at ss is an open setup item of the block (``scan_in[2]`` to a lane 2 FIFO entry, against the 12 ns crossing bound).
+The negative slack on ``scan_in`` at ss is an open setup item of the release (``scan_in[2]`` to a lane 2 FIFO entry, against the 12 ns crossing bound).
 ``scan_in[3]`` misses the same bound into a lane 3 FIFO entry by 0.585 ns.
+Since commit 37bcae3 the functional-mode constraints give ``scan_in`` the 12 ns bound of the other asynchronous inputs and no hold check, because ``scan_en`` is held low in that mode, so the top level should treat the scan inputs as static there and time them against ``core_clk`` in shift mode only.
 ``reg_wdata[31:24]`` reach no register.
 ``scan_out`` is held at 0 in functional mode, so it has no timed path there.
 In shift mode every data port has at least 26.5 ns of setup slack (views).

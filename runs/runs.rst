@@ -178,3 +178,33 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 2 met1 routing rules and 4 m1.1 DRC markers; antenna clean
      - 548,509 um2 of cells
      - r11_release.rst
+   * - clean run of the ECO with a second round in the same session, make signoff from an empty build
+     - f536137 (eco.tcl of 48008ad from the ECO stage on)
+     - ECO stage, aborted on DRT-0073 in the second round's incremental global route
+     - -1.591 ns in the clock groups after the first round
+     - not judged
+     - +0.061 ns
+     - 0 routing violations after the first round
+     - not checked
+     - not judged
+     - r12_eco_rounds.rst
+   * - second ECO round in a new session, on the release ECO database's first round
+     - 48008ad's ECO (margin 10, splits at the far pins)
+     - ECO stage
+     - -0.029 ns in the clock groups (``scan_out[7]``, untimed at sign-off)
+     - not judged
+     - +0.060 ns
+     - 0 routing violations, 0 antenna nets
+     - not checked; 88 slew and 1 capacitance pins at ss
+     - not judged
+     - r12_eco_rounds.rst
+   * - two-session ECO stage on the clean run's routed database (second session by hand on a copy), finish and GDS
+     - 95fd33a
+     - finish and GDS, partial sign-off
+     - -1.580 ns in the clock groups
+     - not judged
+     - +0.030 ns
+     - 0 routing violations after each detailed route
+     - 5 antenna nets left; 179 slew and 16 capacitance pins
+     - not judged
+     - r12_eco_rounds.rst
