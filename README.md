@@ -62,7 +62,7 @@ What is open, with its cause (details in `signoff/pending`, runs/r10_repair_befo
 
 - Repair on the routed database. The ECO round's detailed route stops on DRT-1010 on a database read back from disk, so the stage routes the whole block again on its guides. In the release run that route left a `clkbuf_1` of the round's own repair on a long SRAM read net with 22 diodes (setup -1.60 ns and most of the slew misses) and a hold miss on `scan_in[1]` in shift mode. The stage now repairs a second time on the extraction of the new route, in a second session, because the same round in the first session aborted the program on DRT-0073 (runs/r12_eco_rounds.rst). On the release database that round took the clock groups from -1.591 to -0.029 ns with 88 slew pins left at ss, up to 1.64 ns, on nets that the antenna rounds after it hung diodes on. A margin of 25% in that round, meant to absorb those diodes, made it worse in the run at 95fd33a (485 nets repaired, 79 antenna nets after the whole route and 5 left, clock groups -1.580 ns, 179 slew and 16 capacitance pins), so the margin is back to 10% (e9a237b) and the committed stage has not been run in full.
 - The core clock tree misses its insertion and skew limits. Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09).
-- Five clock pins exceed 150 ps at tt on the routed database (227 ps worst). They hang on two slow-pin leaves that span 588 and 454 um once routed. The ECO now gives the far pins of such a leaf a buffer beside its driver (a buffer at the far pins left 169 ps in the trial); that version has not been measured on a routed database.
+- Five clock pins exceed 150 ps at tt on the routed database (227 ps worst). They hang on two slow-pin leaves that span 588 and 454 um once routed. The ECO gives the far pins of such a leaf a buffer at their centre (169 ps worst in the trial, the flow's own measurement); a buffer beside the leaf's driver read 421 ps in the 95fd33a build.
 - Shift-mode port skew (sign-off `clocks`) fails on 2 of 410 port registers, the worst the head of chain 3 (`lanes[3].lane_unit.fifo.storage[1].entry[7]`). Chain heads of lanes 0 to 3 are lane FIFO entries, clocked through the lane trees in shift mode, and that one lands 1.50 ns after the core mean (limit 1.2 ns).
 - Lane 1's clock insertion reaches 3.05 ns at ss, and 97 port-path registers sit more than 0.2 ns from their mean at ss (up to +0.23 ns).
 - Lane 0's capture budget misses by 0.022 ns on two bits at ss in the release run. The ECO's capture trim passes every lane in the trial, but not yet in a full run.
