@@ -41,7 +41,7 @@ run = start=$$(date +%s); mkdir -p $(LOGS) $(BUILD)/reports; \
   $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-.PHONY: synth scan floorplan pdn global_place place cts global_route route eco final ci-place clean-flow FORCE
+.PHONY: synth scan floorplan pdn global_place place cts global_route route eco_first eco final ci-place clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -53,6 +53,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+eco_first: $(BUILD)/eco_first.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 
@@ -150,12 +151,19 @@ $(TYPICAL_WIRE_RC): $(STAMPS)/typical_rc
 	mkdir -p $(KIT)
 	$(PYTHON) scripts/wire_rc.py --corner typical $(RC_RULES).nom.calibre > $@
 
-# repair of what routing left
-$(STAMPS)/eco: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
+# repair of what routing left, in two sessions (eco.tcl): the first on the routed database, the second
+# (eco_second.tcl) on the first one's, each a stage of its own so that a change to the second reruns only it
+$(STAMPS)/eco_first: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
+	@$(call stamp,$(FLOW_SDC))
+
+$(BUILD)/eco_first.odb: $(STAMPS)/eco_first
+	@$(call run,eco,ECO_SESSION=first $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
+
+$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/eco_second.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
+  $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	@$(call run,eco,ECO_SESSION=first $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 	@$(call run,eco_second,ECO_SESSION=second $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
 # fill, supplies, final database and DEF

@@ -1,0 +1,222 @@
+# Second ECO session, sourced by eco.tcl with ECO_SESSION=second: it reads the first session's database and
+# repairs on the extraction of that whole route.
+
+# capture flops of each lane and their bits
+proc capture_flops {} {
+  global block
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^lanes\\?\[(\d)\\?\]\.lane_unit\.aligner\.capture\\?\[(\d+)\\?\]} [$inst getName] -> lane bit]} {
+      dict lappend flops $lane [list $bit $inst]
+    }
+  }
+  return $flops
+}
+
+# data delay less clock insertion at each capture flop, from the lane's pins, late (slow corner) and early (fast)
+proc capture_differences {lane flops} {
+  set clock_port [sta::find_pin lane${lane}_clk]
+  set differences {}
+  foreach side {max min} {
+    foreach entry $flops {
+      lassign $entry bit inst
+      set port [sta::find_pin "lane${lane}_data\[$bit\]"]
+      set data_pin [get_pins "[$inst getName]/D"]
+      set clock_pin [get_pins "[$inst getName]/CLK"]
+      set data [expr {max([get_property $data_pin arrival_${side}_rise] - [get_property $port arrival_${side}_rise],
+        [get_property $data_pin arrival_${side}_fall] - [get_property $port arrival_${side}_fall])}]
+      set clock [expr {[get_property $clock_pin arrival_${side}_rise] - [get_property $clock_port arrival_${side}_rise]}]
+      lappend differences [expr {$data - $clock}]
+    }
+  }
+  return $differences
+}
+
+proc worst_magnitude {values} {
+  tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]
+}
+
+# The capture delays were matched on estimated parasitics after the tree, and routed lane 0 clock paths came out
+# about 0.4 ns slower than their data. A lane whose data lead by more than the trim limit gets one more delay
+# cell on each bit, of the type that centres the lane best at both corners.
+set capture_trim_limit 0.4
+set capture_trims {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd2_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
+proc capture_lanes_to_trim {} {
+  global capture_trim_limit
+  set_case_analysis 0 [get_ports scan_mode]
+  set lanes {}
+  dict for {lane flops} [capture_flops] {
+    set differences [capture_differences $lane $flops]
+    if {[tcl::mathfunc::min {*}$differences] < -$capture_trim_limit} {
+      lappend lanes $lane
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $lanes
+}
+
+proc trim_captures {lanes} {
+  global capture_trims report_dir
+  set stream [open $report_dir/eco_capture_trims.txt w]
+  set_case_analysis 0 [get_ports scan_mode]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {lane flops} [capture_flops] {
+    if {$lane ni $lanes} {
+      continue
+    }
+    set before [capture_differences $lane $flops]
+    set trims {}
+    foreach entry $flops {
+      lassign $entry bit inst
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {[$box yMin] / double($units) + 2.72}]
+      insert_buffer -buffer_cell [lindex $capture_trims 0] -load_pins [get_pins "[$inst getName]/D"] -location [list $x $y] \
+        -buffer_name lane${lane}_data_trim_$bit -net_name lane${lane}_data_trimmed_$bit
+      lappend trims [[[$inst findITerm D] getNet] getName]
+    }
+    set cells [lmap net $trims {
+      set driver ""
+      foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      set driver
+    }]
+    set best ""
+    foreach master $capture_trims {
+      foreach cell $cells {
+        replace_cell [get_cells $cell] $master
+      }
+      set score [worst_magnitude [capture_differences $lane $flops]]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $master]
+      }
+    }
+    foreach cell $cells {
+      replace_cell [get_cells $cell] [lindex $best 1]
+    }
+    puts $stream [format "lane %d: worst difference %.3f ns before, %.3f ns with %s on each of %d bits" $lane \
+      [worst_magnitude $before] [lindex $best 0] [lindex $best 1] [llength $cells]]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  close $stream
+}
+
+# clock pins whose slew at the typical corner comes near sign-off's 150 ps, with their drivers
+set clock_slew_limit 0.135
+proc slow_clock_pins {} {
+  global clock_slew_limit
+  set scenes [sta::find_scenes typical]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
+      }
+    }
+    if {$slew > $clock_slew_limit} {
+      lappend pins [list [get_full_name $pin] $slew]
+    }
+  }
+  return $pins
+}
+
+# The slow-pin buffers of the tree were placed on estimated parasitics, where the worst pin read 110 ps, and a
+# few routed leaves span several hundred um. The far slow pins of each leaf, in groups within the split radius,
+# get a buffer of their own at the group's centre. Beside the leaf's driver instead, the new buffer drove the
+# long branch alone and its far pin read 421 ps at tt.
+set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_split_radius 100.0
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+
+proc split_slow_clocks {pins} {
+  global clock_split_buffer clock_split_radius report_dir
+  set stream [open $report_dir/eco_clock_splits.txt w]
+  # pins near their driver are left, since they are slow only through the long branches of their net
+  set far {}
+  set nets [dict create]
+  foreach entry $pins {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lassign [inst_centre [sta::sta_to_db_inst $driver]] dx dy
+    lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    set entry [list $name $slew [get_full_name $net] $x $y $dx $dy]
+    if {abs($dx - $x) + abs($dy - $y) > $clock_split_radius} {
+      lappend far $entry
+    }
+    dict lappend nets [get_full_name $net] $entry
+  }
+  set chosen $far
+  dict for {net entries} $nets {
+    if {[llength [lsearch -all -exact -index 2 $far $net]] == 0} {
+      lappend chosen {*}$entries
+    }
+  }
+
+  set groups [dict create]
+  foreach entry $chosen {
+    lassign $entry name slew net x y dx dy
+    set placed 0
+    if {[dict exists $groups $net]} {
+      set clusters [dict get $groups $net]
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] cx cy members
+        if {abs($cx - $x) + abs($cy - $y) <= $clock_split_radius} {
+          lappend members [list $name $x $y $slew $dx $dy]
+          set count [llength $members]
+          set cx [expr {($cx * ($count - 1) + $x) / $count}]
+          set cy [expr {($cy * ($count - 1) + $y) / $count}]
+          lset clusters $index [list $cx $cy $members]
+          set placed 1
+          break
+        }
+      }
+    } else {
+      set clusters {}
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list [list $name $x $y $slew $dx $dy]]]
+    }
+    dict set groups $net $clusters
+  }
+  set index 0
+  dict for {net clusters} $groups {
+    foreach cluster $clusters {
+      lassign $cluster cx cy members
+      insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
+        -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
+      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d, worst %.3f ns" $net \
+        [llength $members] $cx $cy $index [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
+      incr index
+    }
+  }
+  close $stream
+}
+
+# The first round routes the whole block again, which changes every long net's load, and its antenna rounds add
+# diodes, so a second round repairs on the extraction of that route.
+set trim_lanes [capture_lanes_to_trim]
+set slow_clocks [slow_clock_pins]
+if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clocks] > 0)} {
+  set repair_edits "trim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\n$repair_edits"
+  repair_round settled
+  antenna_rounds settled
+}
+
+check_antennas -report_file $report_dir/eco_antennas_after.txt
+report_misses $report_dir/eco_after.txt
+report_clock_slack $report_dir/eco_slack.txt
+write_stage eco
