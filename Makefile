@@ -153,13 +153,13 @@ $(TYPICAL_WIRE_RC): $(STAMPS)/typical_rc
 
 # repair of what routing left, in two sessions (eco.tcl): the first on the routed database, the second
 # (eco_second.tcl) on the first one's, each a stage of its own so that a change to the second reruns only it
-$(STAMPS)/eco_first: $(BUILD)/route.odb $(FLOW)/eco.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
+$(STAMPS)/eco_first: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 
 $(BUILD)/eco_first.odb: $(STAMPS)/eco_first
 	@$(call run,eco,ECO_SESSION=first $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
-$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/eco_second.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
+$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/eco_second.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
   $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 

@@ -50,7 +50,7 @@ $(VIEWS)/$(DESIGN).gds: $(STAMPS)/views_gds
 	@mkdir -p $(VIEWS)
 	cp $(FINAL_GDS) $@
 
-$(STAMPS)/views: $(FINAL_DB) $(FLOW)/views.tcl $(FLOW)/setup.tcl $(MEMORY_VIEWS) FORCE
+$(STAMPS)/views: $(FINAL_DB) $(FLOW)/views.tcl $(FLOW)/cut_resistance.tcl $(FLOW)/setup.tcl $(MEMORY_VIEWS) FORCE
 	@$(call stamp,$(VIEWS))
 
 $(VIEW_ABSTRACT) &: $(STAMPS)/views

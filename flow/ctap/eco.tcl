@@ -20,7 +20,10 @@ read_stage $start
 set block [ord::get_db_block]
 set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-# extracted parasitics, maximum RC for the slow corner and minimum for the fast one
+# extracted parasitics, maximum RC for the slow corner and minimum for the fast one, with the kit's cut
+# resistances (the platform LEF has none, and the routed database was extracted without them up to 1.0)
+source [file join [file dirname [info script]] cut_resistance.tcl]
+set_cut_resistances
 define_process_corner -ext_model_index 0 extraction
 foreach corner $corners {
   extract_parasitics -ext_model_file $rc_rules.[dict get $corner_rules $corner].calibre

@@ -51,21 +51,8 @@ if {![info exists ::env(VIEW_SDC)]} {
   set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
   set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 
-  # the platform LEF gives the cuts no resistance, so they take the kit's nominal LEF values
-  set stream [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-  set cut ""
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^LAYER (\S+)} $line -> layer]} {
-      set cut ""
-    }
-    if {[regexp {TYPE CUT} $line]} {
-      set cut $layer
-    }
-    if {$cut ne "" && [regexp {^\s*RESISTANCE ([\d.]+)} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-    }
-  }
-  close $stream
+  source [file join [file dirname [info script]] cut_resistance.tcl]
+  set_cut_resistances
 
   set spef $view_dir/${design}_$corner.spef
   define_process_corner -ext_model_index 0 X
