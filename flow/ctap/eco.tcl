@@ -169,16 +169,24 @@ proc keep_database {path message} {
 set whole $build_dir/$start.odb
 
 # timing, slew and capacitance repair on the extracted parasitics; the matched capture paths stay as they are.
-# A margin of 25% in the second round touched 485 nets, and the antenna rounds after it left more slew and
-# capacitance misses than a margin of 10% (183 nets).
+# The first round repairs with 10% of margin; the second sets its own (eco_second.tcl). A slew margin of 25% there,
+# with the weakest buffers allowed, touched 485 nets and put wire9963 and wire9964 (clkbufs driving 330 fF) on
+# SRAM read nets (build at 95fd33a).
 # No wire length limit here: the routed nets already carry the repeaters of the repair before routing, and a net
 # that this round splits has no extracted parasitics until the next extraction (EST-0027), so the limit put
 # clkbuf_1 cells on long nets in the release run.
+# A buffer that this repair puts on a routed net is sized without that net's parasitics (EST-0027): the weakest
+# were left on long nets (wire9881, a clkbuf_1 driving 1.5 mm and 23 loads, 6.05 ns of slew at ss in the first
+# round on the release database), so repair_design and setup repair may not use them.
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set eco_slew_margin 10
 set repair_edits {
   set_dont_touch [get_nets $::matched_nets]
   set_dont_touch [get_cells $::matched_cells]
-  repair_design -slew_margin 10 -cap_margin 10
+  set_dont_use $::weak_buffers
+  repair_design -slew_margin $::eco_slew_margin -cap_margin 10
   repair_timing -setup -setup_margin 0.02
+  unset_dont_use $::weak_buffers
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   unset_dont_touch [get_nets $::matched_nets]
   unset_dont_touch [get_cells $::matched_cells]
@@ -201,11 +209,12 @@ proc repair_round {name} {
   write_db $whole
 }
 
+set eco_antenna_rounds 3
 # Rerouted nets can break antenna rules again. Diodes and a detailed route follow in this session, as in the
 # route stage.
 proc antenna_rounds {name} {
   global report_dir build_dir whole
-  set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 3}]
+  set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : $::eco_antenna_rounds}]
   for {set round 1} {$round <= $rounds} {incr round} {
     check_antennas -report_file $report_dir/eco_${name}_antennas_$round.txt
     if {[ant::antenna_violation_count] == 0} {

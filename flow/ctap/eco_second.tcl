@@ -1,6 +1,11 @@
 # Second ECO session, sourced by eco.tcl with ECO_SESSION=second: it reads the first session's database and
 # repairs on the extraction of that whole route.
 
+# The flow gives the scan inputs a clocked 6 ns budget at the functional period for hold repair. With the chain
+# heads' delay cells (below) that budget reads as a setup miss that neither sign-off mode has: func bounds the scan
+# inputs by 12 ns without clock latency, and shift times them at 40 ns. This session bounds them as func does.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports scan_in*]
+
 # capture flops of each lane and their bits
 proc capture_flops {} {
   global block
@@ -203,15 +208,187 @@ proc split_slow_clocks {pins} {
       incr index
     }
   }
+  # The leaf's driver still drives the long branches to the new buffers, and its near pins read up to 169 ps at tt
+  # behind it (trial on the release database): the register pins left on such a leaf get a buffer of their own at
+  # their centre, so that the long branches end only on buffer inputs.
+  dict for {net clusters} $groups {
+    set near {}
+    set x 0.0
+    set y 0.0
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[[sta::sta_to_db_inst $cell] findITerm CLK] ne "NULL" || [[sta::sta_to_db_inst $cell] findITerm GATE] ne "NULL"} {
+        lassign [inst_centre [sta::sta_to_db_inst $cell]] px py
+        lappend near [get_full_name $pin]
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+    }
+    if {[llength $near] > 0} {
+      set x [expr {$x / [llength $near]}]
+      set y [expr {$y / [llength $near]}]
+      insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $near] -location [list $x $y] \
+        -buffer_name clock_split_$index -net_name clock_split_$index
+      puts $stream [format "%s: %d near pins at (%.1f, %.1f) um behind clock_split_%d" $net [llength $near] $x $y $index]
+      incr index
+    }
+  }
   close $stream
+}
+
+# Shift-mode port registers. Sign-off's shift mode counts the tester ports' budgets from the register nearest the
+# mean clock arrival of the whole shift tree, and holds every port register within 1.2 ns of that mean. The chain
+# heads of lanes 1 and 3 are FIFO entries two buffer levels below their clock gate and read 1.45 ns over the mean
+# at ss (build at 95fd33a), and the flow's own reference, taken with scan_mode free, lies later than sign-off's, so
+# the flow's hold repair left scan_in[1] at -0.617 ns in shift. A chain end more than the move limit over the
+# shift mean at the slow corner takes its clock from two buffer levels higher, and every chain head gets a delay
+# cell ahead of its scan input.
+set chain_move_limit 0.6
+set chain_head_delay sky130_fd_sc_hd__dlygate4sd3_1
+set buffer_masters {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+)_\d+$}
+
+# scan-data pins of the chain heads, behind the scan_in ports' buffers
+proc chain_heads {} {
+  global block
+  set heads {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend heads "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[regexp $::buffer_masters [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $heads]
+}
+
+# database names of the registers at both ends of the chains: the tails lie behind the scan_out ports' buffers
+# and their scan_mode gates
+proc chain_ends {} {
+  global block
+  set ends [lmap pin [chain_heads] {file dirname $pin}]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          set driver [$iterm getInst]
+          if {[$driver findITerm CLK] ne "NULL"} {
+            lappend ends [$driver getName]
+          } elseif {[regexp $::buffer_masters [[$driver getMaster] getName]] ||
+              [string match scan_out_gate_* [$driver getName]]} {
+            foreach input [$driver getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend next [$input getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $ends]
+}
+
+proc late_chain_ends {} {
+  global chain_move_limit report_dir
+  set ends [chain_ends]
+  set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means slow]
+  set late {}
+  set stream [open $report_dir/eco_chain_ends.txt w]
+  puts $stream [format "shift mean at the slow corner %.3f ns, %d chain ends" [sta::time_sta_ui $mean] [llength $ends]]
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst getName] ni $ends || ![dict exists $corners slow]} {
+      continue
+    }
+    set over [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
+    puts $stream [format "%s %+.3f ns" [$inst getName] $over]
+    if {$over > $chain_move_limit} {
+      lappend late [$inst getName]
+    }
+  }
+  close $stream
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  return $late
+}
+
+proc move_chain_ends {cells} {
+  global block report_dir
+  set stream [open $report_dir/eco_chain_moves.txt w]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set path {}
+    for {set level 0} {$level < 2} {incr level} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend path [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $path] == 0} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts $stream "$name: clock from [$net getName], above [join $path {, }]"
+  }
+  close $stream
+}
+
+proc delay_chain_heads {} {
+  global chain_head_delay
+  set index 0
+  foreach pin [chain_heads] {
+    insert_buffer -buffer_cell $chain_head_delay -load_pins [get_pins $pin] -buffer_name chain_head_delay_$index \
+      -net_name chain_head_delayed_$index
+    incr index
+  }
 }
 
 # The first round routes the whole block again, which changes every long net's load, and its antenna rounds add
 # diodes, so a second round repairs on the extraction of that route.
 set trim_lanes [capture_lanes_to_trim]
 set slow_clocks [slow_clock_pins]
-if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clocks] > 0)} {
-  set repair_edits "trim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\n$repair_edits"
+set late_ends [late_chain_ends]
+if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clocks] > 0 || [llength $late_ends] > 0)} {
+  # The whole route after this round and its diodes raised slews by up to a fifth (trial on the release
+  # database: 88 pins over at ss, up to 1.64 ns, after a repair with 10% margin), so this round keeps 20% of slew
+  # margin.
+  set eco_slew_margin 20
+  # with a margin of 25% the antenna rounds after this one found 79, 18 and 8 nets and left 5 (build at 95fd33a)
+  set eco_antenna_rounds 4
+  set repair_edits "trim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
