@@ -106,6 +106,9 @@ proc trim_captures {lanes} {
     foreach cell $cells {
       replace_cell [get_cells $cell] [lindex $best 1]
     }
+    # the trim is part of the matched capture path: the round's repair leaves it as chosen
+    lappend ::trim_cells {*}$cells
+    set_dont_touch [get_cells $cells]
     puts $stream [format "lane %d: worst difference %.3f ns before, %.3f ns with %s on each of %d bits" $lane \
       [worst_magnitude $before] [lindex $best 0] [lindex $best 1] [llength $cells]]
   }
@@ -338,6 +341,7 @@ proc late_chain_ends {} {
 proc move_chain_ends {cells} {
   global block report_dir
   set stream [open $report_dir/eco_chain_moves.txt w]
+  set index 0
   foreach name $cells {
     set inst [$block findInst $name]
     set iterm [$inst findITerm CLK]
@@ -361,7 +365,24 @@ proc move_chain_ends {cells} {
     }
     $iterm disconnect
     $iterm connect $net
-    puts $stream "$name: clock from [$net getName], above [join $path {, }]"
+    # A clock gate's output carries one or two loads, but a net inside a tree is a long branch: on that,
+    # lanes[3].lane_unit.lane_reset_sync.stage2 read 357 ps at tt in sign-off clocks (trial on the release
+    # database), so there the register gets a buffer of its own beside it, its input on the higher net.
+    set source ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source [[$other getInst] getMaster]
+      }
+    }
+    if {$source ne "" && ![string match *dlclkp* [$source getName]]} {
+      lassign [inst_centre $inst] x y
+      insert_buffer -buffer_cell $::clock_split_buffer -load_pins [get_pins "$name/CLK"] -location [list $x $y] \
+        -buffer_name chain_clock_$index -net_name chain_clock_$index
+      puts $stream "$name: clock from [$net getName] through chain_clock_$index, above [join $path {, }]"
+      incr index
+    } else {
+      puts $stream "$name: clock from [$net getName], above [join $path {, }]"
+    }
   }
   close $stream
 }
@@ -378,6 +399,87 @@ proc delay_chain_heads {} {
 
 # The first round routes the whole block again, which changes every long net's load, and its antenna rounds add
 # diodes, so a second round repairs on the extraction of that route.
+# repair_design on extracted parasitics sizes drivers but puts no repeater on a long routed net, so such nets kept
+# their slew: the scan_in[7] net from wire8818 (buf_16) runs 1.9 mm to three clones of a setup repair and read
+# 2.45 ns at ss in sign-off (trial on the release database). After the repair, a net with a load over the slew
+# limit less the round's margin at the slow corner gets a buffer: for a net under 300 um beside its driver, with
+# all its loads; for a longer one, halfway to the centre of its far loads (over 40% of the farthest distance),
+# with those loads.
+set slow_net_buffer sky130_fd_sc_hd__buf_8
+proc split_slow_nets {} {
+  global report_dir slow_net_buffer
+  set stream [open $report_dir/eco_slow_nets.txt w]
+  set factor [expr {1.0 - $::eco_slew_margin / 100.0}]
+  set_max_transition [expr {1.5 * $factor}] [current_design]
+  report_check_types -max_slew -violators -corner slow > $report_dir/eco_slow_net_pins.txt
+  set_max_transition 1.5 [current_design]
+  set nets [dict create]
+  set file [open $report_dir/eco_slow_net_pins.txt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "" && $pin ne "NULL"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+          dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+        }
+      }
+    }
+  }
+  close $file
+  set index 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [$net isDoNotTouch] ||
+        [regexp {clkbuf|dlclkp|mux2} [[$driver getMaster] getName]]} {
+      puts $stream "$name: left (no cell driver, dont_touch or clock)"
+      continue
+    }
+    lassign [inst_centre $driver] dx dy
+    set far 0.0
+    foreach iterm $loads {
+      lassign [inst_centre [$iterm getInst]] x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set chosen {}
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $loads {
+      lassign [inst_centre [$iterm getInst]] x y
+      if {$far < 300.0 || abs($x - $dx) + abs($y - $dy) > 0.4 * $far} {
+        lappend chosen "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      }
+    }
+    set cx [expr {$cx / [llength $chosen]}]
+    set cy [expr {$cy / [llength $chosen]}]
+    if {$far < 300.0} {
+      set location [list $dx $dy]
+    } else {
+      set location [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
+    }
+    if {[catch {insert_buffer -buffer_cell $slow_net_buffer -load_pins [get_pins $chosen] -location $location \
+        -buffer_name slow_net_$index -net_name slow_net_$index} message]} {
+      puts $stream "$name: left, $message"
+      continue
+    }
+    puts $stream [format "%s: %d of %d loads behind slow_net_%d at (%.1f, %.1f) um, farthest load %.0f um" $name \
+      [llength $chosen] [llength $loads] $index {*}$location $far]
+    incr index
+  }
+  close $stream
+}
+
+set trim_cells {}
 set trim_lanes [capture_lanes_to_trim]
 set slow_clocks [slow_clock_pins]
 set late_ends [late_chain_ends]
@@ -388,11 +490,30 @@ if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clo
   set eco_slew_margin 20
   # with a margin of 25% the antenna rounds after this one found 79, 18 and 8 nets and left 5 (build at 95fd33a)
   set eco_antenna_rounds 4
+  # Setup repair here only sizes and swaps pins: with cloning and buffering it put copies of a repeater of the
+  # scan_en net 1.9 mm from their driver (clone9945, clone9946, clone9949: 2.45 ns of slew at ss in sign-off,
+  # trial on the release database), on paths that sign-off holds static, and sign-off setup passed there with
+  # +0.206 ns.
+  set mapped [string map {"repair_timing -setup -setup_margin 0.02" \
+    "repair_timing -setup -setup_margin 0.02 -skip_gate_cloning -skip_buffering"} $repair_edits]
+  if {$mapped eq $repair_edits} {
+    error "the second round's setup repair options were not applied"
+  }
+  set repair_edits $mapped
+  set mapped [string map {"repair_design -slew_margin $::eco_slew_margin -cap_margin 10" \
+    "repair_design -slew_margin $::eco_slew_margin -cap_margin 10\n  split_slow_nets"} $repair_edits]
+  if {$mapped eq $repair_edits} {
+    error "the second round's long-net buffers were not applied"
+  }
+  set repair_edits $mapped
   set repair_edits "trim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
 
+if {[llength $trim_cells] > 0} {
+  unset_dont_touch [get_cells $trim_cells]
+}
 check_antennas -report_file $report_dir/eco_antennas_after.txt
 report_misses $report_dir/eco_after.txt
 report_clock_slack $report_dir/eco_slack.txt
