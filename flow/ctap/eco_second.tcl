@@ -406,6 +406,30 @@ proc delay_chain_heads {} {
 # all its loads; for a longer one, halfway to the centre of its far loads (over 40% of the farthest distance),
 # with those loads.
 set slow_net_buffer sky130_fd_sc_hd__buf_8
+
+# Such nets run between the bands and channels around the memories, so the halfway point often lies on a memory
+# (in the first run of this step every one did, and legalizing the buffers there with the other cells locked ran
+# for over 20 minutes): the point moves to the nearest edge of the memory's halo, 5 um outside it.
+proc outside_macros {x y} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set clearance [expr {$::macro_halo + 5.0}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($units) - $clearance}]
+    set y0 [expr {[$box yMin] / double($units) - $clearance}]
+    set x1 [expr {[$box xMax] / double($units) + $clearance}]
+    set y1 [expr {[$box yMax] / double($units) + $clearance}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
 proc split_slow_nets {} {
   global report_dir slow_net_buffer
   set stream [open $report_dir/eco_slow_nets.txt w]
@@ -465,7 +489,7 @@ proc split_slow_nets {} {
     if {$far < 300.0} {
       set location [list $dx $dy]
     } else {
-      set location [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
+      set location [outside_macros [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
     }
     if {[catch {insert_buffer -buffer_cell $slow_net_buffer -load_pins [get_pins $chosen] -location $location \
         -buffer_name slow_net_$index -net_name slow_net_$index} message]} {
