@@ -503,6 +503,47 @@ proc split_slow_nets {} {
   close $stream
 }
 
+# A repeater that repair_design adds on a routed net has no parasitics for its new net (EST-0027) and comes out
+# at the smallest allowed size: clkbuf_4 cells on 1.4 mm SRAM read nets read 1.53 to 1.75 ns at ss after the
+# route and antenna rounds. New buffers whose net spans over 400 um take buf_8, over 800 um buf_12.
+proc size_new_repeaters {} {
+  global report_dir
+  set stream [open $report_dir/eco_new_repeaters.txt w]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::insts_before [$inst getName]] || ![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) +
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($units)}]
+    set master ""
+    if {$span > 800.0} {
+      set master sky130_fd_sc_hd__buf_12
+    } elseif {$span > 400.0} {
+      set master sky130_fd_sc_hd__buf_8
+    }
+    # only upward: a repeater already as strong stays
+    if {$master ne "" && [regexp {_(\d+)$} [[$inst getMaster] getName] -> drive] && [regexp {_(\d+)$} $master -> target] &&
+        $drive < $target} {
+      set old [[$inst getMaster] getName]
+      replace_cell [get_cells [$inst getName]] $master
+      puts $stream [format "%s: %s -> %s, net spans %.0f um" [$inst getName] $old $master $span]
+    }
+  }
+  close $stream
+}
+
 set trim_cells {}
 set trim_lanes [capture_lanes_to_trim]
 set slow_clocks [slow_clock_pins]
@@ -512,8 +553,9 @@ if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clo
   # database: 88 pins over at ss, up to 1.64 ns, after a repair with 10% margin), so this round keeps 20% of slew
   # margin.
   set eco_slew_margin 20
-  # with a margin of 25% the antenna rounds after this one found 79, 18 and 8 nets and left 5 (build at 95fd33a)
-  set eco_antenna_rounds 4
+  # with a margin of 25% three antenna rounds after this one found 79, 18 and 8 nets and left 5 (build at 95fd33a);
+  # at be0b1d2 four found 38, 6, 5 and 3 and left net9953, an SRAM read net behind a clkbuf_4 repeater
+  set eco_antenna_rounds 5
   # Setup repair here only sizes and swaps pins: with cloning and buffering it put copies of a repeater of the
   # scan_en net 1.9 mm from their driver (clone9945, clone9946, clone9949: 2.45 ns of slew at ss in sign-off,
   # trial on the release database), on paths that sign-off holds static, and sign-off setup passed there with
@@ -525,7 +567,7 @@ if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clo
   }
   set repair_edits $mapped
   set mapped [string map {"repair_design -slew_margin $::eco_slew_margin -cap_margin 10" \
-    "repair_design -slew_margin $::eco_slew_margin -cap_margin 10\n  split_slow_nets"} $repair_edits]
+    "set ::insts_before \[dict create\]\n  foreach inst \[\$::block getInsts\] {dict set ::insts_before \[\$inst getName\] 1}\n  repair_design -slew_margin $::eco_slew_margin -cap_margin 10\n  size_new_repeaters\n  split_slow_nets"} $repair_edits]
   if {$mapped eq $repair_edits} {
     error "the second round's long-net buffers were not applied"
   }
