@@ -208,3 +208,23 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 5 antenna nets left; 179 slew and 16 capacitance pins
      - not judged
      - r12_eco_rounds.rst
+   * - second ECO session by hand on the release ECO database's first round (trial T1: chain moves, head delay cells, near-pin clock buffers; 6 threads), finish, GDS, partial sign-off
+     - e78fff9's second session without its margin, antenna and weak-buffer changes, on dfefdd8's first session
+     - partial sign-off (routing, antenna, slack, clocks, electrical)
+     - sign-off setup +0.206 ns at ss
+     - not judged
+     - +0.062 ns (shift at ss +0.282 ns)
+     - 0 routing violations
+     - not run; clocks fail (357 ps on a moved chain end), electrical fail (37 slew, 1 capacitance pin)
+     - not judged
+     - r13_shift_ends_long_nets.rst
+   * - make signoff THREADS=8, both ECO sessions onward, on the clean run's routed database
+     - be0b1d2
+     - sign-off and own checks
+     - sign-off setup +0.240 ns at ss
+     - 0
+     - +0.063 ns (shift at ss +0.273 ns)
+     - 0 routing violations
+     - 4 markers at one place (m1.1, m1.2); SIGNOFF FAIL: antenna (1 net), drc, electrical (111 slew, 3 capacitance pins at ss)
+     - 550,963 um2 cells, 50.0%
+     - r13_shift_ends_long_nets.rst
