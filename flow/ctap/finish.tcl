@@ -106,6 +106,86 @@ proc fill_bend_corners {} {
   return $count
 }
 
+# A wire that jogs by less than its width between two straight runs (the ECO route of net7062 stepped by 5 nm,
+# ( 1003490 950810 ) ( * 950805 ), in the run at be0b1d2) is joined by the GDS stream into a path whose outline
+# leaves a 40 nm notch beside the pin it reaches (2 m1.1 and 2 m1.2 markers at sign-off). The runs on both sides
+# of each such jog get a rectangle of their own, with the wire's extension at both ends.
+proc cover_short_jogs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set segments {}
+    set runs {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {1} {
+      set op [$decoder next]
+      if {$op == 12} {
+        break
+      }
+      if {$op <= 2 || $op == 8 || $op == 6 || $op == 7} {
+        if {[llength $segments] > 0} {
+          lappend runs $segments
+        }
+        set segments {}
+        # a via leaves the path at its point, on the other layer
+        if {($op == 6 || $op == 7) && $previous ne ""} {
+          set previous [list [lindex $previous 0] ""]
+        } else {
+          set previous ""
+        }
+      } elseif {$op == 4 || $op == 5} {
+        set layer [$decoder getLayer]
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && [lindex $previous 0] ne $point} {
+          lappend segments [list $layer [lindex $previous 0] $point]
+        }
+        set previous [list $point $layer]
+      }
+    }
+    if {[llength $segments] > 0} {
+      lappend runs $segments
+    }
+    set patches {}
+    foreach segments $runs {
+      for {set index 1} {$index < [llength $segments] - 1} {incr index} {
+        lassign [lindex $segments $index] layer from to
+        set length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+        if {$length < [$layer getWidth]} {
+          lappend patches [lindex $segments [expr {$index - 1}]] [lindex $segments [expr {$index + 1}]]
+        }
+      }
+    }
+    if {[llength $patches] == 0} {
+      continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append $wire
+    foreach patch [lsort -unique $patches] {
+      lassign $patch layer from to
+      set half [expr {[$layer getWidth] / 2}]
+      lassign $from x1 y1
+      lassign $to x2 y2
+      set dx1 [expr {min($x1, $x2) - $x1 - $half}]
+      set dy1 [expr {min($y1, $y2) - $y1 - $half}]
+      set dx2 [expr {max($x1, $x2) - $x1 + $half}]
+      set dy2 [expr {max($y1, $y2) - $y1 + $half}]
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x1 $y1
+      $encoder addRect $dx1 $dy1 $dx2 $dy2
+      puts "short jog run: [$net getName] [$layer getName] $x1 $y1 $x2 $y2"
+      incr count
+    }
+    $encoder end
+  }
+  return $count
+}
+
 read_db $build_dir/eco.odb
 report_utilization $report_dir/final_utilization.txt
 
@@ -115,6 +195,7 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 check_placement -verbose
 connect_supplies
 puts "bend corners: [fill_bend_corners]"
+puts "short jog runs: [cover_short_jogs]"
 
 # the detailed router leaves met3 pieces under the layer's minimum area at via-to-via jogs without reporting
 # them: each gets a patch rectangle on its net, on a side that keeps the spacing to other nets
