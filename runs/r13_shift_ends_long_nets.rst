@@ -98,4 +98,5 @@ Own checks of the run: views, scan-sim, scan-idle, reset-sim, capture-budget (wo
 
 The electrical and antenna misses share one cause: the second round's ``repair_design`` split three 1.4 mm SRAM read nets with ``clkbuf_4`` repeaters sized without the new nets' parasitics, and the long-net buffers cannot see a net that has none.
 7022729 sizes such new repeaters by their net's span (over 400 um ``buf_8``, over 800 um ``buf_12``) and adds a fifth antenna round; not yet run in full when this record was written.
-The DRC fault is new with this route; its cause beyond the router's 5 nm jog was not examined.
+The DRC fault is new with this route. In the GDS, the stream joined the 5 nm jog into a path whose merged met1 outline leaves a 40 nm notch at x 1003.06 to 1003.10 um beside the pin; a KLayout width and spacing check of merged met1 there gives the three places sign-off marks.
+c1bb8c3 makes the finish stage cover the runs on both sides of every jog shorter than the wire width with rectangles: 3,861 runs on this run's ECO database; the same probe in 3,073 windows around the covered jogs finds 3 markers in this run's GDS and none in the GDS of that finish stage (run by hand on a copy). Sign-off drc has not been run on it.

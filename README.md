@@ -33,7 +33,7 @@ The release 1.0 run (`make signoff THREADS=8` in a fresh clone of c58112e from a
 | Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,201 um2; the outline, macro, pin, layer and keep-out items of `make check-floorplan` pass | be0b1d2, sign-off `goals`, `make check-floorplan` | met |
 | Routing | no overflow, no violation, met1 to met4 | passes: 0 router violations, no open, no short, nothing above met4; the release run's two met1 faults at ECO bends are gone (the finish stage fills such corners, 2 in this run) | be0b1d2, sign-off `routing` | met |
 | Antennas | no violation | 1 net: `net9953` on met3 into `lanes[0].lane_unit.bank0.read_register[6]` (ratio 11,724 against 8,830), an SRAM read net behind a `clkbuf_4` repeater of the ECO's second round, after four antenna rounds | be0b1d2, sign-off `antenna` | open |
-| DRC | clean | 2 m1.1 and 2 m1.2 markers at (1003.1, 950.8) um, where the ECO route of `net7062` jogs by 5 nm beside an `sdfrtp_1` (the net drives `RESET_B` pins of `lanes[1].lane_unit.bc_rx.phase`); the release run's 4 m1.1 markers at ECO bends are gone | be0b1d2, sign-off `drc` | open |
+| DRC | clean | 2 m1.1 and 2 m1.2 markers at (1003.1, 950.8) um, where the ECO route of `net7062` jogs by 5 nm beside an `sdfrtp_1` (the net drives `RESET_B` pins of `lanes[1].lane_unit.bc_rx.phase`) and the GDS stream joins the jog into an outline with a 40 nm notch; since c1bb8c3 the finish stage covers the runs beside such jogs with rectangles (a KLayout probe of met1 width and spacing there: 3 markers before, none after; not yet signed off); the release run's 4 m1.1 markers at ECO bends are gone | be0b1d2, sign-off `drc` | open |
 | LVS | clean | passed, every pin and port on its net (SRAMs as black boxes) | be0b1d2, sign-off `lvs` | met |
 | Static IR drop | 3% per rail | 0.047% (0.85 mV) on VPWR, 0.041% on VGND at the workload's power, supplies fed over the met5 pins | be0b1d2, sign-off `ir` | met (ideal feed, see below) |
 | Routed setup, both modes, ss | met | +0.240 ns at ss in func (`lane1_data[11]` to its capture flop; release -1.60 ns), +15.26 ns in shift | be0b1d2, sign-off `slack` | met |
@@ -61,7 +61,7 @@ The memory input pins are held to the SDC's slew limit of 1.5 ns instead of thei
 What is open, with its cause (details in `signoff/pending`, runs/r12_eco_rounds.rst and runs/r13_shift_ends_long_nets.rst):
 
 - Repair on the routed database. A detailed route of a database read back from disk stops on DRT-1010, so each ECO round routes the whole block again on its guides, and a second round in a second session repairs on the extraction of that route. In the run at be0b1d2 that round's `repair_design` split three 1.4 mm SRAM read nets with `clkbuf_4` repeaters, sized without the new nets' parasitics (EST-0027); with their diodes they left 111 slew and 3 capacitance pins at ss and the one antenna net. 7022729 sizes new repeaters by their net's span and adds a fifth antenna round; it has not been run in full.
-- One DRC place: 2 m1.1 and 2 m1.2 markers where the ECO route of `net7062` jogs by 5 nm beside an `sdfrtp_1`; the cause beyond that jog was not examined.
+- One DRC place: 2 m1.1 and 2 m1.2 markers where the ECO route of `net7062` jogs by 5 nm beside an `sdfrtp_1`, which the GDS stream joins into an outline with a 40 nm notch. c1bb8c3 covers the runs beside such jogs with rectangles in the finish stage; not yet signed off.
 - The core clock tree misses its insertion and skew limits (4.53 ns and 1.24 ns at ss in func, 6.15 ns and 2.86 ns in shift). Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09). The ECO gives the late chain ends a shallower clock, which brings sign-off's shift port skew to 1.023 ns, but leaves the tree as built.
 - Lanes 1 to 3 reach 3.01 to 3.20 ns of clock insertion at ss (limit 3.0), and 98 port-path registers sit more than 0.2 ns from their mean at ss (up to +0.24 ns).
 - The static drop was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
