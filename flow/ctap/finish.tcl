@@ -106,10 +106,12 @@ proc fill_bend_corners {} {
   return $count
 }
 
-# A wire that jogs by less than its width between two straight runs (the ECO route of net7062 stepped by 5 nm,
+# A wire that jogs by a few nanometres between two straight runs (the ECO route of net7062 stepped by 5 nm,
 # ( 1003490 950810 ) ( * 950805 ), in the run at be0b1d2) is joined by the GDS stream into a path whose outline
 # leaves a 40 nm notch beside the pin it reaches (2 m1.1 and 2 m1.2 markers at sign-off). The runs on both sides
-# of each such jog get a rectangle of their own, with the wire's extension at both ends.
+# of each such jog get a rectangle of their own, with the wire's extension at both ends. Jogs up to 20 nm only:
+# covering a 125 nm dogleg of a clock net broke met1 spacing three times in sign-off routing (trial at 7022729).
+set short_jog_limit 20
 proc cover_short_jogs {} {
   set block [ord::get_db_block]
   set count 0
@@ -156,7 +158,7 @@ proc cover_short_jogs {} {
       for {set index 1} {$index < [llength $segments] - 1} {incr index} {
         lassign [lindex $segments $index] layer from to
         set length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-        if {$length < [$layer getWidth]} {
+        if {$length <= $::short_jog_limit} {
           lappend patches [lindex $segments [expr {$index - 1}]] [lindex $segments [expr {$index + 1}]]
         }
       }
