@@ -109,8 +109,8 @@ proc fill_bend_corners {} {
 # A wire that jogs by a few nanometres between two straight runs (the ECO route of net7062 stepped by 5 nm,
 # ( 1003490 950810 ) ( * 950805 ), in the run at be0b1d2) is joined by the GDS stream into a path whose outline
 # leaves a 40 nm notch beside the pin it reaches (2 m1.1 and 2 m1.2 markers at sign-off). The runs on both sides
-# of each such jog get a rectangle of their own, with the wire's extension at both ends. Jogs up to 20 nm only:
-# covering a 125 nm dogleg of a clock net broke met1 spacing three times in sign-off routing (trial at 7022729).
+# of each such jog get a rectangle of their own, with the wire's extension at both ends. Jogs up to 20 nm only, the
+# scale of the faulty one; wider doglegs stay as routed.
 set short_jog_limit 20
 proc cover_short_jogs {} {
   set block [ord::get_db_block]
