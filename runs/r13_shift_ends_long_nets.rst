@@ -100,3 +100,28 @@ The electrical and antenna misses share one cause: the second round's ``repair_d
 7022729 sizes such new repeaters by their net's span (over 400 um ``buf_8``, over 800 um ``buf_12``) and adds a fifth antenna round; not yet run in full when this record was written.
 The DRC fault is new with this route. In the GDS, the stream joined the 5 nm jog into a path whose merged met1 outline leaves a 40 nm notch at x 1003.06 to 1003.10 um beside the pin; a KLayout width and spacing check of merged met1 there gives the three places sign-off marks.
 c1bb8c3 makes the finish stage cover the runs on both sides of every jog shorter than the wire width with rectangles: 3,861 runs on this run's ECO database; the same probe in 3,073 windows around the covered jogs finds 3 markers in this run's GDS and none in the GDS of that finish stage (run by hand on a copy). Sign-off drc has not been run on it.
+
+Repeater sizing: trial T2
+-------------------------
+
+Trial T2 ran the second session of 7022729 by hand at 6 threads on the first-session database of the run above (its finish stage with the jog cover of c1bb8c3, then with the 20 nm limit of 700172a), and ``signoff run --only routing,antenna,slack,clocks,electrical``.
+Its repair sized 23 new repeaters up (``clkbuf_4`` on the SRAM read nets to ``buf_12``), and its five antenna rounds found 43, 11, 4, 4 and 4 nets; the same four nets came back after each diode round.
+The ECO's own figures at the end: clock groups -0.120 ns, hold +0.063 ns, 2 slew pins and 1 capacitance pin, 1 antenna net.
+
+.. list-table:: Partial sign-off of trial T2
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +0.235 ns, hold +0.064 ns; shift hold +0.305 ns at ss
+   * - clocks
+     - pass: shift port skew 0.990 ns at ss, clock-pin slew 137 ps at tt
+   * - electrical
+     - fail at ss: 2 slew pins and 1 capacitance pin, all on ``lanes[0].lane_unit.fifo._1856_`` (a ``nor4_4``, 1.507 ns against 1.496, 67.49 fF against 65.01) and the clock gate it drives; the 111 and 3 pins of the run at be0b1d2 are gone
+   * - antenna
+     - fail: ``net9953`` again (met3, ratio 12,250 against 11,494)
+   * - routing
+     - fail: 3 met1 spacing markers on ``clknet_leaf_8_lanes[2].lane_unit.aligner.clk`` at (2476.3, 96.7) um, a 125 nm dogleg of the ECO route, with either jog cover and with no cover on that net
+
+The remaining electrical miss is one gate: the ``nor4_4`` (the largest ``nor4``) that drives a FIFO entry's clock-gate enable reads 1.507 ns at ss; the long-net step gave that net a ``buf_8`` (``slow_net_1``) in both runs, and why the driver and the gate's pin still read so was not examined; the antenna net needs more than diodes, which the ECO's rounds alone do not give (jumpers stopped the incremental global route with GRT-0232 earlier).

@@ -228,3 +228,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 4 markers at one place (m1.1, m1.2); SIGNOFF FAIL: antenna (1 net), drc, electrical (111 slew, 3 capacitance pins at ss)
      - 550,963 um2 cells, 50.0%
      - r13_shift_ends_long_nets.rst
+   * - second ECO session of 7022729 by hand on the be0b1d2 run's first-session database (trial T2, 6 threads), finish, partial sign-off
+     - 7022729 (finish of c1bb8c3, then 700172a)
+     - partial sign-off (routing, antenna, slack, clocks, electrical)
+     - sign-off setup +0.235 ns at ss
+     - 0
+     - +0.064 ns (shift at ss +0.305 ns)
+     - 3 met1 spacing markers on one clock net's dogleg
+     - not run; antenna 1 net, electrical 2 slew and 1 capacitance pin on one nor4_4
+     - not judged
+     - r13_shift_ends_long_nets.rst
