@@ -238,3 +238,14 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - not run; antenna 1 net, electrical 2 slew and 1 capacitance pin on one nor4_4
      - not judged
      - r13_shift_ends_long_nets.rst
+   * - make signoff THREADS=8, second ECO session onward, on the be0b1d2 run's first-session database
+     - 700172a
+     - sign-off
+     - sign-off setup +0.235 ns at ss
+     - 0
+     - +0.064 ns (shift at ss +0.305 ns)
+     - 3 met1 spacing markers on one clock net's dogleg
+     - 3 markers at two places; SIGNOFF FAIL: routing, antenna (1 net), drc, electrical (2 slew, 1 capacitance pin)
+     - 551,440 um2 cells
+     - r13_shift_ends_long_nets.rst
+

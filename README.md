@@ -4,7 +4,7 @@ CTAP is the camera-link tap of an automotive data-logger interface chip, built a
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 Release 1.0 was built from commit c58112e (doc/release.rst). The block is not signed off: the latest sign-off run, at be0b1d2, ends with SIGNOFF FAIL (26 checks passed; antenna, DRC and electrical failed). The state of every target is in the table below and every open item in `signoff/pending`.
-Later commits rework the ECO and finish stages, two of the project's checks and the scan inputs' functional-mode constraints (runs/r12_eco_rounds.rst, runs/r13_shift_ends_long_nets.rst). The run at be0b1d2 is `make signoff THREADS=8` in a fresh clone whose build folder held the stages up to the detailed route from the clean run at f536137 with unchanged content stamps, so it ran both ECO sessions, the finish stage, GDS, views, the sign-off command and the project's own checks; it is not a run from an empty build folder. The last commit, 7022729, changes the ECO's second session again (repeater sizing, a fifth antenna round) and has not been run in full.
+Later commits rework the ECO and finish stages, two of the project's checks and the scan inputs' functional-mode constraints (runs/r12_eco_rounds.rst, runs/r13_shift_ends_long_nets.rst). The run at be0b1d2 is `make signoff THREADS=8` in a fresh clone whose build folder held the stages up to the detailed route from the clean run at f536137 with unchanged content stamps, so it ran both ECO sessions, the finish stage, GDS, views, the sign-off command and the project's own checks; it is not a run from an empty build folder. A later run, `make signoff THREADS=8` at 700172a from the second ECO session onward in a copy of that build (repeater sizing by net span, a fifth antenna round, the finish stage's jog cover), ends with SIGNOFF FAIL with 25 passed: electrical is down to one `nor4_4` (2 slew and 1 capacitance pins at ss), the antenna net stays, and its route brings 3 met1 spacing markers on a clock net's dogleg (routing and DRC) and one more DRC place (runs/r13_shift_ends_long_nets.rst). The table keeps the run at be0b1d2, which passed routing.
 
 ![ctap after detailed routing, the ECO stage and the finish stage (run at be0b1d2): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
@@ -38,7 +38,7 @@ The release 1.0 run (`make signoff THREADS=8` in a fresh clone of c58112e from a
 | Static IR drop | 3% per rail | 0.047% (0.85 mV) on VPWR, 0.041% on VGND at the workload's power, supplies fed over the met5 pins | be0b1d2, sign-off `ir` | met (ideal feed, see below) |
 | Routed setup, both modes, ss | met | +0.240 ns at ss in func (`lane1_data[11]` to its capture flop; release -1.60 ns), +15.26 ns in shift | be0b1d2, sign-off `slack` | met |
 | Routed hold, both modes, ss, tt and ff | met | +0.063 ns at ff, +0.140 ns at tt and +0.320 ns at ss in func; +0.273 ns at ss, +0.078 ns at tt and +0.063 ns at ff in shift (release: `scan_in[1]` at -0.127 ns, -0.617 ns at 95fd33a) | be0b1d2, sign-off `slack` | met |
-| Slew and capacitance | Liberty and SDC | at ss, 111 slew pins (1.751 ns worst) and 3 capacitance pins (374.9 fF against 330.5), on three 1.4 mm SRAM read nets behind `clkbuf_4` repeaters of the ECO's second round with their diodes, and one `nor4_4`; tt and ff pass (release: 128 and 2 at ss). 7022729 sizes such repeaters by their net's span, not yet run in full | be0b1d2, sign-off `electrical` | open |
+| Slew and capacitance | Liberty and SDC | at ss, 111 slew pins (1.751 ns worst) and 3 capacitance pins (374.9 fF against 330.5), on three 1.4 mm SRAM read nets behind `clkbuf_4` repeaters of the ECO's second round with their diodes, and one `nor4_4`; tt and ff pass (release: 128 and 2 at ss). with 7022729's repeater sizing, 2 slew and 1 capacitance pins at ss, all on the `nor4_4` `lanes[0].lane_unit.fifo._1856_` and the clock-gate pin it drives (run at 700172a) | be0b1d2 and 700172a, sign-off `electrical` | open |
 | Port buffers | a buffer on every digital port | every port buffered | be0b1d2, sign-off `electrical` | met |
 | Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.53 ns insertion, 1.24 ns skew at ss; 1.54 ns and 0.40 ns at ff | be0b1d2, `make clock-report` | open |
 | Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.15 ns insertion, 2.86 ns skew at ss; 2.01 ns and 0.87 ns at ff | be0b1d2, `make clock-report` | open |
@@ -50,7 +50,7 @@ The release 1.0 run (`make signoff THREADS=8` in a fresh clone of c58112e from a
 | Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed intact on the final database, DR-6 case included; `make scan-idle` passes on all eight scan inputs; the scan-chain item of `make check-floorplan` passes | be0b1d2, `make scan-sim`, `make scan-idle`, `make check-floorplan` | met |
 | Four-state reset simulation | no control output unknown | no control output unknown after reset | be0b1d2, `make reset-sim` | met |
 | Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns) | be0b1d2, `make signoff` step `views` | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed antenna, DRC and electrical | be0b1d2, `make signoff` | open |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed antenna, DRC and electrical. At 700172a (second ECO session onward): 25 passed; failed routing, antenna, DRC and electrical (2 slew and 1 capacitance pins) | be0b1d2, `make signoff`; 700172a, `make signoff` from the second ECO session | open |
 
 The run's power is 139.3 mW at the workload and its cell area 550,963 um2 (runs/signoff.csv; release 139.0 mW and 548,509 um2).
 The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
@@ -60,7 +60,7 @@ The memory input pins are held to the SDC's slew limit of 1.5 ns instead of thei
 
 What is open, with its cause (details in `signoff/pending`, runs/r12_eco_rounds.rst and runs/r13_shift_ends_long_nets.rst):
 
-- Repair on the routed database. A detailed route of a database read back from disk stops on DRT-1010, so each ECO round routes the whole block again on its guides, and a second round in a second session repairs on the extraction of that route. In the run at be0b1d2 that round's `repair_design` split three 1.4 mm SRAM read nets with `clkbuf_4` repeaters, sized without the new nets' parasitics (EST-0027); with their diodes they left 111 slew and 3 capacitance pins at ss and the one antenna net. 7022729 sizes new repeaters by their net's span and adds a fifth antenna round; it has not been run in full.
+- Repair on the routed database. A detailed route of a database read back from disk stops on DRT-1010, so each ECO round routes the whole block again on its guides, and a second round in a second session repairs on the extraction of that route. In the run at be0b1d2 that round's `repair_design` split three 1.4 mm SRAM read nets with `clkbuf_4` repeaters, sized without the new nets' parasitics (EST-0027); with their diodes they left 111 slew and 3 capacitance pins at ss and the one antenna net. 7022729 sizes new repeaters by their net's span and adds a fifth antenna round: in the run at 700172a electrical is down to one `nor4_4` (2 slew, 1 capacitance pin), `net9953` still breaks the antenna rule (the same four nets came back after each of the last diode rounds), and that route has 3 met1 spacing markers on a 125 nm dogleg of `clknet_leaf_8_lanes[2].lane_unit.aligner.clk` and a DRC place at (1153.96, 1013.0) um, neither examined further.
 - One DRC place: 2 m1.1 and 2 m1.2 markers where the ECO route of `net7062` jogs by 5 nm beside an `sdfrtp_1`, which the GDS stream joins into an outline with a 40 nm notch. c1bb8c3 covers the runs beside such jogs with rectangles in the finish stage; not yet signed off.
 - The core clock tree misses its insertion and skew limits (4.53 ns and 1.24 ns at ss in func, 6.15 ns and 2.86 ns in shift). Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09). The ECO gives the late chain ends a shallower clock, which brings sign-off's shift port skew to 1.023 ns, but leaves the tree as built.
 - Lanes 1 to 3 reach 3.01 to 3.20 ns of clock insertion at ss (limit 3.0), and 98 port-path registers sit more than 0.2 ns from their mean at ss (up to +0.24 ns).
