@@ -132,6 +132,7 @@ Run at 700172a
 ``make signoff THREADS=8`` at 700172a ran in a copy of the be0b1d2 run's build (its first-session database unchanged by content stamp), from the second ECO session onward, at 8 threads.
 Its second session gave the same figures as trial T2 at 6 threads (antenna rounds 43, 11, 4, 4, 4; 23 repeaters sized up), and sign-off found what T2's partial run found, plus DRC:
 SIGNOFF FAIL, 25 passed; failed routing (the 3 met1 spacing markers of the clock net's dogleg), antenna (``net9953``), drc (1 m1.1 and 1 m1.2 at (1153.96, 1013.0) um and 1 m1.2 at (2476.17, 96.68) um, the dogleg) and electrical (2 slew and 1 capacitance pins at ss on the ``nor4_4``); slack (+0.235 ns, +0.064 ns) and clocks (port skew 0.990 ns, 137 ps) pass.
+Its own checks: views, scan-sim, scan-idle, reset-sim, capture-budget and check-floorplan pass; clock-report fails as at be0b1d2.
 The DRC place at (1003.1, 950.8) um of the run at be0b1d2 is not in this route; the cause of the new place at (1153.96, 1013.0) um was not examined.
 Against the run at be0b1d2 the repeater sizing took the electrical misses from 111 slew and 3 capacitance pins to 2 and 1, and the antenna net stayed; this route added the routing and DRC markers.
 

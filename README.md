@@ -4,7 +4,7 @@ CTAP is the camera-link tap of an automotive data-logger interface chip, built a
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 Release 1.0 was built from commit c58112e (doc/release.rst). The block is not signed off: the latest sign-off run, at be0b1d2, ends with SIGNOFF FAIL (26 checks passed; antenna, DRC and electrical failed). The state of every target is in the table below and every open item in `signoff/pending`.
-Later commits rework the ECO and finish stages, two of the project's checks and the scan inputs' functional-mode constraints (runs/r12_eco_rounds.rst, runs/r13_shift_ends_long_nets.rst). The run at be0b1d2 is `make signoff THREADS=8` in a fresh clone whose build folder held the stages up to the detailed route from the clean run at f536137 with unchanged content stamps, so it ran both ECO sessions, the finish stage, GDS, views, the sign-off command and the project's own checks; it is not a run from an empty build folder. A later run, `make signoff THREADS=8` at 700172a from the second ECO session onward in a copy of that build (repeater sizing by net span, a fifth antenna round, the finish stage's jog cover), ends with SIGNOFF FAIL with 25 passed: electrical is down to one `nor4_4` (2 slew and 1 capacitance pins at ss), the antenna net stays, and its route brings 3 met1 spacing markers on a clock net's dogleg (routing and DRC) and one more DRC place (runs/r13_shift_ends_long_nets.rst). The table keeps the run at be0b1d2, which passed routing.
+Later commits rework the ECO and finish stages, two of the project's checks and the scan inputs' functional-mode constraints (runs/r12_eco_rounds.rst, runs/r13_shift_ends_long_nets.rst). The run at be0b1d2 is `make signoff THREADS=8` in a fresh clone whose build folder held the stages up to the detailed route from the clean run at f536137 with unchanged content stamps, so it ran both ECO sessions, the finish stage, GDS, views, the sign-off command and the project's own checks; it is not a run from an empty build folder. A later run, `make signoff THREADS=8` at 700172a from the second ECO session onward in a copy of that build (repeater sizing by net span, a fifth antenna round, the finish stage's jog cover), ends with SIGNOFF FAIL with 25 passed: electrical is down to one `nor4_4` (2 slew and 1 capacitance pins at ss), the antenna net stays, and its route brings 3 met1 spacing markers on a clock net's dogleg (routing and DRC) and one more DRC place (runs/r13_shift_ends_long_nets.rst); its own checks pass except clock-report, as at be0b1d2. The table keeps the run at be0b1d2, which passed routing.
 
 ![ctap after detailed routing, the ECO stage and the finish stage (run at be0b1d2): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
