@@ -430,6 +430,63 @@ proc outside_macros {x y} {
   }
   return [list $x $y]
 }
+# A net's far loads (beyond 40% of the farthest load's distance from the driver, or all loads of a net under
+# 300 um) go behind a new buffer at the given fraction of the way to their centre, moved off the memories; with
+# a fraction of 0, a net under 300 um gets it beside the driver and a longer one halfway. Returns 1 when the
+# buffer went in.
+proc split_net {net buffer name fraction stream} {
+  set net_name [$net getName]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [$net isDoNotTouch] ||
+      [regexp {clkbuf|dlclkp|mux2} [[$driver getMaster] getName]]} {
+    puts $stream "$net_name: left (no cell driver, dont_touch or clock)"
+    return 0
+  }
+  lassign [inst_centre $driver] dx dy
+  set far 0.0
+  foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set chosen {}
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x y
+    if {$far < 300.0 || abs($x - $dx) + abs($y - $dy) > 0.4 * $far} {
+      lappend chosen "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+  }
+  set cx [expr {$cx / [llength $chosen]}]
+  set cy [expr {$cy / [llength $chosen]}]
+  if {$fraction == 0 && $far < 300.0} {
+    set location [list $dx $dy]
+  } else {
+    if {$fraction == 0} {
+      set fraction 0.5
+    }
+    set location [outside_macros [expr {$dx + $fraction * ($cx - $dx)}] [expr {$dy + $fraction * ($cy - $dy)}]]
+  }
+  if {[catch {insert_buffer -buffer_cell $buffer -load_pins [get_pins $chosen] -location $location \
+      -buffer_name $name -net_name $name} message]} {
+    puts $stream "$net_name: left, $message"
+    return 0
+  }
+  puts $stream [format "%s: %d of %d loads behind %s at (%.1f, %.1f) um, farthest load %.0f um" $net_name \
+    [llength $chosen] [llength $loads] $name {*}$location $far]
+  return 1
+}
+
 proc split_slow_nets {} {
   global report_dir slow_net_buffer
   set stream [open $report_dir/eco_slow_nets.txt w]
@@ -453,52 +510,52 @@ proc split_slow_nets {} {
   close $file
   set index 0
   dict for {name net} $nets {
+    if {[split_net $net $slow_net_buffer slow_net_$index 0 $stream]} {
+      incr index
+    }
+  }
+  close $stream
+}
+
+# A net whose farthest load lies over 1 mm from its driver, with one or two loads, is too long for their gates'
+# antenna rule: four SRAM read nets of about 1.37 mm with one flop each, behind repeaters of this round's
+# repair_design, came back after each of the last three of five diode rounds, net9953 with 45 diodes, and
+# sign-off read its met3 side-area ratio at 12,250 against 11,494 (run at 700172a). Such a net gets a buf_8 four
+# fifths of the way to its far loads: its input gate (0.7425 um2, 4.7 times a flop's D at 0.159 um2) takes the
+# long part, and the loads keep a fifth of the metal, so that each gate's ratio falls to about a fifth.
+set long_net_limit 1000.0
+set long_net_loads 2
+set long_net_fraction 0.8
+set long_net_buffer sky130_fd_sc_hd__buf_8
+proc split_long_nets {} {
+  global report_dir long_net_limit long_net_loads long_net_buffer long_net_fraction
+  set stream [open $report_dir/eco_long_nets.txt w]
+  set index 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend loads [$iterm getInst]
       }
     }
-    if {$driver eq "" || [llength $loads] == 0 || [$net isDoNotTouch] ||
-        [regexp {clkbuf|dlclkp|mux2} [[$driver getMaster] getName]]} {
-      puts $stream "$name: left (no cell driver, dont_touch or clock)"
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > $long_net_loads} {
       continue
     }
     lassign [inst_centre $driver] dx dy
     set far 0.0
-    foreach iterm $loads {
-      lassign [inst_centre [$iterm getInst]] x y
+    foreach inst $loads {
+      lassign [inst_centre $inst] x y
       set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
     }
-    set chosen {}
-    set cx 0.0
-    set cy 0.0
-    foreach iterm $loads {
-      lassign [inst_centre [$iterm getInst]] x y
-      if {$far < 300.0 || abs($x - $dx) + abs($y - $dy) > 0.4 * $far} {
-        lappend chosen "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set cx [expr {$cx + $x}]
-        set cy [expr {$cy + $y}]
-      }
+    if {$far > $long_net_limit && [split_net $net $long_net_buffer long_net_$index $long_net_fraction $stream]} {
+      incr index
     }
-    set cx [expr {$cx / [llength $chosen]}]
-    set cy [expr {$cy / [llength $chosen]}]
-    if {$far < 300.0} {
-      set location [list $dx $dy]
-    } else {
-      set location [outside_macros [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
-    }
-    if {[catch {insert_buffer -buffer_cell $slow_net_buffer -load_pins [get_pins $chosen] -location $location \
-        -buffer_name slow_net_$index -net_name slow_net_$index} message]} {
-      puts $stream "$name: left, $message"
-      continue
-    }
-    puts $stream [format "%s: %d of %d loads behind slow_net_%d at (%.1f, %.1f) um, farthest load %.0f um" $name \
-      [llength $chosen] [llength $loads] $index {*}$location $far]
-    incr index
   }
   close $stream
 }
@@ -560,14 +617,17 @@ if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clo
   # scan_en net 1.9 mm from their driver (clone9945, clone9946, clone9949: 2.45 ns of slew at ss in sign-off,
   # trial on the release database), on paths that sign-off holds static, and sign-off setup passed there with
   # +0.206 ns.
+  # Nor may it remove buffers: it took out 11 of the 49 long-net buffers of this round in the run at 700172a,
+  # among them slow_net_1, which left the nor4_4 lanes[0].lane_unit.fifo._1856_ driving its clock gate's enable
+  # 135 um away alone (1.507 ns, 67.5 fF at ss in sign-off).
   set mapped [string map {"repair_timing -setup -setup_margin 0.02" \
-    "repair_timing -setup -setup_margin 0.02 -skip_gate_cloning -skip_buffering"} $repair_edits]
+    "repair_timing -setup -setup_margin 0.02 -skip_gate_cloning -skip_buffering -skip_buffer_removal"} $repair_edits]
   if {$mapped eq $repair_edits} {
     error "the second round's setup repair options were not applied"
   }
   set repair_edits $mapped
   set mapped [string map {"repair_design -slew_margin $::eco_slew_margin -cap_margin 10" \
-    "set ::insts_before \[dict create\]\n  foreach inst \[\$::block getInsts\] {dict set ::insts_before \[\$inst getName\] 1}\n  repair_design -slew_margin $::eco_slew_margin -cap_margin 10\n  size_new_repeaters\n  split_slow_nets"} $repair_edits]
+    "set ::insts_before \[dict create\]\n  foreach inst \[\$::block getInsts\] {dict set ::insts_before \[\$inst getName\] 1}\n  repair_design -slew_margin $::eco_slew_margin -cap_margin 10\n  size_new_repeaters\n  split_slow_nets\n  split_long_nets"} $repair_edits]
   if {$mapped eq $repair_edits} {
     error "the second round's long-net buffers were not applied"
   }
