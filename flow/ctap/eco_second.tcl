@@ -457,12 +457,14 @@ proc split_net {net buffer name fraction stream} {
     set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
   }
   set chosen {}
+  set moved {}
   set cx 0.0
   set cy 0.0
   foreach iterm $loads {
     lassign [inst_centre [$iterm getInst]] x y
     if {$far < 300.0 || abs($x - $dx) + abs($y - $dy) > 0.4 * $far} {
-      lappend chosen "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend chosen [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend moved $iterm
       set cx [expr {$cx + $x}]
       set cy [expr {$cy + $y}]
     }
@@ -477,10 +479,16 @@ proc split_net {net buffer name fraction stream} {
     }
     set location [outside_macros [expr {$dx + $fraction * ($cx - $dx)}] [expr {$dy + $fraction * ($cy - $dy)}]]
   }
-  if {[catch {insert_buffer -buffer_cell $buffer -load_pins [get_pins $chosen] -location $location \
+  # pins by object: a list of the database's escaped names matched no pin, and insert_buffer only warned
+  if {[catch {insert_buffer -buffer_cell $buffer -load_pins $chosen -location $location \
       -buffer_name $name -net_name $name} message]} {
     puts $stream "$net_name: left, $message"
     return 0
+  }
+  foreach iterm $moved {
+    if {[$iterm getNet] eq $net} {
+      error "the buffer on $net_name did not take its [llength $chosen] loads"
+    }
   }
   puts $stream [format "%s: %d of %d loads behind %s at (%.1f, %.1f) um, farthest load %.0f um" $net_name \
     [llength $chosen] [llength $loads] $name {*}$location $far]
