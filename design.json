@@ -43,7 +43,8 @@
       "+test=core_reset +seed=6",
       "+test=reset_sweep +seed=7",
       "+test=overflow +seed=8",
-      "+test=limits +seed=9"
+      "+test=limits +seed=9",
+      "+test=scan_capture +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

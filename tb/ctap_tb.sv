@@ -16,6 +16,7 @@ module ctap_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic [7:0]   scan_out;
+  logic         scan_mode = 1'b0;
   logic [3:0]   lane_clk = '0;
   logic [19:0]  lane_raw [4] = '{default: '0};
   logic [3:0]   bc_line = '1;
@@ -35,7 +36,7 @@ module ctap_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out),
@@ -291,6 +292,8 @@ module ctap_tb;
   real last_event_end = -1000.0;
   bit bc_busy [4] = '{default: 1'b0};
   real bc_error [4] = '{default: 0.0};
+  bit test_mode = 1'b0;
+  int held_events [4] = '{default: 0};
 
   function automatic real lane_settle(int lane);
     return 6.0 * lane_period[lane] + 8.0 * core_period;
@@ -867,7 +870,7 @@ module ctap_tb;
     st_ready = ready_level;
     if (monitor_on) begin
       automatic bit ack_due = (ack_cycles.size() > 0 && ack_cycles[0] == cycle);
-      if (scan_out !== 8'h00) fail($sformatf("scan_out %h in functional mode", scan_out));
+      if (scan_out !== 8'h00) fail($sformatf("scan_out %h with scan_en low", scan_out));
       if (!core_rst_n || cycle < core_quiet_until) begin
         if (st_valid !== 1'b0) fail("st_valid while the core side is in reset");
         if (reg_ack !== 1'b0) fail("reg_ack while the core side is in reset");
@@ -1003,7 +1006,14 @@ module ctap_tb;
     case (address)
       ADDR_CONTROL: begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (value[lane] && !control_model[lane]) begin
+          if (test_mode) begin
+            if (!value[lane] && held_events[lane] > 0) begin
+              log_model_count += held_events[lane];
+              held_events[lane] = 0;
+              last_event_end = $realtime;
+            end
+            control_model[lane] = value[lane];
+          end else if (value[lane] && !control_model[lane]) begin
             control_model[lane] = 1'b1;
             lane_reset_assert(lane, 1'b0);
           end else if (!value[lane] && control_model[lane]) begin
@@ -1158,9 +1168,13 @@ module ctap_tb;
       frame_errors_settle[lane] = now + 24.0 * core_period;
       return;
     end
-    if (log_model_count >= 16) begin
+    if (test_mode && control_model[lane]) begin
+      held_events[lane]++;
+    end else if (log_model_count >= 16) begin
       if (log_model_dropped < 16'hFFFF) log_model_dropped++;
       return;
+    end else begin
+      log_model_count++;
     end
     item.direction = direction;
     item.kind = kind;
@@ -1169,7 +1183,6 @@ module ctap_tb;
     item.end_time = now;
     item.optional = 1'b0;
     expected_events[lane].push_back(item);
-    log_model_count++;
   endfunction
 
   task automatic bc_random_frame(int lane, bit corrupt = 1'b0);
@@ -2558,6 +2571,114 @@ module ctap_tb;
     for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
   endtask
 
+  task automatic bc_frame_after(int lane, int idle_bits);
+    logic [1:0] kind = 2'($urandom);
+    logic [7:0] data = (kind == 2'd0 || kind == 2'd3) ? 8'h00 : 8'($urandom);
+    bc_busy[lane] = 1'b1;
+    #(1.0e9 / bc_rate_hz() * real'(idle_bits));
+    bc_send(lane, 1'($urandom), kind, data, 1'($urandom), 1'b0);
+    bc_busy[lane] = 1'b0;
+  endtask
+
+  task automatic held_frames(int count);
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          repeat (count) bc_frame_after(l, $urandom_range(8, 4));
+          join_count--;
+        end
+      join_none
+    end
+    wait (join_count == 0);
+    wait_cycles(60);
+  endtask
+
+  // capture mode (scan_mode 1, scan_en 0) has no specified behaviour. Its reset synchronizers are held
+  // inactive, so a lane reset bit is expected to do no more than mask the lane's event offers, and every
+  // event that waits behind it is expected to reach the log, in order and with its own frame's stamp, once
+  // the bit clears. Each lane sends two frames while held, because a receiver holds two events.
+  task automatic test_scan_capture();
+    reg_write_value(ADDR_BC_CONFIG, {8'h0, BC_CONFIG_RESET[23:16], bc_step_for(5.0e6)});
+    for (int lane = 0; lane < 4; lane++) begin
+      bc_error[lane] = (real'($urandom_range(200, 0)) - 100.0) / 10000.0;
+      wait_lane_out_of_reset(lane);
+    end
+
+    // lane clocks stop, as every lane root takes core_clk in test mode
+    for (int lane = 0; lane < 4; lane++) stop_lane_clock(lane);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    test_mode = 1'b1;
+
+    note("test mode: every lane held with two frames, the bits cleared inside a third");
+    reg_write_value(ADDR_CONTROL, 32'hF);
+    held_frames(2);
+    read_check(ADDR_EVENT_STATUS);
+    read_check(ADDR_EVENT_DATA2);
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+
+    // the bits clear 9 to 12 bits into every lane's third frame
+    begin
+      real bit_ns = 1.0e9 / bc_rate_hz();
+      join_count = 4;
+      for (int lane = 0; lane < 4; lane++) begin
+        automatic int l = lane;
+        automatic int idle = $urandom_range(7, 4);
+        fork
+          begin
+            bc_frame_after(l, idle);
+            join_count--;
+          end
+        join_none
+      end
+      #(16.0 * bit_ns);
+      reg_write_value(ADDR_CONTROL, 32'h0);
+      wait (join_count == 0);
+      wait_cycles(60);
+    end
+    read_check(ADDR_EVENT_STATUS);
+    log_read_all();
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+
+    note("test mode: lanes 1 and 3 held while lanes 0 and 2 deliver");
+    reg_write_value(ADDR_CONTROL, 32'hA);
+    held_frames(2);
+    read_check(ADDR_EVENT_STATUS);
+    log_read_all();
+    reg_write_value(ADDR_CONTROL, 32'h0);
+    wait_cycles(60);
+    read_check(ADDR_EVENT_STATUS);
+    log_read_all();
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+
+    // functional mode starts again from a core reset, since test mode leaves no defined state
+    note("functional mode after a core reset");
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    test_mode = 1'b0;
+    take_port();
+    core_reset_pulse(4);
+    first_access_after_core_reset();
+    give_port();
+    for (int lane = 0; lane < 4; lane++) start_lane_clock(lane);
+    for (int lane = 0; lane < 4; lane++) wait_lane_out_of_reset(lane);
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          link_start(l);
+          send_frame(l, 1, 20, 40, 6, 1'b1);
+          bc_frame_after(l, 4);
+          join_count--;
+        end
+      join_none
+    end
+    wait (join_count == 0);
+  endtask
+
   // setup
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2587,7 +2708,7 @@ module ctap_tb;
     end
     case (test_name)
       "workload": watchdog_ns = 150000.0;
-      "faults": watchdog_ns = 120000.0;
+      "faults", "scan_capture": watchdog_ns = 120000.0;
       "drain", "core_reset", "overflow": watchdog_ns = 250000.0;
       default: watchdog_ns = 350000.0;
     endcase
@@ -2606,6 +2727,7 @@ module ctap_tb;
       "reset_sweep": test_reset_sweep();
       "overflow": test_overflow();
       "limits": test_limits();
+      "scan_capture": test_scan_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
