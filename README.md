@@ -12,7 +12,7 @@ Later commits rework the ECO and finish stages, two of the project's checks and 
 
 ## RTL freeze and outline
 
-RTL freeze: the RTL, the bench and `design.json` are frozen at commit 09e3406.
+RTL freeze: the RTL is frozen at commit 09e3406. The bench and `design.json` were frozen there too, until 19a2b53 added one bench run (`scan_capture`, capture in test mode) that catches the three mutants which had survived every earlier run; the RTL did not change.
 The runs of the full pass (routing, the sign-off command in both modes, the project's own checks) called for no RTL change: every miss they found lies in the clock tree, routing or repair, so the frozen RTL is the one that was built.
 Outline of the floorplan: die 4185.76 x 1407.20 um, core 4165.30 x 1384.48 um (3.009:1), eight macros in two rows with their top edges at 6.9 um multiples plus 0.8 um.
 
@@ -28,8 +28,8 @@ The release 1.0 run (`make signoff THREADS=8` in a fresh clone of c58112e from a
 | Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells by sign-off `size`, 34,092 after synthesis, at a FIFO depth of 32 | be0b1d2, sign-off `size` | met |
 | Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | be0b1d2, sign-off `bench` | met |
 | Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget | be0b1d2, sign-off `bench` | met |
-| Coverage (in CI) | 90% of lines and branches | 99.2% of lines, 99.3% of branches, no exclusion | be0b1d2, sign-off `coverage`; `.ci/run` passed on a clean clone at 56641fe | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 19 of 20 (95%) in control; the survivors ctap.sv:130, ctap_bc_rx.sv:251 and ctap_bc_rx.sv:261 have no effect in functional mode (`signoff/pending`) | be0b1d2, sign-off `mutants` | met |
+| Coverage (in CI) | 90% of lines and branches | 99.7% of lines (649 of 651), 99.6% of branches (271 of 272), no exclusion | bench of 19a2b53, sign-off `coverage` (partial run); `.ci/run` passed on a clean clone at 56641fe | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; ctap.sv:130, ctap_bc_rx.sv:251 and ctap_bc_rx.sv:261 are caught by the bench run `scan_capture`, and ctap_regs.sv:88 is replaced as proved equivalent (be0b1d2: 28 of 30, 19 of 20) | bench of 19a2b53, `signoff run --only lock,design,bench,coverage,mutants` | met |
 | Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,201 um2; the outline, macro, pin, layer and keep-out items of `make check-floorplan` pass | be0b1d2, sign-off `goals`, `make check-floorplan` | met |
 | Routing | no overflow, no violation, met1 to met4 | passes: 0 router violations, no open, no short, nothing above met4; the release run's two met1 faults at ECO bends are gone (the finish stage fills such corners, 2 in this run) | be0b1d2, sign-off `routing` | met |
 | Antennas | no violation | 1 net: `net9953` on met3 into `lanes[0].lane_unit.bank0.read_register[6]` (ratio 11,724 against 8,830), an SRAM read net behind a `clkbuf_4` repeater of the ECO's second round, after four antenna rounds | be0b1d2, sign-off `antenna` | open |
