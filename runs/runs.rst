@@ -249,3 +249,53 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 551,440 um2 cells
      - r13_shift_ends_long_nets.rst
 
+   * - detailed route with no edit on the first-session database of the 700172a run, by hand (8 threads): DRT-1010 examined, then an incremental route with the 754 nets of extended jogs unrouted
+     - 700172a
+     - detailed route, stopped in iteration 1
+     - not judged
+     - not judged
+     - not judged
+     - 411,725 violations in iteration 0 (whole-block route of the same database: 28,728)
+     - not judged
+     - not judged
+     - r14_long_read_nets_slots.rst
+   * - finish stage of bbd07b8 by hand on the 700172a run's ECO database (4 threads), GDS, partial sign-off
+     - bbd07b8
+     - partial sign-off (routing, drc, antenna)
+     - not judged
+     - not judged
+     - not judged
+     - routing passes (was 3 met1 spacing markers)
+     - drc passes (was 3 markers); antenna 1 net (unchanged database)
+     - not judged
+     - r14_long_read_nets_slots.rst
+   * - second ECO session of 76ca5a1 in make signoff on the 700172a run's first-session database
+     - 76ca5a1
+     - stopped in the fourth antenna round
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 4 antenna nets in every round from the third: 74 of 144 long-net buffers took no loads
+     - not judged
+     - r14_long_read_nets_slots.rst
+   * - sign-off bench and mutants of the scan_capture run (4 threads), and gate-level simulation of it on the 700172a run's netlists with bbd07b8's finish (3 threads)
+     - da56330 (bench as 19a2b53)
+     - partial sign-off (lock, design, bench, coverage, mutants; gatesim)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - mutants 30 of 30, 20 of 20 in control; gatesim 20 of 20 items
+     - not judged
+     - r14_long_read_nets_slots.rst
+   * - make signoff THREADS=8, second ECO session onward, on the 700172a run's first-session database
+     - e43e22a
+     - sign-off and own checks
+     - sign-off setup +0.227 ns at ss
+     - 0
+     - +0.065 ns
+     - 0 routing violations
+     - SIGNOFF PASS, 29 passed; own checks pass but clock-report
+     - 50.0%
+     - r14_long_read_nets_slots.rst
