@@ -296,6 +296,6 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 0
      - +0.065 ns
      - 0 routing violations
-     - SIGNOFF PASS, 29 passed; own checks pass but clock-report
+     - SIGNOFF PASS, 29 passed; own checks pass except clock-report
      - 50.0%
      - r14_long_read_nets_slots.rst
