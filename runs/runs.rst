@@ -299,3 +299,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - SIGNOFF PASS, 29 passed; own checks pass except clock-report
      - 50.0%
      - r14_long_read_nets_slots.rst
+   * - clock tree trials T1 to T4 on the placement of the run at 700172a (tree stage, 2 to 4 threads; the tree of 667bef1 and T3 also to global route)
+     - tree4 (607c4d6, 7f8d9bb)
+     - tree stage, global route
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - core_clk maximum at ss 3.89 ns at best (T3, tap bypass and lane root at the mux) against 4.105 ns on the tree stage, 4.03 against 4.24 ns on global route; the 3.5 ns limit is not reached
+     - not judged
+     - r15_clean_run_tree_trials.rst
