@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff (``make clock-report``, run by ``make signoff``); sign-off ``clocks``
-     - open: in the run at be0b1d2 (runs/r13_shift_ends_long_nets.rst) core insertion 4.53 ns and skew 1.24 ns at ss, 1.54 ns and 0.40 ns at ff; 98 port-path registers more than 0.2 ns from their mean at ss (-0.20/+0.24 ns); release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09); sign-off ``clocks`` passes in that run
+     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5)
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -75,7 +75,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - In shift mode the core clock reaches lane 3's root mux 4.3 mm from its pin, over the insertion limit.
      - Each lane mux takes its shift input from its column's tap on the core tree.
      - clock report in shift mode at ss and ff over every core clock sink (``make clock-report``)
-     - open: in the run at be0b1d2 6.15 ns insertion and 2.86 ns skew at ss, 2.01 ns and 0.87 ns at ff (release 6.00 and 2.73 ns at ss); the tree below each lane mux takes about 2.2 ns against the planned 0.8 ns, so the far lanes land after the core mean; the capture flops, which led their lanes by 1.4 ns, are delayed to their lane's mean; sign-off's shift port skew passes at 1.023 ns (release 1.50 ns), since the ECO gives the six chain ends that sat over 0.6 ns after the shift mean a clock from two buffer levels higher
+     - open: in the run from an empty build folder at 667bef1 6.10 ns insertion and 2.88 ns skew at ss, 2.00 ns and 0.88 ns at ff (be0b1d2 6.15 and 2.86 ns, release 6.00 and 2.73 ns at ss); the tree below each lane mux takes about 2.2 ns against the planned 0.8 ns, so the far lanes land after the core mean; the capture flops, which led their lanes by 1.4 ns, are delayed to their lane's mean; sign-off's shift port skew passes at 1.003 ns at 667bef1 (be0b1d2 1.023 ns, release 1.50 ns), since the ECO gives the six chain ends that sat over 0.6 ns after the shift mean a clock from two buffer levels higher
    * - DR-11
      - low
      - The plan placed some SRAM address pins on the wrong edge.
@@ -87,7 +87,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - With the spine ending at the block's centre, the west region's trunk wire runs back west, every region waits for the latest behind padding, and leaves of 50 registers on ``clkbuf_4`` leave clock pins at 0.5 ns of slew at tt.
      - A repeated trunk from the west pin with a tap buffer beside each region's middle, leaves of 20 registers within 60 um on ``clkbuf_8`` or ``clkbuf_16``, own buffers for the SRAM clock pins and for slow pins, shift chains started at the trunk point chosen for each lane, and capture leaves delayed with their data bits to their lane's mean.
      - clock report after the tree and on the routed database, with clock-pin slew at tt (``make clock-report``); sign-off ``clocks``
-     - clock-pin slew closed: in the run at be0b1d2 no clock pin over 150 ps at tt (138 ps worst, sign-off ``clocks`` and ``make clock-report``), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst
+     - clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst
    * - R-1
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.

@@ -6,9 +6,56 @@ Two pieces of work ran side by side: ``make signoff THREADS=8`` at 667bef1 in a 
 Run from an empty build folder
 ------------------------------
 
-``make signoff THREADS=8`` at 667bef1 started at 18:35 in a fresh clone whose build folder was empty.
-Its synthesis netlist and scan chain list are byte for byte those of the run at 700172a, and the logs of its global and detailed route match that run's line for line apart from run times.
-Its result is added here when the run ends.
+``make signoff THREADS=8`` at 667bef1 ran from 18:35 to 23:53 in a fresh clone whose build folder was empty, beside the tree trials below (2 to 4 threads each) and one run of ``.ci/run``.
+Its synthesis netlist and scan chain list are byte for byte those of the run at 700172a, the logs of its global route, detailed route and first ECO session match that run's line for line apart from run times, and its final DEF and GDS are byte for byte those of the run at e43e22a (runs/r14_long_read_nets_slots.rst), whose second ECO session and finish stage it repeats.
+
+.. list-table:: Stage times, 8 threads
+   :header-rows: 1
+
+   * - Stages
+     - Time
+   * - synthesis to placement (global placement 503 s)
+     - 10 min
+   * - clock tree
+     - 479 s
+   * - global route
+     - 647 s
+   * - detailed route
+     - 3,400 s
+   * - first ECO session
+     - 3,601 s
+   * - second ECO session (143 long-net buffers; diode rounds of 48, 4, 3, 1 and 1 nets)
+     - 6,664 s
+   * - finish stage (4 same-net slots filled, 1,076 met3 patches), GDS, views
+     - about 8 min
+   * - sign-off command
+     - about 45 min (drc 2,702 s)
+   * - the project's own checks
+     - about 10 min
+
+It ends with SIGNOFF PASS, 29 checks passed, and ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable.
+``signoff run --record`` rewrote ``runs/signoff.csv`` with the same content as the run at e43e22a.
+Every figure of the sign-off report matches that run's except the function checks, which ran with the bench of 19a2b53: coverage 99.7% of lines (649 of 651) and 99.6% of branches (271 of 272), mutants 30 of 30 and 20 of 20 in control, and 10 bench runs in the design check.
+Setup +0.227 ns at ss in func, hold +0.065 ns at ff, 139.4 mW at the workload, 553,466 um2 of cells.
+
+The project's own checks of the same run: views, scan-sim, scan-idle, reset-sim, capture-budget and check-floorplan pass; clock-report fails with the figures of the run at e43e22a (core_clk 4.50 ns insertion and 1.285 ns skew at ss in func, 6.10 ns and 2.88 ns in shift; lane 1 at 3.17 ns; 102 of 395 port-path registers more than 0.2 ns from their mean; clock-pin slew 135 ps at tt).
+The capture budget's report is the same as that run's (worst bit -0.372 ns at ss and -0.141 ns at ff, both lane 2).
+
+.. code-block:: text
+
+   SIGNOFF PASS ctap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   views            PASS    133 s  build/ctap/logs/signoff/views.log
+   signoff-run      PASS   2713 s  build/ctap/logs/signoff/signoff-run.log
+   scan-sim         PASS    186 s  build/ctap/logs/signoff/scan-sim.log
+   scan-idle        PASS      3 s  build/ctap/logs/signoff/scan-idle.log
+   reset-sim        PASS     21 s  build/ctap/logs/signoff/reset-sim.log
+   capture-budget   PASS     66 s  build/ctap/logs/signoff/capture-budget.log
+   clock-report     FAIL    187 s  build/ctap/logs/signoff/clock-report.log
+   check-floorplan  PASS     53 s  build/ctap/logs/signoff/check-floorplan.log
+   not signed off: clock-report
+
+The layout and clock pictures drawn from this run's final GDS and database are byte for byte the committed ones.
+``signoff run --release`` was not run, since the project's own clock limits stay open.
 
 Clock tree: where the insertion goes
 ------------------------------------

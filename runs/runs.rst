@@ -309,3 +309,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - core_clk maximum at ss 3.89 ns at best (T3, tap bypass and lane root at the mux) against 4.105 ns on the tree stage, 4.03 against 4.24 ns on global route; the 3.5 ns limit is not reached
      - not judged
      - r15_clean_run_tree_trials.rst
+   * - make signoff THREADS=8 from an empty build folder, in a fresh clone
+     - 667bef1
+     - sign-off and own checks
+     - sign-off setup +0.227 ns at ss
+     - 0
+     - +0.065 ns
+     - 0 routing violations
+     - SIGNOFF PASS, 29 passed; own checks pass except clock-report; final DEF and GDS byte for byte those of the run at e43e22a
+     - 50.0%
+     - r15_clean_run_tree_trials.rst

@@ -3,10 +3,10 @@
 CTAP is the camera-link tap of an automotive data-logger interface chip, built as one flat block, `ctap`, on sky130hd.
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
-Release 1.0 was built from commit c58112e (doc/release.rst). The latest sign-off run, `make signoff THREADS=8` at e43e22a, ends with SIGNOFF PASS, 29 checks passed (runs/r14_long_read_nets_slots.rst). It reused the stages up to the first ECO session from an earlier build, so it is not a run from an empty build folder, and the project's own clock limits stay open. The state of every target is in the table below and every open item in `signoff/pending`.
-Later commits rework the ECO and finish stages, two of the project's checks and the scan inputs' functional-mode constraints (runs/r12_eco_rounds.rst, runs/r13_shift_ends_long_nets.rst, runs/r14_long_read_nets_slots.rst). The run at e43e22a is `make signoff THREADS=8` in a scratch clone whose build folder held the stages up to the first ECO session from the run at 700172a with unchanged content stamps, so it ran the second ECO session, the finish stage, GDS, views, the sign-off command and the project's own checks. The earlier run at be0b1d2 is `make signoff THREADS=8` in a fresh clone whose build folder held the stages up to the detailed route from the clean run at f536137 with unchanged content stamps, so it ran both ECO sessions, the finish stage, GDS, views, the sign-off command and the project's own checks; it is not a run from an empty build folder. A later run, `make signoff THREADS=8` at 700172a from the second ECO session onward in a copy of that build (repeater sizing by net span, a fifth antenna round, the finish stage's jog cover), ends with SIGNOFF FAIL with 25 passed: electrical is down to one `nor4_4` (2 slew and 1 capacitance pins at ss), the antenna net stays, and its route brings 3 met1 spacing markers on a clock net's dogleg (routing and DRC) and one more DRC place (runs/r13_shift_ends_long_nets.rst); its own checks pass except clock-report, as at be0b1d2. The table gives the run at e43e22a where it changed a figure, and the run at be0b1d2 elsewhere.
+Release 1.0 was built from commit c58112e (doc/release.rst). The latest sign-off run, `make signoff THREADS=8` at 667bef1 in a fresh clone with an empty build folder, ends with SIGNOFF PASS, 29 checks passed (runs/r15_clean_run_tree_trials.rst). The project's own checks of that run pass except clock-report: the core clock tree misses the specification's insertion and skew limits, which four attempts have not met, so the design is not signed off. The state of every target is in the table below and every open item in `signoff/pending`.
+The run at 667bef1 built every stage from synthesis on. Its synthesis netlist, global and detailed route match those of the runs at 700172a and e43e22a, and its layout figures match those of the run at e43e22a (runs/r14_long_read_nets_slots.rst), which had reused the stages up to the first ECO session of the run at 700172a; the function figures come from the bench of 19a2b53, which that run did not yet have. Later commits change only documents, and the branch `tree4` holds the clock tree trials of runs/r15_clean_run_tree_trials.rst, which main does not build.
 
-![ctap after detailed routing, the ECO stage and the finish stage (run at e43e22a): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
+![ctap after detailed routing, the ECO stage and the finish stage (run at 667bef1 from an empty build folder): the eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ![clock nets and clock-tree cells of every clock over the macros, same run: the core trunk along the middle channel, the region trees, and each lane's tree from its root mux near the south pins](runs/clock_tree.png)
 
@@ -18,51 +18,50 @@ Outline of the floorplan: die 4185.76 x 1407.20 um, core 4165.30 x 1384.48 um (3
 
 ## Targets and results
 
-Rows that name e43e22a come from the sign-off run at that commit (runs/r14_long_read_nets_slots.rst), whose verdict is SIGNOFF PASS, 29 checks passed; the other rows keep the figures of the run at be0b1d2 (runs/r13_shift_ends_long_nets.rst), whose sign-off checks passed again at e43e22a. `runs/signoff.csv` is the record of the run at e43e22a, written by `signoff run --record`. `signoff run --release` was not run, since the run did not start from an empty build folder.
-The project's own checks of the run at e43e22a: views, scan-sim, scan-idle, reset-sim, capture-budget and check-floorplan pass; clock-report fails (core_clk 4.50 ns insertion and 1.285 ns skew at ss in func, 6.10 ns and 2.88 ns in shift, lane 1 at 3.17 ns, 102 port-path registers more than 0.2 ns from their mean; clock-pin slew 135 ps at tt passes).
+Every row comes from the run at 667bef1 from an empty build folder (runs/r15_clean_run_tree_trials.rst), whose verdict is SIGNOFF PASS, 29 checks passed, unless it names another run. `runs/signoff.csv` is that run's record, written by `signoff run --record`. `signoff run --release` was not run, since items of the project's own checks stay open.
+The project's own checks of the run at 667bef1: views, scan-sim, scan-idle, reset-sim, capture-budget and check-floorplan pass; clock-report fails (core_clk 4.50 ns insertion and 1.285 ns skew at ss in func, 6.10 ns and 2.88 ns in shift, lane 1 at 3.17 ns, 102 port-path registers more than 0.2 ns from their mean; clock-pin slew 135 ps at tt passes).
 The release 1.0 run (`make signoff THREADS=8` in a fresh clone of c58112e from an empty build folder, runs/r11_release.rst, doc/release.rst) failed routing, DRC, slack, clocks and electrical; its figures are given where a row names it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells by sign-off `size`, 34,092 after synthesis, at a FIFO depth of 32 | be0b1d2, sign-off `size` | met |
-| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | be0b1d2, sign-off `bench` | met |
-| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget | be0b1d2, sign-off `bench` | met |
-| Coverage (in CI) | 90% of lines and branches | 99.7% of lines (649 of 651), 99.6% of branches (271 of 272), no exclusion | bench of 19a2b53, sign-off `coverage` (partial run); `.ci/run` passed on a clean clone at 56641fe | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; ctap.sv:130, ctap_bc_rx.sv:251 and ctap_bc_rx.sv:261 are caught by the bench run `scan_capture`, and ctap_regs.sv:88 is replaced as proved equivalent (be0b1d2: 28 of 30, 19 of 20) | bench of 19a2b53, `signoff run --only lock,design,bench,coverage,mutants` | met |
-| Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,201 um2; the outline, macro, pin, layer and keep-out items of `make check-floorplan` pass | be0b1d2, sign-off `goals`, `make check-floorplan` | met |
-| Routing | no overflow, no violation, met1 to met4 | passes: no open, no short, nothing above met4; the finish stage fills same-net slots under the spacing rule (4 in this run) and covers runs beside jogs up to 50 nm (700172a: 3 met1 spacing markers at a clock net's 20 nm slot) | e43e22a, sign-off `routing` | met |
-| Antennas | no violation | passes; the second ECO round puts a `buf_8` four fifths of the way along every net over 1 mm with one or two loads (143 in this run), and its five diode rounds found 48, 4, 3, 1 and 1 nets (be0b1d2 and 700172a: `net9953`, a 1.37 mm SRAM read net to one flop) | e43e22a, sign-off `antenna` | met |
-| DRC | clean | passes, 3 of 3 items, with the finish stage's slot fills and jog covers (700172a: 1 m1.1 and 2 m1.2 markers at a clock net's 20 nm slot and at a 50 nm jog of `net6918`; be0b1d2: 4 markers at a 5 nm jog) | e43e22a, sign-off `drc` | met |
-| LVS | clean | passed, every pin and port on its net (SRAMs as black boxes) | be0b1d2, sign-off `lvs` | met |
-| Static IR drop | 3% per rail | 0.047% (0.85 mV) on VPWR, 0.041% on VGND at the workload's power, supplies fed over the met5 pins | be0b1d2, sign-off `ir` | met (ideal feed, see below) |
-| Routed setup, both modes, ss | met | +0.240 ns at ss in func (`lane1_data[11]` to its capture flop; release -1.60 ns), +15.26 ns in shift | be0b1d2, sign-off `slack` | met |
-| Routed hold, both modes, ss, tt and ff | met | +0.063 ns at ff, +0.140 ns at tt and +0.320 ns at ss in func; +0.273 ns at ss, +0.078 ns at tt and +0.063 ns at ff in shift (release: `scan_in[1]` at -0.127 ns, -0.617 ns at 95fd33a) | be0b1d2, sign-off `slack` | met |
-| Slew and capacitance | Liberty and SDC | passes at ss, tt and ff, every slow-net buffer of the second ECO round in place (700172a: 2 slew and 1 capacitance pins on the `nor4_4` `lanes[0].lane_unit.fifo._1856_`, whose buffer took no load; be0b1d2: 111 and 3) | e43e22a, sign-off `electrical` | met |
-| Port buffers | a buffer on every digital port | every port buffered | be0b1d2, sign-off `electrical` | met |
-| Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.50 ns insertion, 1.285 ns skew at ss; 1.53 ns and 0.41 ns at ff (be0b1d2: 4.53 and 1.24 ns at ss) | e43e22a, `make clock-report` | open |
-| Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.10 ns insertion, 2.88 ns skew at ss; 2.00 ns and 0.88 ns at ff (be0b1d2: 6.15 and 2.86 ns at ss) | e43e22a, `make clock-report` | open |
-| Clock-pin slew at tt | 150 ps | 138 ps worst, 0 of 10,712 clock pins over (release 227 ps) | be0b1d2, sign-off `clocks`, `make clock-report` | met |
-| Shift-mode port skew | 1.2 ns | 1.023 ns at ss (`lanes[3].lane_unit.fifo.storage[1].entry[7]`, the head of chain 3; release 1.50 ns) | be0b1d2, sign-off `clocks` | met |
-| Lane clock insertion | 3.0 ns | 2.72 to 3.17 ns at ss (lane 1 over at 3.17 ns, lanes 2 and 3 at 2.99 and 3.00 ns), 0.86 to 1.00 ns at ff (be0b1d2: lanes 1 to 3 over, up to 3.20 ns) | e43e22a, `make clock-report` | open |
-| Port-path registers about their mean | within 0.2 ns | -0.21 / +0.24 ns at ss, 102 of 395 registers over, in func and in shift (be0b1d2: 98 of 395) | e43e22a, `make clock-report` | open |
-| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | every lane passes: capture flops within 0.004 ns, worst bit -0.385 ns at ss (lane 2) and -0.145 ns at ff; lane 0 trimmed by the ECO (release: -0.522 ns) | be0b1d2, `make capture-budget` with extracted parasitics | met |
-| Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed intact on the final database, DR-6 case included; `make scan-idle` passes on all eight scan inputs; the scan-chain item of `make check-floorplan` passes | be0b1d2, `make scan-sim`, `make scan-idle`, `make check-floorplan` | met |
-| Four-state reset simulation | no control output unknown | no control output unknown after reset | be0b1d2, `make reset-sim` | met |
-| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns) | be0b1d2, `make signoff` step `views` | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (be0b1d2: SIGNOFF FAIL, 26 passed; 700172a: SIGNOFF FAIL, 25 passed); not yet repeated from an empty build folder | e43e22a, `make signoff` from the second ECO session | met for the sign-off command, from a reused build |
+| Planned size | about 36,000 cells, under the locked ceiling of 72,000 | 32,198 cells by sign-off `size`, 34,092 after synthesis, at a FIFO depth of 32 | 667bef1, sign-off `size` | met |
+| Drain rate, two lanes backlogged | at least 99.5 beats per 100 cycles | 100 | 667bef1, sign-off `bench` | met |
+| Stamp latency | at most 5 lane plus 5 core cycles | 60.2% of the budget on the workload run, 72.18% at most over the runs | 667bef1, sign-off `bench`, `goals` | met |
+| Coverage (in CI) | 90% of lines and branches | 99.7% of lines (649 of 651), 99.6% of branches (271 of 272), no exclusion | 667bef1, sign-off `coverage`; `.ci/run` passed on a clean clone at a38053b (documents since) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; ctap.sv:130, ctap_bc_rx.sv:251 and ctap_bc_rx.sv:261 are caught by the bench run `scan_capture` of 19a2b53, and ctap_regs.sv:88 is replaced as proved equivalent (be0b1d2: 28 of 30, 19 of 20) | 667bef1, sign-off `mutants` | met |
+| Outline | 3:1 at 46% starting utilization, die at most 5,900,000 um2 | core 4165.30 x 1384.48 um, die 5,890,201 um2; the outline, macro, pin, layer and keep-out items of `make check-floorplan` pass | 667bef1, sign-off `goals`, `make check-floorplan` | met |
+| Routing | no overflow, no violation, met1 to met4 | passes: no open, no short, nothing above met4; the finish stage fills same-net slots under the spacing rule (4 in this run) and covers runs beside jogs up to 50 nm (700172a: 3 met1 spacing markers at a clock net's 20 nm slot) | 667bef1, sign-off `routing` | met |
+| Antennas | no violation | passes; the second ECO round puts a `buf_8` four fifths of the way along every net over 1 mm with one or two loads (143 in this run), and its five diode rounds found 48, 4, 3, 1 and 1 nets (be0b1d2 and 700172a: `net9953`, a 1.37 mm SRAM read net to one flop) | 667bef1, sign-off `antenna` | met |
+| DRC | clean | passes, 3 of 3 items, with the finish stage's slot fills and jog covers (700172a: 1 m1.1 and 2 m1.2 markers at a clock net's 20 nm slot and at a 50 nm jog of `net6918`; be0b1d2: 4 markers at a 5 nm jog) | 667bef1, sign-off `drc` | met |
+| LVS | clean | passes, 332,637 instances, 39,430 nets and 382 ports compared, every pin and port on its net (SRAMs as black boxes) | 667bef1, sign-off `lvs` | met |
+| Static IR drop | 3% per rail | 0.047% (0.85 mV) on VPWR, 0.041% on VGND at the workload's power, supplies fed over the met5 pins | 667bef1, sign-off `ir` | met (ideal feed, see below) |
+| Routed setup, both modes, ss | met | +0.227 ns at ss in func (`lane1_data[6]` to its capture flop; be0b1d2 +0.240 ns, release -1.60 ns), +15.04 ns in shift | 667bef1, sign-off `slack` | met |
+| Routed hold, both modes, ss, tt and ff | met | +0.065 ns at ff, +0.144 ns at tt and +0.321 ns at ss in func; +0.294 ns at ss, +0.092 ns at tt and +0.065 ns at ff in shift (release: `scan_in[1]` at -0.127 ns) | 667bef1, sign-off `slack` | met |
+| Slew and capacitance | Liberty and SDC | passes at ss, tt and ff, every slow-net buffer of the second ECO round in place (700172a: 2 slew and 1 capacitance pins on the `nor4_4` `lanes[0].lane_unit.fifo._1856_`, whose buffer took no load; be0b1d2: 111 and 3) | 667bef1, sign-off `electrical` | met |
+| Port buffers | a buffer on every digital port | every port buffered | 667bef1, sign-off `electrical` | met |
+| Core clock insertion and skew, func | 3.5 ns and 0.7 ns | 4.50 ns insertion, 1.285 ns skew at ss; 1.53 ns and 0.41 ns at ff (be0b1d2: 4.53 and 1.24 ns at ss); four attempts (runs/r03, r06, r09, r15) | 667bef1, `make clock-report` | open |
+| Core clock insertion and skew, shift | 3.5 ns and 0.7 ns over every flop | 6.10 ns insertion, 2.88 ns skew at ss; 2.00 ns and 0.88 ns at ff (be0b1d2: 6.15 and 2.86 ns at ss) | 667bef1, `make clock-report` | open |
+| Clock-pin slew at tt | 150 ps | 135 ps worst, 0 of 10,712 clock pins over (be0b1d2 138 ps, release 227 ps) | 667bef1, sign-off `clocks`, `make clock-report` | met |
+| Shift-mode port skew | 1.2 ns | 1.003 ns at ss (`lanes[3].lane_unit.fifo.storage[1].entry[7]`, the head of chain 3; be0b1d2 1.023 ns, release 1.50 ns) | 667bef1, sign-off `clocks` | met |
+| Lane clock insertion | 3.0 ns | 2.72 to 3.17 ns at ss (lane 1 over at 3.17 ns, lanes 2 and 3 at 2.99 and 3.00 ns), 0.86 to 1.00 ns at ff (be0b1d2: lanes 1 to 3 over, up to 3.20 ns) | 667bef1, `make clock-report` | open |
+| Port-path registers about their mean | within 0.2 ns | -0.21 / +0.24 ns at ss, 102 of 395 registers over, in func and in shift (be0b1d2: 98 of 395); sign-off's port skew 0.212 ns at ss against its 0.5 ns | 667bef1, `make clock-report`, sign-off `clocks` | open |
+| Capture budget per lane, ss and ff | flops within 0.25 ns, data within 0.5 ns of clock | every lane passes: capture flops within 0.004 ns, worst bit -0.372 ns at ss (lane 2) and -0.141 ns at ff (lane 2) | 667bef1, `make capture-budget` with extracted parasitics | met |
+| Scan shift through eight chains, DR-6 | every pattern through | all eight chains flushed intact on the final database, DR-6 case included; `make scan-idle` passes on all eight scan inputs; the scan-chain item of `make check-floorplan` passes | 667bef1, `make scan-sim`, `make scan-idle`, `make check-floorplan` | met |
+| Four-state reset simulation | no control output unknown | no control output unknown after reset | 667bef1, `make reset-sim` | met |
+| Hand-off views | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes | built by `make views`, one session a corner; the plain SDCs read in a fresh STA session and give the block's port slacks at every corner and mode (380 ports, largest difference 0.0001 ns) | 667bef1, `make signoff` step `views` | met |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, from an empty build folder (e43e22a: the same from a reused build; be0b1d2: SIGNOFF FAIL, 26 passed) | 667bef1, `make signoff` | met for the sign-off command; the own clock limits stay open |
 
-The run's power is 139.4 mW at the workload and its cell area 553,466 um2, with setup +0.227 ns and hold +0.065 ns as the record's worst slacks (runs/signoff.csv of the run at e43e22a; be0b1d2 139.3 mW and 550,963 um2; release 139.0 mW and 548,509 um2).
+The run's power is 139.4 mW at the workload and its cell area 553,466 um2, with setup +0.227 ns and hold +0.065 ns as the record's worst slacks (runs/signoff.csv of the run at 667bef1; be0b1d2 139.3 mW and 550,963 um2; release 139.0 mW and 548,509 um2).
 The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
 The locked limits also cap the die area at 5,900,000 um2, the outline that 46% starting utilization at 3:1 gives the frozen RTL; the frozen outline is 5,890,200 um2.
 Figures that involve the SRAM macros rest on their typical-only timing view and are estimates.
 The memory input pins are held to the SDC's slew limit of 1.5 ns instead of their view's 0.04 ns (`[[timing.macro_pin]]`, with the reason).
 
-What is open, with its cause (details in `signoff/pending`, runs/r12_eco_rounds.rst, runs/r13_shift_ends_long_nets.rst and runs/r14_long_read_nets_slots.rst):
+What is open, with its cause (details in `signoff/pending`, runs/r13_shift_ends_long_nets.rst, runs/r14_long_read_nets_slots.rst and runs/r15_clean_run_tree_trials.rst):
 
-- Repair on the routed database. Each ECO round still routes the whole block again on its guides. A detailed route of a database read back from disk stops on DRT-1010 at runs of three points on one layer that end in an extended point, which the router itself writes for pin access jogs, and an incremental route with those 754 nets unrouted began with 411,725 violations and was stopped (runs/r14_long_read_nets_slots.rst). Every such route can bring new router shapes. The finish stage fills same-net slots and covers jogs up to 50 nm, which cleared the three kinds seen so far. One-load nets between 0.85 and 1 mm, under the long-net limit, still need several diode rounds: in the run at e43e22a the last two were `net9955` (970 um to one flop, 33 diodes) and `net5813` (845 um to an `o21ai_0`).
-- The run at e43e22a reused the first ECO session of an earlier build, so `make signoff` from an empty build folder is still to be repeated with these changes.
-- The core clock tree misses its insertion and skew limits (4.50 ns and 1.285 ns at ss in func, 6.10 ns and 2.88 ns in shift, run at e43e22a). Each tap's tree has four levels of 0.35 to 0.45 ns at ss, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. This is the third rework of the tree (runs/r03, r06, r09). The ECO gives the late chain ends a shallower clock, which brings sign-off's shift port skew to 1.023 ns, but leaves the tree as built.
-- Lane 1 reaches 3.17 ns of clock insertion at ss (limit 3.0), and 102 port-path registers sit more than 0.2 ns from their mean at ss (run at e43e22a).
+- Repair on the routed database. Each ECO round still routes the whole block again on its guides. A detailed route of a database read back from disk stops on DRT-1010 at runs of three points on one layer that end in an extended point, which the router itself writes for pin access jogs, and an incremental route with those 754 nets unrouted began with 411,725 violations and was stopped (runs/r14_long_read_nets_slots.rst). Every such route can bring new router shapes. The finish stage fills same-net slots and covers jogs up to 50 nm, which cleared the three kinds seen so far. One-load nets between 0.85 and 1 mm, under the long-net limit, still need several diode rounds: in the runs at e43e22a and 667bef1 the last two were `net9955` (970 um to one flop, 33 diodes) and `net5813` (845 um to an `o21ai_0`).
+- The core clock tree misses its insertion and skew limits (4.50 ns and 1.285 ns at ss in func, 6.10 ns and 2.88 ns in shift, run at 667bef1), so the design is not signed off. The spine takes about 0.5 ns for each 900 um stage at ss, so the far regions start their trees near 2 ns; each region's tree then has up to four levels of 0.35 to 0.65 ns, every other region is padded to the latest one's mean, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. Four attempts have missed the limits: the reworks of runs/r03, r06 and r09, and the trials of runs/r15_clean_run_tree_trials.rst (branch `tree4`), whose best, with the tap buffers bypassed, took about 0.2 ns off the core maximum on global route (4.03 against 4.24 ns). The ECO gives the late chain ends a shallower clock, which brings sign-off's shift port skew to 1.003 ns, but leaves the tree as built.
+- Lane 1 reaches 3.17 ns of clock insertion at ss (limit 3.0), and 102 port-path registers sit more than 0.2 ns from their mean at ss (run at 667bef1).
 - The static drop was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
 - The met3 pieces that the detailed router leaves under 0.24 um2 at via-to-via jogs are patched in the finish stage, since the router reports none of them.
 
