@@ -4,9 +4,9 @@ CTAP integration notes
 ``ctap`` is a hard block of 4,185.76 um by 1,407.20 um that sits between the analog front end on its south side and the storage fabric on its north side.
 It has one supply pair, one functional mode and one scan shift mode, and it is handed over as the views that ``make views`` writes from the final routed database.
 
-The figures below come from the release run at commit c58112e (runs/r11_release.rst).
+The figures below come from ``make signoff THREADS=8`` at commit 667bef1 in a fresh clone with an empty build folder (runs/r15_clean_run_tree_trials.rst).
 Tables marked "views" hold figures that ``make views`` computed on that run's final database, and the others come from that run's reports and sign-off.
-The run's sign-off ended in SIGNOFF FAIL on the routing, DRC, slack, clocks and electrical checks, so the block is not signed off.
+The run's sign-off ended in SIGNOFF PASS with 29 checks passed, but the project's own clock report fails on the clock insertion and skew limits, so the block is not signed off.
 The open items are named where they touch the parent.
 
 Views
@@ -20,7 +20,7 @@ Views
    * - ``ctap.gds``
      - layout with the standard cells and the SRAM macros
    * - ``ctap.lef``
-     - abstract, with signal pins on met2 and met3, supply pins on met5 and every layer obstructed short of the east edge
+     - abstract, with signal pins on met2 and met3, supply pins on met5 and every layer obstructed over the whole outline
    * - ``ctap.v``, ``ctap.pg.v``
      - netlist without and with supply connections
    * - ``ctap_ss_100C_1v60.lib``, ``ctap_tt_025C_1v80.lib``, ``ctap_ff_n40C_1v95.lib``
@@ -38,7 +38,7 @@ The block's own constraints count the core clock's port budgets from the mean ar
 The hand-off SDCs carry that arrival as a number, so each SDC holds for one corner, and only with the ``sky130_fd_sc_hd__buf_4`` driver that it puts on ``core_clk``.
 ``make views`` reads every hand-off SDC in a fresh OpenSTA session with the cell Liberty, the kit's SRAM Liberty, the netlist and the SPEF of its corner.
 It fails unless the setup and hold slack of every port, rise and fall, equals that of the block's own constraints within 0.2 ps.
-On the release run's database all 380 signal ports matched in both modes at all three corners, with a largest difference of 0.1 ps from the rounding of the SDC's numbers (views).
+On this run's database all 380 signal ports matched in both modes at all three corners, with a largest difference of 0.1 ps from the rounding of the SDC's numbers (views).
 
 .. list-table:: Mean arrival of ``core_clk`` in the hand-off SDCs (views)
    :header-rows: 1
@@ -50,34 +50,34 @@ On the release run's database all 380 signal ports matched in both modes at all 
      - Early, ns
    * - func
      - ss
-     - ``event_log.storage[15].entry[3]$_DFF_P_/CLK``
-     - 3.9690
-     - 3.5910
+     - ``event_log.storage[10].entry[44]$_DFF_P_/CLK``
+     - 3.9719
+     - 3.5936
    * - func
      - tt
-     - ``lanes[2].lane_unit.bc_rx.event_data[2]$_DFFE_PP_/CLK``
-     - 2.2421
-     - 2.0286
+     - ``lanes[0].lane_unit.bank0.read_register[25]$_DFF_P_/CLK``
+     - 2.2441
+     - 2.0303
    * - func
      - ff
-     - ``drain.st_data[126]$_DFFE_PP_/CLK``
-     - 1.5043
-     - 1.3610
+     - ``lanes[1].lane_unit.bc_rx.event_stamp[12]$_DFFE_PP_/CLK``
+     - 1.5057
+     - 1.3623
    * - shift
      - ss
-     - ``lanes[0].lane_unit.fifo.storage[28].entry[16]$_DFF_P_/CLK``
-     - 4.3715
-     - 3.9533
+     - ``lanes[0].lane_unit.aligner.count[59]$_DFFE_PN0P_/CLK``
+     - 4.3768
+     - 3.9582
    * - shift
      - tt
-     - ``lanes[0].lane_unit.fifo.storage[8].entry[9]$_DFF_P_/CLK``
-     - 2.4554
-     - 2.2210
+     - ``lanes[1].lane_unit.packer.arrival_stamps[0][24]$_DFFE_PP_/CLK``
+     - 2.4584
+     - 2.2242
    * - shift
      - ff
-     - ``lanes[3].lane_unit.bank1.read_register[15]$_DFF_P_/CLK``
-     - 1.6308
-     - 1.4755
+     - ``lanes[0].lane_unit.aligner.count[4]$_DFFE_PN0P_/CLK``
+     - 1.6327
+     - 1.4770
 
 An input delay adds the late arrival to its ``-max`` value and the early arrival to its ``-min`` value, and an output delay subtracts them.
 
@@ -99,46 +99,46 @@ The lane clocks are forwarded with their data and are not balanced against anyth
      - ff min, ns
      - ff max, ns
    * - ``core_clk``
-     - 3.032
-     - 4.206
-     - 1.744
+     - 2.985
+     - 4.209
+     - 1.717
      - 2.376
-     - 1.168
-     - 1.585
+     - 1.152
+     - 1.586
    * - ``lane0_clk``
-     - 2.179
-     - 2.492
-     - 1.199
-     - 1.332
-     - 0.790
-     - 0.869
+     - 2.195
+     - 2.531
+     - 1.209
+     - 1.359
+     - 0.796
+     - 0.884
    * - ``lane1_clk``
-     - 2.061
-     - 2.848
-     - 1.113
-     - 1.548
-     - 0.722
-     - 1.009
+     - 2.076
+     - 2.958
+     - 1.118
+     - 1.597
+     - 0.723
+     - 1.035
    * - ``lane2_clk``
-     - 2.506
-     - 2.750
-     - 1.367
-     - 1.475
-     - 0.896
-     - 0.962
+     - 1.986
+     - 2.785
+     - 1.070
+     - 1.494
+     - 0.696
+     - 0.973
    * - ``lane3_clk``
-     - 1.942
-     - 2.712
-     - 1.042
-     - 1.459
-     - 0.677
-     - 0.954
+     - 1.880
+     - 2.791
+     - 1.002
+     - 1.492
+     - 0.649
+     - 0.970
 
 The Liberty views take the clock pins undriven.
 The clock report measures from the port with its ``buf_4`` driver over every register and SRAM clock pin, with late arrivals at ss and early arrivals at ff, both derated by 5%.
-At tt the release run's clock report measured only the slew at the clock pins.
+At tt this run's clock report measured only the slew at the clock pins.
 
-.. list-table:: Insertion at the clock pins (release run, clock report)
+.. list-table:: Insertion at the clock pins (run at 667bef1, clock report)
    :header-rows: 1
 
    * - Mode
@@ -153,53 +153,53 @@ At tt the release run's clock report measured only the slew at the clock pins.
      - ss
      - ``core_clk``
      - 7,236
-     - 3.266
-     - 4.500
-     - 3.969
-     - 1.234
+     - 3.217
+     - 4.503
+     - 3.972
+     - 1.285
    * - func
      - ss
      - ``lane0_clk`` to ``lane3_clk``
      - 873 each
-     - 2.109 to 2.699
-     - 2.675 to 3.053
-     - 2.470 to 2.885
-     - 0.256 to 0.826
+     - 2.044 to 2.365
+     - 2.716 to 3.169
+     - 2.484 to 2.908
+     - 0.351 to 0.955
    * - func
      - ff
      - ``core_clk``
      - 7,236
-     - 1.136
-     - 1.531
-     - 1.361
-     - 0.396
+     - 1.120
+     - 1.532
+     - 1.362
+     - 0.412
    * - func
      - ff
      - ``lane0_clk`` to ``lane3_clk``
      - 873 each
-     - 0.664 to 0.872
-     - 0.843 to 0.977
-     - 0.799 to 0.920
-     - 0.063 to 0.272
+     - 0.637 to 0.774
+     - 0.857 to 1.002
+     - 0.803 to 0.923
+     - 0.083 to 0.305
    * - shift
      - ss
      - ``core_clk``
      - 10,728
-     - 3.266
-     - 5.996
-     - 4.369
-     - 2.730
+     - 3.217
+     - 6.101
+     - 4.375
+     - 2.883
    * - shift
      - ff
      - ``core_clk``
      - 10,728
-     - 1.136
-     - 1.976
-     - 1.475
-     - 0.841
+     - 1.120
+     - 1.998
+     - 1.477
+     - 0.878
 
 The core clock misses its limits of 3.5 ns insertion and 0.7 ns skew at ss in both modes, and its skew limit at ff in shift mode.
-``lane1_clk`` reaches 3.053 ns at ss, over its limit of 3.0 ns.
+``lane1_clk`` reaches 3.169 ns at ss, over its limit of 3.0 ns.
 Both are open items of the block.
 The lane figures include the 20 capture flops of each lane, which hang on their own leaf after the lane's root mux, behind delay cells chosen at clock tree synthesis to bring the leaf to the lane's mean insertion.
 In shift mode the four lane domains are clocked by ``core_clk`` through the lane root muxes.
@@ -237,15 +237,15 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 
      - func
      - output, 5.4 ns max, 0 min
      - mean arrival of ``core_clk``
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_out``
      - func
-     - 6.0 ns max, 0 min
+     - output, 6.0 ns max, 0 min
      - mean arrival of ``core_clk``
    * - ``laneN_data``
      - func
      - input, 10.9 ns max, 1.6 ns min
      - ``laneN_clk`` at its pin
-   * - ``core_rst_n``, ``laneN_bc``
+   * - ``core_rst_n``, ``laneN_bc``, ``scan_in``
      - func
      - 12.0 ns to their synchronizers, no hold
      -
@@ -269,62 +269,61 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 
      - ff setup, ns
      - ff hold, ns
    * - ``time_bus``
-     - 4.577
-     - 0.716
-     - 5.771
-     - 0.306
-     - 6.196
-     - 0.184
+     - 4.555
+     - 0.717
+     - 5.761
+     - 0.308
+     - 6.190
+     - 0.186
    * - register port inputs
-     - 3.447
-     - 0.349
-     - 4.621
-     - 0.162
-     - 5.023
-     - 0.083
+     - 3.443
+     - 0.321
+     - 4.618
+     - 0.156
+     - 5.040
+     - 0.079
    * - ``reg_ack``, ``reg_rdata``
-     - 2.304
-     - 2.179
-     - 3.998
-     - 1.089
-     - 4.620
-     - 0.710
+     - 2.298
+     - 2.166
+     - 3.996
+     - 1.082
+     - 4.622
+     - 0.703
    * - ``st_ready``
-     - 1.911
-     - 1.226
-     - 3.740
-     - 0.588
-     - 4.450
-     - 0.351
+     - 1.898
+     - 1.250
+     - 3.742
+     - 0.601
+     - 4.451
+     - 0.359
    * - storage-link outputs
-     - 2.791
-     - 1.979
-     - 4.541
-     - 0.980
-     - 5.143
-     - 0.621
+     - 2.772
+     - 1.964
+     - 4.526
+     - 0.973
+     - 5.131
+     - 0.617
    * - ``scan_in``
-     - -1.406
-     - 0.437
-     - 1.671
-     - 0.203
-     - 3.124
-     - 0.124
+     - 8.213
+     - not timed
+     - 9.892
+     - not timed
+     - 10.599
+     - not timed
    * - ``lane0_data`` to ``lane3_data``
-     - 0.205
-     - 0.721
-     - 0.804
-     - 1.103
-     - 0.957
-     - 1.260
+     - 0.227
+     - 0.966
+     - 0.809
+     - 1.213
+     - 0.962
+     - 1.356
 
-The negative slack on ``scan_in`` at ss is an open setup item of the release (``scan_in[2]`` to a lane 2 FIFO entry, against the 12 ns crossing bound).
-``scan_in[3]`` misses the same bound into a lane 3 FIFO entry by 0.585 ns.
-Since commit 37bcae3 the functional-mode constraints give ``scan_in`` the 12 ns bound of the other asynchronous inputs and no hold check, because ``scan_en`` is held low in that mode, so the top level should treat the scan inputs as static there and time them against ``core_clk`` in shift mode only.
+The functional-mode constraints give ``scan_in`` the 12 ns bound of the other asynchronous inputs and no hold check, because ``scan_en`` is held low in that mode, so the top level should treat the scan inputs as static there and time them against ``core_clk`` in shift mode only.
+The worst ``scan_in`` slack against that bound is 8.213 ns at ss, on ``scan_in[3]``.
 ``reg_wdata[31:24]`` reach no register.
 ``scan_out`` is held at 0 in functional mode, so it has no timed path there.
 In shift mode every data port has at least 26.5 ns of setup slack (views).
-The worst hold slack in shift mode is -0.127 ns at ss, -0.046 ns at tt and -0.037 ns at ff, each on ``scan_in[1]`` into the first flop of chain 1 (a lane 1 FIFO entry), which is an open hold item of the block (views).
+The worst hold slack in shift mode is 0.294 ns at ss, 0.092 ns at tt and 0.089 ns at ff, each on ``lane3_data[1]`` (views).
 
 Lane pins and the front end
 ---------------------------
@@ -364,7 +363,7 @@ From west to east a group holds ``laneN_data[0]`` to ``laneN_data[9]``, ``laneN_
 The specification's window applies at these pins, where each data bit must be valid from 1.6 ns before to 1.6 ns after the rising edge of its lane clock.
 Inside the block each bit's pin-to-flop delay is matched to its clock's pin-to-flop insertion, so the front end must deliver clock and data to the pins matched as well.
 The lane data slack above is what the block leaves of the window.
-At ss the front end may therefore let a data bit arrive up to 0.21 ns later or 0.72 ns earlier against its clock than the window allows, and at ff 0.96 ns later or 1.26 ns earlier.
+At ss the front end may therefore let a data bit arrive up to 0.23 ns later or 0.97 ns earlier against its clock than the window allows, and at ff 0.96 ns later or 1.36 ns earlier.
 
 .. list-table:: Capture budget, pin-to-flop delay of data less that of the clock (views)
    :header-rows: 1
@@ -376,27 +375,27 @@ At ss the front end may therefore let a data bit arrive up to 0.21 ns later or 0
      - ff worst difference, ns
    * - 0
      - 0.004
-     - -0.522
-     - 0.003
-     - -0.241
+     - 0.260
+     - 0.002
+     - -0.117
    * - 1
      - 0.004
-     - 0.280
-     - 0.002
-     - -0.059
+     - 0.255
+     - 0.003
+     - -0.062
    * - 2
      - 0.003
-     - -0.385
+     - -0.372
      - 0.002
-     - -0.145
+     - -0.141
    * - 3
      - 0.002
-     - -0.302
+     - -0.301
      - 0.001
-     - -0.121
+     - -0.120
 
 The limits are 0.25 ns of clock spread over the 20 capture flops and 0.5 ns of difference for every bit, at ss and ff.
-Lane 0 misses the budget at ss, where bits 0 and 14 reach their capture flops 0.522 ns and 0.520 ns ahead of the clock, and the other lanes meet it at both corners.
+Every lane meets the budget at both corners, and the worst bit, in lane 2 at ss, reaches its capture flop 0.372 ns ahead of the clock.
 The capture budget was not measured at tt.
 
 Other pins
@@ -464,7 +463,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, and its pins are met5 stra
      - supply pins, 50 of ``VPWR`` and 51 of ``VGND``, from x = 10.12 um to 4,175.42 um
 
 The SRAM macros take their supply on their met4 pins through the met5 straps that cross them.
-The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 139.0 mW at tt, of which the sign-off puts 76.6 mW in the SRAM macros.
+The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 139.4 mW at tt, of which the sign-off puts 76.6 mW in the SRAM macros.
 That analysis held every point of every met5 pin shape at the supply, since no feed is given for the block.
 The drop of the parent's grid up to the straps adds to it, and the two together must stay within the 3% per rail.
 A feed at the strap ends alone was not analysed.
@@ -474,9 +473,7 @@ Routing over the block
 ----------------------
 
 Signals inside the block use met1 to met4, and met5 carries only the supply straps.
-The abstract of the release obstructs nwell, pwell and every layer from li1 to met5 from the west edge to x = 4,175.42 um.
-The obstructions stop 10.34 um short of the east edge, where the block has no shape.
-Commit acd06e0 widens them to the whole outline, and ``make views`` at that commit writes the corrected abstract, with which the parent routes nothing over the block and reaches its pins at the edges. The parent should use that abstract, or keep its routing out of the strip.
+The abstract obstructs nwell, pwell and every layer from li1 to met5 over the whole outline, so the parent routes nothing over the block and reaches its pins at the edges.
 Between its straps met5 holds no shape of the block, but the abstract does not open those gaps, and no abstract that opens them was made.
 
 Resets
@@ -512,7 +509,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is 
 Every link goes from a flop's ``Q`` to the next flop's scan input without inversion.
 ``ctap_scan_chains.txt`` lists every flop with its chain and its order, order 0 being the flop next to ``scan_in``.
 
-.. list-table:: Scan chains (release run, chain report)
+.. list-table:: Scan chains (run at 667bef1, chain report)
    :header-rows: 1
 
    * - Chain
@@ -562,7 +559,7 @@ Every link goes from a flop's ``Q`` to the next flop's scan input without invers
      - ``drain.st_data[66]$_DFFE_PP_``
 
 The chains hold all 10,712 flops, and the SRAM macros are in none of them.
-The scan shift simulation flushed all eight chains on the release run's final database.
+The scan shift simulation flushed all eight chains on this run's final database.
 Only shift is constrained.
 A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, has no SDC of its own and was not timed.
 
