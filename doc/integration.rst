@@ -4,7 +4,7 @@ CTAP integration notes
 ``ctap`` is a hard block of 4,185.76 um by 1,407.20 um that sits between the analog front end on its south side and the storage fabric on its north side.
 It has one supply pair, one functional mode and one scan shift mode, and it is handed over as the views that ``make views`` writes from the final routed database.
 
-The figures below come from ``make signoff THREADS=8`` at commit 667bef1 in a fresh clone with an empty build folder (runs/r15_clean_run_tree_trials.rst).
+The figures below come from ``make signoff THREADS=8`` at commit 667bef1 in a fresh clone with an empty build folder (runs/r15_clean_run_tree_trials.rst), which is the build of release 1.1.
 Tables marked "views" hold figures that ``make views`` computed on that run's final database, and the others come from that run's reports and sign-off.
 The run's sign-off ended in SIGNOFF PASS with 29 checks passed, but the project's own clock report fails on the clock insertion and skew limits, so the block is not signed off.
 The open items are named where they touch the parent.

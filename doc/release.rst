@@ -1,12 +1,83 @@
-CTAP release 1.0
-================
+CTAP releases
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``ctap`` is built from commit 667bef1 with the first clock structure, the spine of ``clkbuf_16`` stages with the tree builder below each tap.
+Its run is ``make signoff THREADS=8`` in a fresh clone of 667bef1 whose build folder started empty (runs/r15_clean_run_tree_trials.rst).
+Main's later commits up to this record change documents and add two scripts that the flow does not run (the stage study and a picture of clock cells), so the run builds main's flow as it stands.
+The second clock structure (branch ``tree5``, runs/r16_second_clock_structure.rst) is not in release 1.1, since it has no full run: no trial of it met the global-route gate that a detailed route needs, and a full run takes about 5 h 20 min.
+Release 1.1 is not signed off.
+The sign-off command passes, but the project's own clock report fails on the clock insertion and skew limits, so ``signoff run signoff/ctap.toml --release`` was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit
+     - 667bef1
+   * - Command
+     - ``make signoff THREADS=8``, 18:35 to 23:53 on 2026-12-26
+   * - Verdict
+     - SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable
+   * - Project's own checks
+     - views, scan-sim, scan-idle, reset-sim, capture-budget and check-floorplan pass, clock-report fails
+   * - Record
+     - ``runs/signoff.csv``, written by ``signoff run --record`` in that run
+   * - CI (``.ci/run`` on a clean clone)
+     - passed at a38053b and at 2f30d60
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 run
+   * - Cells
+     - 32,198 by sign-off ``size`` (34,092 after synthesis), cell area 553,466 um2
+   * - Power
+     - 139.4 mW at the workload, tt
+   * - Setup, ss
+     - +0.227 ns in func, +15.04 ns in shift
+   * - Hold
+     - +0.065 ns at ff in func and in shift
+   * - Routing, DRC, LVS, antennas, slew and capacitance
+     - pass
+   * - Static IR drop
+     - 0.047% on VPWR, 0.041% on VGND, supplies fed over the met5 pins
+   * - Core clock at ss, functional mode
+     - 4.50 ns insertion, 1.285 ns skew (limits 3.5 and 0.7 ns)
+   * - Core clock at ss, shift mode
+     - 6.10 ns insertion, 2.88 ns skew; sign-off's shift port skew 1.003 ns (limit 1.2)
+   * - Lane clocks at ss
+     - 2.72 to 3.17 ns (lane 1 over its 3.0 ns limit)
+   * - Port-path registers
+     - 102 of 395 more than 0.2 ns from their mean at ss
+   * - Clock-pin slew at tt
+     - 135 ps worst (limit 150)
+   * - Capture budget
+     - every lane passes, worst bit -0.372 ns at ss and -0.141 ns at ff (lane 2)
+   * - Bench, coverage, mutants, equivalence, gate-level simulation, crossings
+     - pass; coverage 99.7% of lines and 99.6% of branches, mutants 30 of 30 and 20 of 20
+
+The run wrote the hand-off views from its final database (``make views``, the files listed for release 1.0), with the abstract's obstructions over the whole outline.
+The integration notes (doc/integration.rst) quote this run.
+
+Open items of release 1.1, each with its reason in ``signoff/pending``:
+
+- Clock tree (``ctap_clock_tree``). The first structure misses the core insertion and skew limits in both modes, lane 1's insertion and the port-path window. The second structure took the core to 3.28 ns and 0.65 ns in func and 3.48 ns and 0.84 ns in shift on global route, against 4.24 ns for the first; it has not been routed.
+- Repair on the routed database (``ctap_eco_repair``). Every ECO round routes the whole block again, and one-load nets of 0.85 to 1 mm take several diode rounds.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``ctap`` is the four-lane camera-link tap as one flat block on sky130hd, with its hand-off views, built from commit c58112e.
 It is not signed off. The sign-off command's verdict on the release run is SIGNOFF FAIL, so ``signoff run signoff/ctap.toml --release`` was not run.
 It is handed over from the release run's final database, with every open item and its figure below.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run is ``make signoff THREADS=8`` in a fresh clone of c58112e whose build folder started empty.
 Every stage ran once from committed files at that commit, and no file changed during the run.
@@ -30,7 +101,7 @@ Every stage ran once from committed files at that commit, and no file changed du
      - passed in 1,045 s
 
 Contents
---------
+~~~~~~~~
 
 ``make views`` writes the views from the final routed database into ``build/ctap/views``.
 
@@ -60,7 +131,7 @@ The abstract of the release has its obstructions end at x = 4175.42 um, 10.34 um
 Commit acd06e0 widens them to the whole outline, and ``make views`` at that commit on the release database writes the corrected abstract.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +169,7 @@ Results
 
 
 Open items
-----------
+~~~~~~~~~~
 
 Every open item is listed with its reason in ``signoff/pending``, and the README's table gives each target against its limit.
 
