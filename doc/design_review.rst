@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff (``make clock-report``, run by ``make signoff``); sign-off ``clocks``
-     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (branch ``tree5``, runs/r16_second_clock_structure.rst, not routed) reads 3.28 ns and 0.65 ns at ss and 0.21 ns of skew at ff on global route, and 7 port-path registers over 0.2 ns
+     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (branch ``tree5``, runs/r16_second_clock_structure.rst, not routed) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18)
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -105,7 +105,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A gate of 3.1 ns and 0.5 ns on the tree stage's estimates let through 0.76 ns of func skew and 3.62 ns of shift insertion routed, since the first structure grew by 0.26 to 0.52 ns from the tree stage to the extracted database; lanes had no gate.
      - Judge on global-route parasitics (3.2 ns and 0.55 ns in func, 3.1 ns and 0.45 ns in shift, lanes 2.75 ns), with tighter screens on the tree stage.
      - the run record's table of clock figures at the tree stage, at global route and on the final database
-     - open: runs/r16_second_clock_structure.rst holds the tree-stage and global-route figures of the second structure beside the first's; no trial met the tree-stage screens or the global-route gate (3.28 ns and 0.65 ns at best in func on global route), so none went to detailed routing and there is no final-database column
+     - open: runs/r16_second_clock_structure.rst holds the tree-stage and global-route figures of the second structure beside the first's; no trial met the tree-stage screens or the global-route gate (3.25 ns and 0.62 ns at best in func on global route), so none went to detailed routing and there is no final-database column
    * - DR-16
      - medium
      - With inverting repeaters, a tap or feed after an odd count of inversions clocks its registers on the falling edge of ``core_clk``, which makes core-to-lane paths half-cycle paths in shift.

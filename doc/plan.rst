@@ -320,4 +320,4 @@ Lane-domain registers that global placement pulled more than 700 um from their l
 Each data pin reaches its capture flop through an input buffer, the shared delay cells and a delay cell chosen to match the clock path, so each bit's pin-to-flop delay lies within 0.06 ns of the clock's at the slow corner after the tree.
 
 A second structure, a ``clkinv_16`` trunk with an H to four equal taps, rib buffers, clock gates and sized branch drivers above sized leaves and shift feeds of their own, is built on the branch ``tree5`` and described in its copy of this section (runs/r16_second_clock_structure.rst).
-It reads 3.28 ns and 0.65 ns in func and 3.48 ns and 0.84 ns in shift at ss on global route, but has not been routed, so main builds the first structure.
+It reads at best 3.25 ns and 0.62 ns in func and 3.48 ns and 0.84 ns in shift at ss on global route, but has not been routed, so main builds the first structure.

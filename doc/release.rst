@@ -66,7 +66,7 @@ The integration notes (doc/integration.rst) quote this run.
 
 Open items of release 1.1, each with its reason in ``signoff/pending``:
 
-- Clock tree (``ctap_clock_tree``). The first structure misses the core insertion and skew limits in both modes, lane 1's insertion and the port-path window. The second structure took the core to 3.28 ns and 0.65 ns in func and 3.48 ns and 0.84 ns in shift on global route, against 4.24 ns for the first; it has not been routed.
+- Clock tree (``ctap_clock_tree``). The first structure misses the core insertion and skew limits in both modes, lane 1's insertion and the port-path window. The second structure took the core at best to 3.25 ns and 0.62 ns in func and 3.48 ns and 0.84 ns in shift on global route, against 4.24 ns for the first; it has not been routed.
 - Repair on the routed database (``ctap_eco_repair``). Every ECO round routes the whole block again, and one-load nets of 0.85 to 1 mm take several diode rounds.
 
 Release 1.0

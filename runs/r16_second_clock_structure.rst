@@ -1,9 +1,9 @@
 Second clock structure: inverter trunk, H to the taps, ribs and a sized gate level
-=================================================================================
+==================================================================================
 
 The second clock structure replaces the tree builder's region trees with a tree that the script builds level by level (branch ``tree5``, ``flow/ctap/cts.tcl``).
-It was built in trials on the placement of the run at 667bef1, judged on the tree stage's placement estimates (trials N1 to N17, three or four threads each) and on global route (N18 and N20, which ran the whole tree stage with its timing repair and the global-route stage).
-No trial met the global-route gate, so none went to detailed routing, and main keeps the first structure. The branch's head is trial N20.
+It was built in trials on the placement of the run at 667bef1, judged on the tree stage's placement estimates (trials N1 to N17, three or four threads each) and on global route (N18, N20 and N21, which ran the whole tree stage with its timing repair and the global-route stage).
+No trial met the global-route gate, so none went to detailed routing, and main keeps the first structure. The branch's head is trial N21.
 The tree script, the parity check and its test are on the branch (``flow/ctap/cts.tcl``, ``flow/lib/clock_parity.tcl``, ``tests/clock_parity.tcl``), and the stage study and the picture's script are on main as well.
 
 Stage study
@@ -170,10 +170,10 @@ Trial N16 put the capture leaf at the capture flops, 0.63 mm east of the moved m
 Global route
 ------------
 
-N18 is N17 with the tree stage's timing repair and the global-route stage; N20 adds the capture leaf at its flops behind a buffer beside the mux, names the script's nets apart from its cells and sizes in three rounds.
+N18 is N17 with the tree stage's timing repair and the global-route stage; N20 adds the capture leaf at its flops behind a buffer beside the mux, names the script's nets apart from its cells and sizes in three rounds; N21 leaves ``clkdlybuf4s50_2`` out of the branch drivers.
 The parasitics are the global route's, written with ``estimate_parasitics -global_routing -spef_file`` and read by ``make clock-report``.
 N18's SPEF named each of the script's nets like its driving cell, which the reader takes for that cell's pins, so its 1,485 such nets were renamed in a copy of the database and of the SPEF before the report (N20 names them apart).
-Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the resources used).
+All three routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the resources used).
 
 .. list-table:: core_clk and lane clocks, ns, max / mean / skew at ss unless named
    :header-rows: 1
@@ -185,6 +185,7 @@ Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the r
      - N18, tree stage
      - N18, global route
      - N20, global route
+     - N21, global route
    * - core, func
      - 4.11 / 3.71 / 1.03
      - 4.24 / 3.76 / 1.17
@@ -192,6 +193,7 @@ Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the r
      - 3.50 / 3.16 / 0.58
      - 3.28 / 2.96 / 0.65
      - 3.30 / 2.95 / 0.66
+     - 3.25 / 2.95 / 0.62
    * - core, func, skew at ff
      - not measured
      - not measured
@@ -199,6 +201,7 @@ Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the r
      - 0.20
      - 0.21
      - 0.21
+     - 0.18
    * - core, shift, max / skew
      - 5.58 / 2.50
      - 5.74 / 2.67
@@ -206,12 +209,14 @@ Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the r
      - 3.70 / 0.79
      - 3.48 / 0.84
      - 3.71 / 1.08
+     - 3.75 / 1.12
    * - core, shift, skew at ff
      - not measured
      - not measured
      - 0.88
      - 0.24
      - 0.25
+     - 0.34
      - 0.34
    * - lanes, max at ss
      - 2.89
@@ -220,12 +225,14 @@ Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the r
      - 2.34
      - 2.46
      - 2.53
+     - 2.53
    * - port-path registers over 0.2 ns
      - 91
      - 114
      - 102
      - 59
      - 7
+     - 54
      - 54
    * - clock-pin slew at tt
      - not measured
@@ -234,11 +241,12 @@ Both routed globally with no overflow (0 / 0 / 0 on met1 to met4, 19.5% of the r
      - 165 ps
      - 229 ps
      - 135 ps
+     - 128 ps
 
 The first structure's tree-stage and global-route columns are those of runs/r15_clean_run_tree_trials.rst on the placement of the run at 700172a.
 Global route reads the second structure 0.2 ns earlier than the tree stage's estimates, since its trunk and ribs carry the double width rule, which the estimates leave out.
-Against the gate for a detailed route (3.2 ns and 0.55 ns in func, 3.1 ns and 0.45 ns in shift, lanes 2.75 ns), the lanes and the overflow pass, and func misses by 0.08 ns of insertion and 0.10 ns of skew, shift by 0.38 ns and 0.39 ns.
-Routing added 0.26 ns of insertion and 0.11 ns of skew to the first structure in func, which would put N18 near 3.54 ns and 0.76 ns.
+Against the gate for a detailed route (3.2 ns and 0.55 ns in func, 3.1 ns and 0.45 ns in shift, lanes 2.75 ns), the lanes and the overflow pass, and func misses by 0.05 ns of insertion and 0.07 ns of skew at best (N21), shift by 0.38 ns and 0.39 ns (N18).
+Routing added 0.26 ns of insertion and 0.11 ns of skew to the first structure in func, which would put N21 near 3.51 ns and 0.73 ns.
 
 Paths at global route
 ---------------------
@@ -365,7 +373,7 @@ Arrival at each cell's output in ns at ss on N20's global route, for the latest 
 
 What limits the second structure:
 
-- The gate level. A ``sdlclkp_4`` with its leaves beside it takes 0.4 to 0.68 ns, and its leaves 0.3 to 0.45 ns, so a gated register lands about 1.0 ns after its rib's output; every plain branch is padded to that with a delay buffer (``clkdlybuf4s15`` to ``clkdlybuf4s50``), and the latest core register sits behind a ``clkdlybuf4s50_2`` branch of 1.08 ns that overshoots its target (3.30 ns against a mean of 2.95 ns), with only two leaves below it. The earliest is an SRAM clock pin behind a ``clkbuf_4`` branch at 2.77 ns.
+- The gate level. A ``sdlclkp_4`` with its leaves beside it takes 0.4 to 0.68 ns, and its leaves 0.3 to 0.45 ns, so a gated register lands about 1.0 ns after its rib's output; every plain branch is padded to that with a delay buffer (``clkdlybuf4s15`` to ``clkdlybuf4s50``), and in N20 the latest core register sits behind a ``clkdlybuf4s50_2`` branch of 1.08 ns that overshoots its target (3.30 ns against a mean of 2.95 ns), with only two leaves below it; N21 leaves that cell out (3.25 ns and 0.62 ns), and its lanes in shift came out later still (3.75 ns). The earliest is an SRAM clock pin behind a ``clkbuf_4`` branch at 2.77 ns.
 - The trunk. The pin to the taps takes 1.49 ns on global route: 0.37 ns for the port buffer, 0.57 ns for the two trunk stages over 1.57 mm and 0.55 ns for the H, then 0.45 ns for the rib.
 - Shift mode. Lane 3's mux lies 4.4 mm of feed from the pin: its shift input arrives at 1.57 ns with two stages of paired ``clkinv_16``, the mux takes 0.55 ns, and below the mux the lane takes 1.59 ns (rib 0.50, branch 0.69, leaf 0.40), so lane 3's latest register lands at 3.71 ns against a mean of 3.02 ns over every flop in shift. The lane's branches are sized to the lane gates' mean, which the slow FIFO entry gates set.
 

@@ -319,13 +319,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - SIGNOFF PASS, 29 passed; own checks pass except clock-report; final DEF and GDS byte for byte those of the run at e43e22a
      - 50.0%
      - r15_clean_run_tree_trials.rst
-   * - second clock structure, trials N1 to N20 on the placement of the run at 667bef1 (tree stage, 3 or 4 threads; N18 and N20 with the stage's repair and global route)
-     - tree5 (067948d for N18, 075f660 for N20)
+   * - second clock structure, trials N1 to N21 on the placement of the run at 667bef1 (tree stage, 3 or 4 threads; N18, N20 and N21 with the stage's repair and global route)
+     - tree5 (067948d for N18, 075f660 for N20, c110f09 for N21)
      - tree stage, global route
      - not judged
      - not judged
      - +0.097 ns on global route (N18)
      - 0 on global route
-     - core_clk at ss 3.28 ns and 0.65 ns in func, 3.48 ns and 0.84 ns in shift on global route (N18), against 4.24 ns and 1.17 ns for the first structure; lanes at most 2.53 ns; not routed
+     - core_clk at ss 3.25 ns and 0.62 ns in func (N21), 3.48 ns and 0.84 ns in shift (N18) on global route, against 4.24 ns and 1.17 ns for the first structure; lanes at most 2.53 ns; not routed
      - not judged
      - r16_second_clock_structure.rst
