@@ -60,7 +60,7 @@ The memory input pins are held to the SDC's slew limit of 1.5 ns instead of thei
 What is open, with its cause (details in `signoff/pending`, runs/r13_shift_ends_long_nets.rst, runs/r14_long_read_nets_slots.rst, runs/r15_clean_run_tree_trials.rst and runs/r16_second_clock_structure.rst):
 
 - Repair on the routed database. Each ECO round still routes the whole block again on its guides. A detailed route of a database read back from disk stops on DRT-1010 at runs of three points on one layer that end in an extended point, which the router itself writes for pin access jogs, and an incremental route with those 754 nets unrouted began with 411,725 violations and was stopped (runs/r14_long_read_nets_slots.rst). Every such route can bring new router shapes. The finish stage fills same-net slots and covers jogs up to 50 nm, which cleared the three kinds seen so far. One-load nets between 0.85 and 1 mm, under the long-net limit, still need several diode rounds: in the runs at e43e22a and 667bef1 the last two were `net9955` (970 um to one flop, 33 diodes) and `net5813` (845 um to an `o21ai_0`).
-- The core clock tree misses its insertion and skew limits (4.50 ns and 1.285 ns at ss in func, 6.10 ns and 2.88 ns in shift, run at 667bef1), so the design is not signed off. The spine takes about 0.5 ns for each 900 um stage at ss, so the far regions start their trees near 2 ns; each region's tree then has up to four levels of 0.35 to 0.65 ns, every other region is padded to the latest one's mean, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. Four attempts have missed the limits: the reworks of runs/r03, r06 and r09, and the trials of runs/r15_clean_run_tree_trials.rst (branch `tree4`), whose best, with the tap buffers bypassed, took about 0.2 ns off the core maximum on global route (4.03 against 4.24 ns). The ECO gives the late chain ends a shallower clock, which brings sign-off's shift port skew to 1.003 ns, but leaves the tree as built.
+- The core clock tree misses its insertion and skew limits (4.50 ns and 1.285 ns at ss in func, 6.10 ns and 2.88 ns in shift, run at 667bef1), so the design is not signed off. In the first structure the spine takes about 0.5 ns for each 900 um stage at ss, so the far regions start their trees near 2 ns; each region's tree then has up to four levels of 0.35 to 0.65 ns, every other region is padded to the latest one's mean, and in shift mode the lane trees below the root muxes take about 2.2 ns, so the far lanes land well after the core mean. Four attempts on the first structure have missed the limits: the reworks of runs/r03, r06 and r09, and the trials of runs/r15_clean_run_tree_trials.rst (branch `tree4`), whose best, with the tap buffers bypassed, took about 0.2 ns off the core maximum on global route (4.03 against 4.24 ns). The ECO gives the late chain ends a shallower clock, which brings sign-off's shift port skew to 1.003 ns, but leaves the tree as built.
 - The second clock structure (branch `tree5`, runs/r16_second_clock_structure.rst) replaces the spine and the tree builder with a `clkinv_16` trunk and an H to four equal taps, rib buffers, clock gates and sized branch drivers one level above sized leaves, lane ribs beside the root muxes and shift feeds of their own. On global route it reads 3.25 ns and 0.62 ns in func (trial N21) and 3.48 ns and 0.84 ns in shift (N18) at ss, lanes at most 2.46 ns, with no overflow; the gate for a detailed route is 3.2 ns and 0.55 ns in func and 3.1 ns and 0.45 ns in shift. What limits it: a clock gate and its leaves take about 1.0 ns below the rib, so every plain branch waits behind a delay buffer, and the latest register sat behind a `clkdlybuf4s50_2` branch of 1.08 ns until N21 left that cell out; the pin to the taps takes 1.49 ns; in shift mode lane 3's mux lies 4.4 mm of feed from the pin and its tree below the mux takes 2.1 ns with the mux, so its registers land up to 0.7 ns after the mean. It has not been routed, so the routed figures and the sign-off checks are not known for it.
 - Lane 1 reaches 3.17 ns of clock insertion at ss (limit 3.0), and 102 port-path registers sit more than 0.2 ns from their mean at ss (run at 667bef1).
 - The static drop was computed with ideal supplies at all 101 met5 pin shapes, since no bump or pad plan is given for the block; it shows little about a real feed.
