@@ -2,7 +2,7 @@ Second clock structure: inverter trunk, H to the taps, ribs and a sized gate lev
 ==================================================================================
 
 The second clock structure replaces the tree builder's region trees with a tree that the script builds level by level (branch ``tree5``, ``flow/ctap/cts.tcl``).
-It was built in trials on the placement of the run at 667bef1, judged on the tree stage's placement estimates (trials N1 to N17, three or four threads each) and on global route (N18, N20 and N21, which ran the whole tree stage with its timing repair and the global-route stage).
+It was built in trials on the placement of the run at 667bef1, judged on the tree stage's placement estimates (trials N1 to N17, three or four threads each) and on global route (N18 and N20 to N23, which ran the whole tree stage with its timing repair and the global-route stage).
 No trial met the global-route gate, so none went to detailed routing, and main keeps the first structure. The branch's head is trial N21.
 The tree script, the parity check and its test are on the branch (``flow/ctap/cts.tcl``, ``flow/lib/clock_parity.tcl``, ``tests/clock_parity.tcl``), and the stage study and the picture's script are on main as well.
 
@@ -383,3 +383,4 @@ Not done, and not judged:
 - The FIFOs keep the placement of the run at 667bef1; the bit-aligned FIFO arrays and the comparison of their write-data and read-select wire length were not done.
 - The capture budget, sign-off hold in shift and scan-sim were not run on a trial database.
 - N19 (three sizing rounds alone) was stopped before its report to leave the cores to the release run.
+- N22 (four sizing rounds) and N23 (the same with lane ribs of at most five cells) read 3.31 ns and 0.68 ns and 3.29 ns and 0.65 ns in func, 3.68 ns and 1.05 ns and 3.66 ns and 1.02 ns in shift on global route, with 7 port-path registers over 0.2 ns: within the spread of N18 to N21 and no better, so the branch stays at N21.

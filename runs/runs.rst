@@ -319,7 +319,7 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - SIGNOFF PASS, 29 passed; own checks pass except clock-report; final DEF and GDS byte for byte those of the run at e43e22a
      - 50.0%
      - r15_clean_run_tree_trials.rst
-   * - second clock structure, trials N1 to N21 on the placement of the run at 667bef1 (tree stage, 3 or 4 threads; N18, N20 and N21 with the stage's repair and global route)
+   * - second clock structure, trials N1 to N23 on the placement of the run at 667bef1 (tree stage, 3 or 4 threads; N18 and N20 to N23 with the stage's repair and global route)
      - tree5 (067948d for N18, 075f660 for N20, c110f09 for N21)
      - tree stage, global route
      - not judged
