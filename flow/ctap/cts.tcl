@@ -39,6 +39,7 @@ set own_leaf_size [expr {[info exists ::env(CTS_OWN_LEAF)] ? $::env(CTS_OWN_LEAF
 set own_leaf_span [expr {[info exists ::env(CTS_OWN_LEAF_SPAN)] ? $::env(CTS_OWN_LEAF_SPAN) : 100}]
 set own_branch_size [expr {[info exists ::env(CTS_OWN_BRANCH)] ? $::env(CTS_OWN_BRANCH) : 6}]
 set own_branch_span [expr {[info exists ::env(CTS_OWN_BRANCH_SPAN)] ? $::env(CTS_OWN_BRANCH_SPAN) : 400}]
+set y_bands [expr {[info exists ::env(CTS_Y_BANDS)] ? $::env(CTS_Y_BANDS) : 0}]
 set own_lanes [expr {[info exists ::env(CTS_OWN_LANES)] ? $::env(CTS_OWN_LANES) : 0}]
 set gate_direct_limit [expr {[info exists ::env(CTS_GATE_DIRECT)] ? $::env(CTS_GATE_DIRECT) : 0}]
 
@@ -229,6 +230,41 @@ for {set index 0} {$index < $spine_stages} {incr index} {
 set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
 set spine [clock_chain core_clk_spine $clock_net $spine_points]
 
+# regions split by height too: the strip below the lower banks, the lower and upper halves of the bank rows,
+# and the strip above the upper banks, each with its tap on the trunk line below or above its registers' middle
+set sub_region [dict create]
+if {$y_bands} {
+  set y_edges [list [$core yMin] [tcl::mathfunc::min {*}[lmap lane {0 1 2 3} {[$memory($lane,0) getBBox] yMin}]] \
+    $trunk_y [tcl::mathfunc::max {*}[lmap lane {0 1 2 3} {[$memory($lane,1) getBBox] yMax}]]]
+  set sums [dict create]
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[regexp {clock_mux\.mux} [$inst getName]]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set band [lindex {s l u n} [expr {[llength [lmap edge $y_edges {expr {$y >= $edge ? 1 : [continue]}}]] - 1}]]
+    set name [region_of $x]_$band
+    dict set sub_region [$inst getName] $name
+    dict incr sums $name,count
+    if {![dict exists $sums $name,x]} {
+      dict set sums $name,x 0.0
+    }
+    dict set sums $name,x [expr {[dict get $sums $name,x] + $x}]
+  }
+  set split {}
+  foreach region $regions {
+    foreach band {s l u n} {
+      if {[dict exists $sums ${region}_$band,count]} {
+        lappend split ${region}_$band
+        dict set region_x ${region}_$band [expr {[dict get $sums ${region}_$band,x] / [dict get $sums ${region}_$band,count]}]
+      }
+    }
+  }
+  puts "regions by height: [llength $split]: [join [lmap name $split {format %s:%d $name [dict get $sums $name,count]}]]"
+  set regions $split
+}
+
 set taps [dict create]
 set trunk_location [dict create]
 set trunk_buffers [dict create]
@@ -257,10 +293,23 @@ foreach iterm $sinks {
   set inst [$iterm getInst]
   $iterm disconnect
   if {[regexp {lanes\\?\[(\d+)\\?\]\.lane_unit\.clock_mux\.mux} [$inst getName] -> lane]} {
-    lappend shift_clocks [list $iterm lane$lane]
+    set region lane$lane
+    if {$y_bands} {
+      foreach band {l s u n} {
+        if {[lsearch -exact $regions lane${lane}_$band] >= 0} {
+          set region lane${lane}_$band
+          break
+        }
+      }
+    }
+    lappend shift_clocks [list $iterm $region]
     continue
   }
-  $iterm connect $tap_net([region_of [lindex [centre $inst] 0]])
+  if {$y_bands} {
+    $iterm connect $tap_net([dict get $sub_region [$inst getName]])
+  } else {
+    $iterm connect $tap_net([region_of [lindex [centre $inst] 0]])
+  }
 }
 
 # clock tree below each tap, each lane branch and each clock gate
