@@ -31,17 +31,6 @@ set port_tolerance 0.15
 set port_buffer sky130_fd_sc_hd__clkbuf_8
 # core registers earlier than the latest by more than this get one such buffer
 set skew_target 0.6
-# trial switches of the fourth tree
-set tap_bypass [expr {[info exists ::env(CTS_TAP_BYPASS)] ? $::env(CTS_TAP_BYPASS) : 0}]
-set lane_root_at_mux [expr {[info exists ::env(CTS_LANE_ROOT_AT_MUX)] ? $::env(CTS_LANE_ROOT_AT_MUX) : 0}]
-set own_trees [expr {[info exists ::env(CTS_OWN)] ? $::env(CTS_OWN) : 0}]
-set own_leaf_size [expr {[info exists ::env(CTS_OWN_LEAF)] ? $::env(CTS_OWN_LEAF) : 20}]
-set own_leaf_span [expr {[info exists ::env(CTS_OWN_LEAF_SPAN)] ? $::env(CTS_OWN_LEAF_SPAN) : 100}]
-set own_branch_size [expr {[info exists ::env(CTS_OWN_BRANCH)] ? $::env(CTS_OWN_BRANCH) : 6}]
-set own_branch_span [expr {[info exists ::env(CTS_OWN_BRANCH_SPAN)] ? $::env(CTS_OWN_BRANCH_SPAN) : 400}]
-set y_bands [expr {[info exists ::env(CTS_Y_BANDS)] ? $::env(CTS_Y_BANDS) : 0}]
-set own_lanes [expr {[info exists ::env(CTS_OWN_LANES)] ? $::env(CTS_OWN_LANES) : 0}]
-set gate_direct_limit [expr {[info exists ::env(CTS_GATE_DIRECT)] ? $::env(CTS_GATE_DIRECT) : 0}]
 
 proc centre {object} {
   set box [$object getBBox]
@@ -230,41 +219,6 @@ for {set index 0} {$index < $spine_stages} {incr index} {
 set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
 set spine [clock_chain core_clk_spine $clock_net $spine_points]
 
-# regions split by height too: the strip below the lower banks, the lower and upper halves of the bank rows,
-# and the strip above the upper banks, each with its tap on the trunk line below or above its registers' middle
-set sub_region [dict create]
-if {$y_bands} {
-  set y_edges [list [$core yMin] [tcl::mathfunc::min {*}[lmap lane {0 1 2 3} {[$memory($lane,0) getBBox] yMin}]] \
-    $trunk_y [tcl::mathfunc::max {*}[lmap lane {0 1 2 3} {[$memory($lane,1) getBBox] yMax}]]]
-  set sums [dict create]
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[regexp {clock_mux\.mux} [$inst getName]]} {
-      continue
-    }
-    lassign [centre $inst] x y
-    set band [lindex {s l u n} [expr {[llength [lmap edge $y_edges {expr {$y >= $edge ? 1 : [continue]}}]] - 1}]]
-    set name [region_of $x]_$band
-    dict set sub_region [$inst getName] $name
-    dict incr sums $name,count
-    if {![dict exists $sums $name,x]} {
-      dict set sums $name,x 0.0
-    }
-    dict set sums $name,x [expr {[dict get $sums $name,x] + $x}]
-  }
-  set split {}
-  foreach region $regions {
-    foreach band {s l u n} {
-      if {[dict exists $sums ${region}_$band,count]} {
-        lappend split ${region}_$band
-        dict set region_x ${region}_$band [expr {[dict get $sums ${region}_$band,x] / [dict get $sums ${region}_$band,count]}]
-      }
-    }
-  }
-  puts "regions by height: [llength $split]: [join [lmap name $split {format %s:%d $name [dict get $sums $name,count]}]]"
-  set regions $split
-}
-
 set taps [dict create]
 set trunk_location [dict create]
 set trunk_buffers [dict create]
@@ -293,23 +247,10 @@ foreach iterm $sinks {
   set inst [$iterm getInst]
   $iterm disconnect
   if {[regexp {lanes\\?\[(\d+)\\?\]\.lane_unit\.clock_mux\.mux} [$inst getName] -> lane]} {
-    set region lane$lane
-    if {$y_bands} {
-      foreach band {l s u n} {
-        if {[lsearch -exact $regions lane${lane}_$band] >= 0} {
-          set region lane${lane}_$band
-          break
-        }
-      }
-    }
-    lappend shift_clocks [list $iterm $region]
+    lappend shift_clocks [list $iterm lane$lane]
     continue
   }
-  if {$y_bands} {
-    $iterm connect $tap_net([dict get $sub_region [$inst getName]])
-  } else {
-    $iterm connect $tap_net([region_of [lindex [centre $inst] 0]])
-  }
+  $iterm connect $tap_net([region_of [lindex [centre $inst] 0]])
 }
 
 # clock tree below each tap, each lane branch and each clock gate
@@ -325,198 +266,15 @@ foreach net $tree_nets {
       $iterm disconnect
       set gated [output_net [$iterm getInst]]
       lappend gates [list $iterm $net $gated]
-      # a gate with a small group drives its registers itself, one level above the leaves like a leaf buffer
-      set registers 0
-      foreach load [$gated getITerms] {
-        if {[$load isInputSignal]} {
-          incr registers
-        }
-      }
-      if {$registers > $gate_direct_limit} {
-        lappend gated_nets $gated
-      }
+      lappend gated_nets $gated
     }
   }
 }
 lappend tree_nets {*}$gated_nets
 
-# the region trees below the taps are built here rather than by the tree builder: registers are split by median
-# cuts into leaf groups of at most own_leaf_size within own_leaf_span of half-perimeter, each on a clock buffer at
-# its member nearest the group's centre; the leaf buffers are split the same way into groups of at most
-# own_branch_size within own_branch_span, level by level, until no more than own_branch_size buffers hang on the
-# tap net; each level then drives a few short wires instead of the builder's long H-tree segments
-proc group_span {items} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc median_cuts {items size span {leaf 0}} {
-  # a leaf with fewer registers may spread further, up to twice the span at half the size
-  set limit [expr {$leaf ? $span * min(2.0, double($size) / max(1, [llength $items])) : $span}]
-  if {[llength $items] <= 1 || ([llength $items] <= $size && [group_span $items] <= $limit)} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index $axis $items]
-  # halves of sizes that fill whole groups where possible, so that the groups come out even
-  set count [llength $sorted]
-  set groups [expr {int(ceil(double($count) / $size))}]
-  set half [expr {$groups > 1 ? int(ceil(double($groups) / 2)) * $count / $groups : $count / 2}]
-  set half [expr {max(1, min($count - 1, $half))}]
-  return [concat [median_cuts [lrange $sorted 0 [expr {$half - 1}]] $size $span $leaf] \
-    [median_cuts [lrange $sorted $half end] $size $span $leaf]]
-}
-
-# one level: a buffer for each group, at the member nearest the group's centre; returns the buffers' inputs
-proc own_level {items size span name {leaf 0}} {
-  global block own_counter
-  set next {}
-  foreach group [median_cuts $items $size $span $leaf] {
-    set cx 0.0
-    set cy 0.0
-    foreach item $group {
-      set cx [expr {$cx + [lindex $item 0]}]
-      set cy [expr {$cy + [lindex $item 1]}]
-    }
-    set cx [expr {$cx / [llength $group]}]
-    set cy [expr {$cy / [llength $group]}]
-    set best ""
-    foreach item $group {
-      set distance [expr {abs([lindex $item 0] - $cx) + abs([lindex $item 1] - $cy)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [lindex $item 0] [lindex $item 1]]
-      }
-    }
-    set master [expr {[llength $group] >= 8 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
-    incr own_counter
-    set buffer [add_cell $master ${name}_$own_counter [lindex $best 1] [lindex $best 2]]
-    set net [odb::dbNet_create $block ${name}_net_$own_counter]
-    [$buffer findITerm X] connect $net
-    foreach item $group {
-      set iterm [lindex $item 2]
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-      $iterm connect $net
-    }
-    lappend next [list [lindex $best 1] [lindex $best 2] [$buffer findITerm A]]
-  }
-  return $next
-}
-
-proc own_tree {root region} {
-  global own_leaf_size own_leaf_span own_branch_size own_branch_span units
-  set items {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-    }
-  }
-  set level 0
-  set items [own_level $items $own_leaf_size [expr {$own_leaf_span * $units}] ${region}_clock_leaf 1]
-  puts "own tree $region: [llength $items] leaf buffers"
-  set span [expr {$own_branch_span * $units}]
-  while {[llength $items] > $own_branch_size} {
-    incr level
-    # a level that would join no buffers takes a wider span
-    while {[llength [median_cuts $items $own_branch_size $span]] >= [llength $items]} {
-      set span [expr {$span * 2}]
-    }
-    set items [own_level $items $own_branch_size $span ${region}_clock_l$level]
-    puts "own tree $region: [llength $items] buffers on level $level"
-  }
-  foreach item $items {
-    [lindex $item 2] connect $root
-  }
-}
-
-set own_counter 0
-if {$own_trees} {
-  foreach region $regions {
-    own_tree $tap_net($region) $region
-  }
-  set tree_nets [concat $branch_nets $gated_nets]
-}
-# each lane's registers below a root buffer beside its mux, on a tree built the same way
-if {$own_lanes} {
-  foreach entry $capture_leaves {
-    lassign $entry leaf lane_net
-    regexp {^lane(\d+)_} [$leaf getName] -> lane
-    lassign [centre $leaf] x y
-    set root [add_cell $clock_buffer lane${lane}_clock_root $x [expr {$y + 2720}]]
-    set root_net [odb::dbNet_create $block lane${lane}_clock_root]
-    [$root findITerm X] connect $root_net
-    foreach iterm [$lane_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $root_net
-      }
-    }
-    [$root findITerm A] connect $lane_net
-    own_tree $root_net lane$lane
-  }
-  set tree_nets $gated_nets
-}
-
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr none -dont_use_dummy_load
-# the builder's root buffer on each tap net takes the tap's place on the trunk line and its input, so that each
-# region's tree starts one buffer earlier
-set bypassed [dict create]
-if {$tap_bypass} {
-  foreach region $regions {
-    set tap [dict get $taps $region]
-    set net $tap_net($region)
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1 || ![regexp {__clkbuf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      puts "tap of $region keeps its buffer: [llength $loads] loads"
-      continue
-    }
-    set root [[lindex $loads 0] getInst]
-    set input [[$tap findITerm A] getNet]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $input
-    set point [dict get $trunk_buffers $tap]
-    dict unset trunk_buffers $tap
-    dict set trunk_buffers $root $point
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $net
-    dict set taps $region $root
-    set tap_net($region) [output_net $root]
-    dict set bypassed $net $tap_net($region)
-  }
-  set gates [lmap entry $gates {
-    lassign $entry iterm net gated
-    if {[dict exists $bypassed $net]} {
-      set net [dict get $bypassed $net]
-    }
-    list $iterm $net $gated
-  }]
-}
-# the builder's root buffer of each lane branch stands beside the root mux, so that the mux drives no long wire
-if {$lane_root_at_mux} {
-  foreach entry $capture_leaves {
-    lassign $entry leaf lane_net
-    foreach iterm [$lane_net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
-        lassign [centre $leaf] x y
-        [$iterm getInst] setLocation [expr {int($x)}] [expr {int($y + 2720)}]
-      }
-    }
-  }
-}
 foreach entry $shift_clocks {
   lassign $entry iterm region
   $iterm connect $tap_net($region)
@@ -856,28 +614,7 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 set slew_buffers 0
-# pins behind a clock gate or other driver get a buffer by insert_buffer first; the leaf groups are then edited in
-# the database, since parasitics may not be estimated between the two kinds of edit
-set leaf_groups [dict create]
 dict for {net pins} $slow_groups {
-  set driver [[net_driver [sta::sta_to_db_net [dict get $slow_nets $net]]] getInst]
-  if {[regexp {__clkbuf_} [[$driver getMaster] getName]]} {
-    dict set leaf_groups $net $pins
-    continue
-  }
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [centre [sta::sta_to_db_pin $pin]] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  set count [llength $pins]
-  insert_buffer -buffer_cell $clock_buffer -net [dict get $slow_nets $net] -load_pins $pins \
-    -location [list [expr {$x / $count / double($units)}] [expr {$y / $count / double($units)}]] \
-    -buffer_name clock_slew_buffer -net_name clock_slew
-}
-dict for {net pins} $leaf_groups {
   set x 0
   set y 0
   foreach pin $pins {
