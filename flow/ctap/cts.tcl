@@ -2,6 +2,7 @@ source flow/ctap/setup.tcl
 source flow/ctap/corners.tcl
 source flow/lib/openroad.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock_parity.tcl
 
 read_stage place
 
@@ -11,12 +12,7 @@ set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 set clock_buffer sky130_fd_sc_hd__clkbuf_16
-# no clkbuf_4 and leaves of 20 registers within 60 um: weaker leaves left clock pins at 0.5 ns of slew at tt
-set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_stage_length 900.0
-set clock_cluster_size 20
-set clock_cluster_diameter 60
-set capture_buffer sky130_fd_sc_hd__clkbuf_8
+set capture_buffer sky130_fd_sc_hd__clkbuf_16
 set data_buffers {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 set data_delays {
   sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
@@ -24,13 +20,6 @@ set data_delays {
   sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1
   sky130_fd_sc_hd__dlymetal6s6s_1
 }
-set tap_tolerance 0.14
-set pad_delay 0.21
-set port_tolerance 0.15
-# about 0.2 ns at the slow corner with a few registers, which brings an early group near the mean
-set port_buffer sky130_fd_sc_hd__clkbuf_8
-# core registers earlier than the latest by more than this get one such buffer
-set skew_target 0.6
 
 proc centre {object} {
   set box [$object getBBox]
@@ -43,20 +32,6 @@ proc add_cell {master name x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-# a chain of clock buffers through the given points, from a net; returns the last buffer
-proc clock_chain {name input points} {
-  global block clock_buffer
-  set index 0
-  foreach point $points {
-    set buffer [add_cell $clock_buffer ${name}_buffer_$index {*}$point]
-    [$buffer findITerm A] connect $input
-    set input [odb::dbNet_create $block ${name}_$index]
-    [$buffer findITerm X] connect $input
-    incr index
-  }
-  return $buffer
 }
 
 proc output_net {inst} {
@@ -76,7 +51,7 @@ proc clock_sinks {net} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[regexp {__(clkbuf|buf|sdlclkp)_} [$master getName]]} {
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|buf|sdlclkp)_} [$master getName]]} {
       set next [output_net [$iterm getInst]]
       if {$next ne "NULL"} {
         lappend sinks {*}[clock_sinks $next]
@@ -111,40 +86,56 @@ foreach inst [$block getInsts] {
   }
 }
 
-# trunk line in the middle channel, columns from the macros, west region up to lane 0
+# middle channel between the bank rows, and the vertical channels beside the macro columns: the west region, the
+# gaps between columns and the east strip
 set channel_bottom [tcl::mathfunc::max {*}[lmap lane {0 1 2 3} {[$memory($lane,0) getBBox] yMax}]]
 set channel_top [tcl::mathfunc::min {*}[lmap lane {0 1 2 3} {[$memory($lane,1) getBBox] yMin}]]
-set trunk_y [expr {($channel_bottom + $channel_top) / 2}]
-set region_edges [list [$core xMin]]
+set trunk_y [expr {int(($channel_bottom + $channel_top) / 2)}]
+set channels {}
+set west [$core xMin]
 foreach lane {0 1 2 3} {
-  lappend region_edges [[$memory($lane,0) getBBox] xMin]
+  set box [$memory($lane,0) getBBox]
+  lappend channels [list $west [$box xMin]]
+  set west [$box xMax]
 }
-lappend region_edges [$core xMax]
-set regions {west lane0 lane1 lane2 lane3}
-proc region_of {x} {
-  global regions region_edges
-  for {set index 1} {$index < [llength $region_edges] - 1} {incr index} {
-    if {$x < [lindex $region_edges $index]} {
-      return [lindex $regions [expr {$index - 1}]]
+lappend channels [list $west [$core xMax]]
+
+# the channel nearest a point, by its distance in x
+proc channel_of {x} {
+  global channels
+  set best 0
+  set nearest ""
+  foreach channel $channels index [lsearch -all $channels *] {
+    lassign $channel left right
+    set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $index
     }
   }
-  return [lindex $regions end]
+  return $best
 }
 
-# memory clock pins leave the tree for now and join a register leaf once it is built
 set clock_net [[$block findBTerm core_clk] getNet]
-set memory_clocks {}
-foreach inst $memories {
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    lappend memory_clocks $iterm
+
+# the root muxes of lanes 1 to 3 move to the south end of the channel west of their column, beside the lane's
+# FIFO, which shortens the shift feed from the pin; the lane input buffer then drives the run from the pin
+foreach lane {1 2 3} {
+  set mux [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
+  $mux setPlacementStatus PLACED
+  set row [lindex [$block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {int([tcl::mathop::+ {*}[lindex $channels $lane]] / 2)}]
+  $mux setLocation [expr {$origin + ($x - $origin) / $site * $site}] [lindex [$mux getLocation] 1]
+  set driver [[net_driver [[$mux findITerm A0] getNet]] getInst]
+  if {[string match *__clkbuf_* [[$driver getMaster] getName]]} {
+    $driver swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
   }
 }
 
-# lane clocks: the 20 capture flops on one leaf after the root mux; the rest of the lane domain is built by the
-# tree builder from the mux net itself, whose root buffer is the branch, and the leaf joins the mux net after
-set branch_nets {}
+# lane capture: the 20 capture flops on one leaf after the root mux, each data pin through a buffer and a delay
+# cell beside its flop
 set capture_leaves {}
 set matched {}
 foreach lane {0 1 2 3} {
@@ -174,7 +165,6 @@ foreach lane {0 1 2 3} {
     $iterm connect $leaf_net
   }
   lappend capture_leaves [list $leaf $lane_net]
-  lappend branch_nets $lane_net
 
   # each data pin through an input buffer and a delay cell beside its capture flop
   foreach iterm $captures {
@@ -199,404 +189,482 @@ foreach lane {0 1 2 3} {
   }
 }
 
-# core clock: a trunk along the middle channel from the west pin to the middle of the east lane, with a
-# repeater every stage length; each region's tap buffer hangs on the trunk beside the region's middle, so that
-# no wire runs back west, and the tree builder's root buffer on the tap net, among the region's registers,
-# starts the region's tree
-set region_x [dict create]
-for {set index 0} {$index < [llength $regions]} {incr index} {
-  dict set region_x [lindex $regions $index] \
-    [expr {([lindex $region_edges $index] + [lindex $region_edges [expr {$index + 1}]]) / 2}]
+# clock structure
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set trunk_width 1
+set rib_buffer sky130_fd_sc_hd__clkbuf_16
+set port_buffer sky130_fd_sc_hd__clkbuf_16
+set feed_buffer sky130_fd_sc_hd__clkbuf_16
+set branch_buffer sky130_fd_sc_hd__clkbuf_8
+set branch_buffers {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1
 }
-set spine_start [expr {[$core xMin] + 5 * $units}]
-set spine_end [dict get $region_x [lindex $regions end]]
-set spine_stages [expr {int(ceil(($spine_end - $spine_start) / ($clock_stage_length * $units)))}]
-set spine_points {}
-for {set index 0} {$index < $spine_stages} {incr index} {
-  lappend spine_points [list [expr {int($spine_start + $index * ($spine_end - $spine_start) / $spine_stages)}] \
-    [expr {int($trunk_y)}]]
-}
-set sinks [lmap iterm [$clock_net getITerms] {set iterm}]
-set spine [clock_chain core_clk_spine $clock_net $spine_points]
+set memory_buffer sky130_fd_sc_hd__clkbuf_16
+set stage_length [expr {int(1200 * $units)}]
+set leaf_size 20
+set leaf_span [expr {100 * $units}]
+set branch_size 4
+set branch_span [expr {300 * $units}]
+set gated_size 10
+set gated_span [expr {120 * $units}]
+set rib_size 10
+set rib_span [expr {400 * $units}]
+set lane_rib_size 10
+set clock_cells 0
 
-set taps [dict create]
-set trunk_location [dict create]
-set trunk_buffers [dict create]
-foreach region $regions {
-  set x [dict get $region_x $region]
-  set stage 0
-  for {set index 0} {$index < $spine_stages} {incr index} {
-    if {[lindex $spine_points $index 0] <= $x} {
-      set stage $index
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {GATE SCE}} {
+      return $iterm
     }
   }
-  set point [list [expr {int($x)}] [expr {int($trunk_y) + 2720}]]
-  set tap [clock_chain core_clk_trunk_$region [$block findNet core_clk_spine_$stage] [list $point]]
-  dict set trunk_buffers $tap $point
-  dict set trunk_location $region $point
-  dict set taps $region $tap
-  set tap_net($region) [output_net $tap]
-}
-foreach point $spine_points index [lsearch -all $spine_points *] {
-  dict set trunk_buffers [$block findInst core_clk_spine_buffer_$index] $point
 }
 
-# sinks to the tap of their region; the lane muxes join their column's tap after the tree is built
-set shift_clocks {}
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  $iterm disconnect
-  if {[regexp {lanes\\?\[(\d+)\\?\]\.lane_unit\.clock_mux\.mux} [$inst getName] -> lane]} {
-    lappend shift_clocks [list $iterm lane$lane]
-    continue
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
-  $iterm connect $tap_net([region_of [lindex [centre $inst] 0]])
 }
 
-# clock tree below each tap, each lane branch and each clock gate
-set tree_nets [lmap region $regions {set tap_net($region)}]
-lappend tree_nets {*}$branch_nets
+proc located {iterms} {
+  lmap iterm $iterms {list $iterm {*}[centre [$iterm getInst]]}
+}
 
-# clock gates leave the trees for now, so that the builder sees registers only
-set gates {}
-set gated_nets {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+proc mean_point {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# groups of at most count items within span in x and in y, split at the median of the longer side
+proc bisect {items count span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $count && $width <= $span && $height <= $span} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [bisect [lrange $sorted $half end] $count $span]]
+}
+
+# a new clock cell driving the given input pins on a net of the same name
+proc drive_pins {master prefix iterms x y} {
+  global block clock_cells
+  set name ${prefix}_[incr clock_cells]
+  set cell [add_cell $master $name $x $y]
+  set net [odb::dbNet_create $block $name]
+  [output_iterm $cell] connect $net
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
-      set gated [output_net [$iterm getInst]]
-      lappend gates [list $iterm $net $gated]
-      lappend gated_nets $gated
+    }
+    $iterm connect $net
+  }
+  return $cell
+}
+
+proc drive_group {master prefix items} {
+  drive_pins $master $prefix [lmap item $items {lindex $item 0}] {*}[mean_point $items]
+}
+
+# leaf buffers of at most leaf_size registers within a span
+proc build_leaves {prefix iterms size span {master ""}} {
+  set leaves {}
+  foreach group [bisect [located $iterms] $size $span] {
+    set cell $master
+    if {$cell eq ""} {
+      set cell [expr {[llength $group] > 10 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+    }
+    lappend leaves [drive_group $cell ${prefix}_leaf $group]
+  }
+  return $leaves
+}
+
+# below one root: the gate level (clock gates, and a branch buffer over a few plain leaves) and the leaves;
+# returns the gate level's input pins
+set gate_level {}
+proc build_domain {prefix sinks} {
+  global branch_buffer branch_size branch_span memory_buffer gate_level
+  set level {}
+  set plain {}
+  set leaves {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match *__sdlclkp_* [$master getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set registers [lmap pin [$gated getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      set gate_leaves [build_leaves ${prefix}_gated $registers $::gated_size $::gated_span sky130_fd_sc_hd__clkbuf_16]
+      foreach leaf $gate_leaves {
+        [input_iterm $leaf] connect $gated
+      }
+      lassign [mean_point [located $registers]] x y
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      foreach leaf $gate_leaves {
+        $leaf setLocation [expr {int($x)}] [expr {int($y) + 2720}]
+      }
+      $iterm disconnect
+      lappend level $iterm
+      lappend gate_level [list gate $inst $prefix]
+    } elseif {[$master isBlock]} {
+      set box [$iterm getBBox]
+      lappend leaves [drive_pins $memory_buffer ${prefix}_memory [list $iterm] [$box xMin] [$box yMin]]
+    } else {
+      lappend plain $iterm
     }
   }
+  lappend leaves {*}[build_leaves $prefix $plain $::leaf_size $::leaf_span]
+  foreach group [bisect [located [lmap leaf $leaves {input_iterm $leaf}]] $branch_size $branch_span] {
+    set branch [drive_group $branch_buffer ${prefix}_branch $group]
+    lappend level [input_iterm $branch]
+    lappend gate_level [list branch $branch $prefix]
+  }
+  return $level
 }
-lappend tree_nets {*}$gated_nets
 
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf $clock_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr none -dont_use_dummy_load
-foreach entry $shift_clocks {
-  lassign $entry iterm region
-  $iterm connect $tap_net($region)
+# lane trees: below the root mux, rib buffers beside it, each driving a group of the lane's gates and branches
+set lane_ribs [dict create]
+foreach lane {0 1 2 3} {
+  set mux [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
+  set lane_net [[$mux findITerm X] getNet]
+  set sinks {}
+  foreach iterm [$lane_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni [lmap entry $capture_leaves {lindex $entry 0}]} {
+      lappend sinks $iterm
+    }
+  }
+  set level [build_domain lane${lane}_clock $sinks]
+  lassign [centre $mux] x y
+  foreach group [bisect [located $level] $lane_rib_size [expr {100000 * $units}]] {
+    set rib [drive_group $rib_buffer lane${lane}_clock_rib $group]
+    $rib setLocation [expr {int($x)}] [expr {int($y) + 2720}]
+    [input_iterm $rib] connect $lane_net
+    dict lappend lane_ribs $lane $rib
+  }
 }
 foreach entry $capture_leaves {
   lassign $entry leaf lane_net
   [$leaf findITerm A] connect $lane_net
 }
 
-# the builder moves the driver of each net it is given towards that net's registers; the trunk and tap buffers
-# go back to the trunk line
-dict for {buffer point} $trunk_buffers {
-  $buffer setLocation {*}$point
+# core sinks: registers, clock gates and memories; the lane muxes' shift inputs are fed apart
+set shift_inputs {}
+set core_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[regexp {lanes\\?\[(\d+)\\?\]\.lane_unit\.clock_mux\.mux} [[$iterm getInst] getName] -> lane]} {
+    $iterm disconnect
+    dict set shift_inputs $lane $iterm
+  } else {
+    lappend core_sinks $iterm
+  }
+}
+set level [build_domain core_clk $core_sinks]
+
+# taps: channels holding at least a twentieth of the core's gate level; the rest joins the nearest of them
+set channel_items [dict create]
+set level_items [located $level]
+foreach item $level_items {
+  dict lappend channel_items [channel_of [lindex $item 1]] $item
+}
+set taps {}
+dict for {channel items} $channel_items {
+  if {[llength $items] * 20 >= [llength $level_items]} {
+    lappend taps $channel
+  }
+}
+set taps [lsort -integer $taps]
+set tap_xs [dict create]
+foreach channel $taps {
+  dict set tap_xs $channel [expr {int([tcl::mathop::+ {*}[lindex $channels $channel]] / 2)}]
+}
+proc nearest_tap {x} {
+  global taps tap_xs
+  set best ""
+  foreach channel $taps {
+    set distance [expr {abs([dict get $tap_xs $channel] - $x)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $channel $distance]
+    }
+  }
+  return [lindex $best 0]
 }
 
-# the spine and trunk wires run up to 2 mm: double width and spacing on met2 to met4 halves their resistance
+# ribs: each tap's gate level, split at the trunk into a north and a south half, on rib buffers at the tap
+set halves [dict create]
+foreach item $level_items {
+  lassign $item iterm x y
+  dict lappend halves [list [nearest_tap $x] [expr {$y > $trunk_y ? "north" : "south"}]] $item
+}
+set tap_loads [dict create]
+dict for {key items} $halves {
+  lassign $key channel side
+  foreach group [bisect $items $rib_size $rib_span] {
+    set rib [drive_group $rib_buffer core_clk_rib_${channel}_$side $group]
+    $rib setLocation [dict get $tap_xs $channel] [expr {$trunk_y + ($side eq "north" ? 2720 : -2720)}]
+    dict lappend tap_loads $channel [input_iterm $rib]
+  }
+}
+
+# trunk: a buffer at the pin, whose input is all the pin drives, then an even count of inverter stages east to the
+# centre of the taps; from there an H of inverter stages, halving the taps at each level, so that every tap sees
+# the same count of inverters and the same length of wire
+proc tap_centre {channels} {
+  global tap_xs
+  set xs [lmap channel $channels {dict get $tap_xs $channel}]
+  expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}
+}
+set centre_x [tap_centre $taps]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {[$core xMin] + 5 * $units}]
+set port_cell [add_cell $port_buffer core_clk_port_buffer $port_x [$port_box yMin]]
+[input_iterm $port_cell] connect $clock_net
+set port_net [odb::dbNet_create $block core_clk_trunk_port]
+[output_iterm $port_cell] connect $port_net
+set shift_cell [add_cell $port_buffer core_clk_shift_buffer $port_x [expr {[$port_box yMin] - 2 * 2720}]]
+[input_iterm $shift_cell] connect $clock_net
+set shift_net [odb::dbNet_create $block core_clk_shift_port]
+[output_iterm $shift_cell] connect $shift_net
+# a stage of count inverters side by side, from a net to a new one
+proc repeater {master name count x y net} {
+  global block
+  set output [odb::dbNet_create $block $name]
+  for {set index 0} {$index < $count} {incr index} {
+    set cell [add_cell $master [expr {$index ? "${name}_inverter_$index" : "${name}_inverter"}] \
+      [expr {$x + $index * 6440}] $y]
+    [input_iterm $cell] connect $net
+    [output_iterm $cell] connect $output
+  }
+  return $output
+}
+
+set stages [expr {2 * max(1, int(round(($centre_x - $port_x) / (2.0 * $stage_length))))}]
+set net $port_net
+for {set index 0} {$index < $stages} {incr index} {
+  set x [expr {$port_x + 20 * $units + $index * ($centre_x - $port_x - 20 * $units) / ($stages - 1)}]
+  set net [repeater $trunk_inverter core_clk_trunk_$index $trunk_width $x $trunk_y $net]
+}
+set centre_net $net
+
+# one inverter at the node for each half, driving the wire to the half's own node
+proc build_h {net x channels name} {
+  global block trunk_inverter trunk_y tap_xs tap_loads tap_nets
+  if {[llength $channels] == 1} {
+    foreach iterm [dict get $tap_loads [lindex $channels 0]] {
+      $iterm connect $net
+    }
+    dict set tap_nets [lindex $channels 0] $net
+    return
+  }
+  set half [expr {[llength $channels] / 2}]
+  foreach part [list [lrange $channels 0 [expr {$half - 1}]] [lrange $channels $half end]] side {west east} {
+    set next [repeater $trunk_inverter ${name}_$side $::trunk_width $x [expr {$trunk_y + 2 * 2720}] $net]
+    build_h $next [tap_centre $part] $part ${name}_$side
+  }
+}
+set tap_nets [dict create]
+build_h $centre_net $centre_x $taps core_clk_tap
+set tap_depths [lsort -unique [lmap channel $taps {regexp -all {_(west|east)} [[dict get $tap_nets $channel] getName]}]]
+if {[llength $tap_depths] != 1 || $tap_depths % 2} {
+  error "taps at inverter depths $tap_depths from the trunk's centre"
+}
+
+# the trunk, taps and ribs run up to a mm: double width and spacing halves their resistance
 create_ndr -name clock_trunk \
   -width {li1 0.17 met1 0.14 met2 0.28 met3 0.6 met4 0.6 met5 1.6} \
   -spacing {li1 0.17 met1 0.28 met2 0.28 met3 0.6 met4 0.6 met5 1.6}
-foreach net [$block getNets] {
-  if {[regexp {^core_clk_(spine|trunk_\w+)_\d+$} [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-}
-
-# height of each net of a built tree above the registers: 0 for a leaf net
-proc tree_heights {root} {
-  set parents [dict create]
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {__clkbuf_} [$master getName]]} {
-        set next [output_net [$iterm getInst]]
-        dict set parents $next $net
-        lappend pending $next
-      } elseif {[$iterm getMTerm] eq [$master findMTerm CLK]} {
-        set registers 1
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
+proc trunk_rule {} {
+  global block
+  foreach net [$block getNets] {
+    if {[regexp {^(core_clk_(trunk|tap|rib)_|lane\d_(clock_rib|shift_clock)_)} [$net getName]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
     }
   }
-  set heights [dict create]
-  foreach net $leaves {
-    set height 0
-    while {1} {
-      if {![dict exists $heights $net] || [dict get $heights $net] < $height} {
-        dict set heights $net $height
-      }
-      if {![dict exists $parents $net]} {
-        break
-      }
-      set net [dict get $parents $net]
-      incr height
-    }
-  }
-  return $heights
 }
-
-proc nearest_net {nets iterm} {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach net $nets {
-    lassign [centre [[net_driver $net] getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $net
-      set best $distance
-    }
-  }
-  return $nearest
-}
-
-# a gate costs about one buffer, so it hangs one level above the leaves plus the depth of its own tree;
-# memories hang on a leaf
-foreach entry $gates {
-  lassign $entry iterm root gated
-  set level [expr {[tcl::mathfunc::max {*}[dict values [tree_heights $gated]]] + 1}]
-  set heights [tree_heights $root]
-  # a core tap's trunk wire takes the gates whose own tree is as deep as the region's, but a lane mux output
-  # never takes a gate: a lane has 32 of them
-  set top [tcl::mathfunc::max {*}[dict values $heights]]
-  if {[lsearch -exact $branch_nets $root] >= 0} {
-    incr top -1
-  }
-  set level [expr {max(0, min($level, $top))}]
-  $iterm connect [nearest_net [dict keys [dict filter $heights value $level]] $iterm]
-}
-set leaves {}
-foreach region $regions {
-  lappend leaves {*}[dict keys [dict filter [tree_heights $tap_net($region)] value 0]]
-}
-# each memory clock pin gets a leaf buffer of its own beside the macro, on the level above the nearest leaf, so
-# that the wire across to the pin loads no register leaf
-set index 0
-foreach iterm $memory_clocks {
-  set parent [[[[net_driver [nearest_net $leaves $iterm]] getInst] findITerm A] getNet]
-  set box [$iterm getBBox]
-  set buffer [add_cell $clock_buffer memory_clock_buffer_$index [$box xMin] [$box yMin]]
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block memory_clock_$index]
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  incr index
-}
-
-# sinks of each region as the tree left them
-foreach region $regions {
-  set region_pins($region) [clock_sinks $tap_net($region)]
-}
+trunk_rule
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# taps with a lighter tree wait behind extra trunk buffers until every region's mean meets the latest
 set_case_analysis 0 [get_ports scan_mode]
-set padding 0
-set target ""
-for {set round 0} {$round < 3} {incr round} {
-  set means [dict create]
-  foreach region $regions {
-    dict set means $region [mean_arrival $region_pins($region) max]
-  }
-  puts "tap means, round $round: $means"
-  # the latest region of the first round sets the target, so that padding never chases its own overshoot
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-  }
-  set inserted 0
-  dict for {region mean} $means {
-    set count [expr {int(($target - $mean) / $pad_delay + 0.5)}]
-    if {$target - $mean <= $tap_tolerance || $count <= 0} {
-      continue
-    }
-    set tap [dict get $taps $region]
-    lassign [centre $tap] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $clock_buffer -net [get_nets [[[$tap findITerm A] getNet] getName]] \
-        -load_pins [get_pins [$tap getName]/A] -location [list [expr {$x / double($units)}] [expr {$y / double($units) + 2.72}]] \
-        -buffer_name core_clk_${region}_pad_buffer -net_name core_clk_${region}_pad
-      incr inserted
-    }
-  }
-  if {$inserted == 0} {
-    break
-  }
-  incr padding $inserted
-  estimate_parasitics -placement
+
+set stream [open $report_dir/cts_taps.txt w]
+foreach channel $taps {
+  puts $stream [format "tap %d at x %.0f: %d rib buffers, rib input %.3f ns" $channel \
+    [expr {[dict get $tap_xs $channel] / double($units)}] [llength [dict get $tap_loads $channel]] \
+    [mean_arrival [dict get $tap_loads $channel] max]]
 }
 
-# shift mode: each lane mux takes core_clk through a chain of its own, so that the wire to the mux loads no core
-# net; the chain starts beside the driver of the point on the core path (the tap net, the padding nets before
-# it, the trunk) at which the lane registers land nearest the core mean, with a repeater every stage length
-proc shift_chain {lane iterm net} {
-  global block units clock_stage_length
+# balance per domain: the clock gates' leaves set the target, the plain branches are sized to it, then every leaf
+# is sized to it within the pin slew limit, and the branches once more
+proc load_pins {inst} {
+  lmap iterm [[[output_iterm $inst] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+proc leaf_pins {inst} {
+  set pins {}
+  foreach iterm [load_pins $inst] {
+    lappend pins {*}[load_pins [$iterm getInst]]
+  }
+  return $pins
+}
+proc worst_slew {iterms} {
+  tcl::mathfunc::max {*}[lmap iterm $iterms {
+    set pin [sink_pin $iterm]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+  }]
+}
+# a swap re-estimates the nets of the cell alone, which reads about 0.3 ns early against a whole estimate of the
+# tree, so the candidates are compared by their change against the arrival of that estimate
+proc size_to {inst masters pins target estimated {slew_limit ""}} {
+  set best ""
+  replace_cell [get_cells [$inst getName]] [[$inst getMaster] getName]
+  set offset [expr {$estimated - [mean_arrival $pins max]}]
+  foreach master $masters {
+    replace_cell [get_cells [$inst getName]] $master
+    set error [expr {abs([mean_arrival $pins max] + $offset - $target)}]
+    if {$slew_limit ne "" && [worst_slew $pins] > $slew_limit} {
+      set error [expr {$error + 10.0}]
+    }
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $master]
+    }
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $best 1]
+  return [lindex $best 1]
+}
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_slew_limit 0.17
+set gate_pins [dict create]
+foreach entry $gate_level {
+  lassign $entry kind inst domain
+  if {$kind eq "gate"} {
+    dict lappend gate_pins $domain {*}[leaf_pins $inst]
+  }
+}
+set gate_targets [dict map {domain pins} $gate_pins {mean_arrival $pins max}]
+foreach round {1 2} {
+  set branches [lmap entry $gate_level {expr {[lindex $entry 0] eq "branch" ? $entry : [continue]}}]
+  estimate_parasitics -placement
+  set before [lmap entry $branches {mean_arrival [leaf_pins [lindex $entry 1]] max}]
+  set branch_sizes [dict create]
+  foreach entry $branches arrival $before {
+    lassign $entry kind inst domain
+    dict incr branch_sizes [size_to $inst $branch_buffers [leaf_pins $inst] [dict get $gate_targets $domain] $arrival]
+  }
+  set leaves {}
+  foreach entry $gate_level {
+    lassign $entry kind inst domain
+    foreach iterm [load_pins $inst] {
+      if {[regexp {_(leaf|memory)_\d+$} [[$iterm getInst] getName]]} {
+        lappend leaves [list [$iterm getInst] $domain]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set before [lmap entry $leaves {mean_arrival [load_pins [lindex $entry 0]] max}]
+  set leaf_sizes [dict create]
+  foreach entry $leaves arrival $before {
+    lassign $entry leaf domain
+    dict incr leaf_sizes [size_to $leaf $leaf_buffers [load_pins $leaf] [dict get $gate_targets $domain] $arrival $leaf_slew_limit]
+  }
+  puts $stream "round $round: branch buffers $branch_sizes, leaf buffers $leaf_sizes"
+}
+estimate_parasitics -placement
+puts $stream "gate leaves' mean by domain [dict map {domain value} $gate_targets {format %.3f $value}] ns"
+
+# the point at a distance along a path of straight runs
+proc along_path {corners distance} {
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] x0 y0
+    lassign [lindex $corners $index] x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $run || $index == [llength $corners] - 1} {
+      set share [expr {$run > 0 ? min(1.0, $distance / double($run)) : 0}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set distance [expr {$distance - $run}]
+  }
+}
+
+# shift feeds: each lane mux's core input on an even line of its own from the port driver or the trunk's centre,
+# whichever brings the lane nearest the core mean in shift mode
+proc shift_feed {lane iterm net width inverters} {
+  global block units stage_length trunk_inverter
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   foreach inst [$block getInsts] {
-    if {[regexp "^lane${lane}_shift_clock_buffer_\\d+\$" [$inst getName]]} {
+    if {[regexp "^lane${lane}_shift_clock_" [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
   foreach old [$block getNets] {
-    if {[regexp "^lane${lane}_shift_clock_\\d+\$" [$old getName]]} {
+    if {[regexp "^lane${lane}_shift_clock_" [$old getName]]} {
       odb::dbNet_destroy $old
     }
   }
   lassign [centre [[net_driver $net] getInst]] tx ty
-  set ty [expr {$ty + 3 * 2720}]
+  set ty [expr {$ty - 2 * 2720}]
   lassign [centre [$iterm getInst]] mx my
-  set run [expr {abs($mx - $tx)}]
-  set distance [expr {$run + abs($my - $ty)}]
-  set stages [expr {max(1, int(ceil($distance / ($clock_stage_length * $units))))}]
-  set points {}
-  for {set index 0} {$index < $stages} {incr index} {
-    # along the trunk line first, then down the column
-    set along [expr {double($index) / $stages * $distance}]
-    if {$along <= $run} {
-      lappend points [list [expr {$tx + ($mx > $tx ? 1 : -1) * $along}] $ty]
-    } else {
-      lappend points [list $mx [expr {$ty + ($my > $ty ? 1 : -1) * ($along - $run)}]]
-    }
+  set my [expr {$my + 2 * 2720}]
+  set cx [expr {int([tcl::mathop::+ {*}[lindex $::channels $lane]] / 2)}]
+  set corners [list [list $tx $ty] [list $cx $ty] [list $cx $my] [list $mx $my]]
+  set distance [expr {abs($cx - $tx) + abs($ty - $my) + abs($mx - $cx)}]
+  for {set index 0} {$index <= $inverters} {incr index} {
+    set master [expr {$index == 0 ? $::feed_buffer : $trunk_inverter}]
+    set net [repeater $master lane${lane}_shift_clock_$index [expr {$index == 0 ? 1 : $width}] \
+      {*}[along_path $corners [expr {double($index) / ($inverters + 1) * $distance}]] $net]
+    assign_ndr -ndr clock_trunk -net [$net getName]
   }
-  set last [clock_chain lane${lane}_shift_clock $net $points]
-  $iterm connect [output_net $last]
+  $iterm connect $net
   estimate_parasitics -placement
 }
 
+# each lane fed from the point that brings it nearest the core in shift mode
+proc choose_feeds {} {
+  global shift_net centre_net shift_inputs clock_net stream
+  set core_mean [mean_arrival [clock_sinks $clock_net] max]
+  set errors {}
+  dict for {lane iterm} $shift_inputs {
+    set lane_pins [clock_sinks [[[$iterm getInst] findITerm X] getNet]]
+    set best ""
+    foreach net [list $shift_net $centre_net] {
+      foreach width {1 2 3} {
+        foreach inverters {2 4} {
+          shift_feed $lane $iterm $net $width $inverters
+          set error [expr {[mean_arrival $lane_pins max] - $core_mean}]
+          if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+            set best [list $net $error $width $inverters]
+          }
+        }
+      }
+    }
+    lassign $best net error width inverters
+    shift_feed $lane $iterm $net $width $inverters
+    lappend errors $error
+    puts $stream [format "lane %d: shift feed from %s, %d stages of %d inverters, lane mean %+.3f ns from the core mean" \
+      $lane [$net getName] $inverters $width $error]
+  }
+  return [list $core_mean [expr {max(0.0, [tcl::mathfunc::max {*}$errors]) - min(0.0, [tcl::mathfunc::min {*}$errors])}]]
+}
 set_case_analysis 1 [get_ports scan_mode]
-set core_pins {}
-foreach region $regions {
-  lappend core_pins {*}$region_pins($region)
-}
-set core_mean [mean_arrival $core_pins max]
-set stream [open $report_dir/cts_shift_taps.txt w]
-puts $stream "core_clk mean arrival in shift mode [format %.3f $core_mean] ns"
-foreach entry $shift_clocks {
-  lassign $entry iterm region
-  set mux [$iterm getInst]
-  regexp {lanes\\?\[(\d+)\\?\]} [$mux getName] -> lane
-  set lane_pins [clock_sinks [output_net $mux]]
-
-  # candidate nets from the tap back to the clock pin
-  set candidates {}
-  set net $tap_net($region)
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
-      break
-    }
-    lappend candidates $net
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  set best ""
-  foreach net $candidates {
-    shift_chain $lane $iterm $net
-    set error [expr {[mean_arrival $lane_pins max] - $core_mean}]
-    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-      set best [list $net $error]
-    }
-  }
-  lassign $best net error
-  shift_chain $lane $iterm $net
-  puts $stream [format "%s: input on %s, lane mean %+.3f ns from the core mean, %d candidates" \
-    [$mux getName] [$net getName] $error [llength $candidates]]
-}
-close $stream
+choose_feeds
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
-# registers that a shallow branch reaches well before the latest wait behind one buffer for their clock net's
-# early group, so that the core skew stays within its limit
-set late [tcl::mathfunc::max {*}[lmap pin $core_pins {get_property [sink_pin $pin] arrival_max_rise}]]
-set early_groups [dict create]
-set early_nets [dict create]
-foreach iterm $core_pins {
-  set pin [sink_pin $iterm]
-  if {[get_property $pin arrival_max_rise] < $late - $skew_target} {
-    set clock_net [get_nets -of_objects $pin]
-    dict set early_nets [get_full_name $clock_net] $clock_net
-    dict lappend early_groups [get_full_name $clock_net] $pin
-  }
-}
-set early_buffers 0
-dict for {net pins} $early_groups {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [centre [sta::sta_to_db_pin $pin]] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  set count [llength $pins]
-  insert_buffer -buffer_cell $port_buffer -net [dict get $early_nets $net] -load_pins $pins \
-    -location [list [expr {$x / $count / double($units)}] [expr {$y / $count / double($units)}]] \
-    -buffer_name core_clk_early_buffer -net_name core_clk_early
-  incr early_buffers
-}
-puts "early registers: latest [format %.3f $late] ns, [dict size $early_groups] clock nets delayed"
-estimate_parasitics -placement
-
-# port-path registers (time bus, register port, storage link) are held near their mean arrival: those that a
-# clock net reaches early wait behind one buffer for that net's early group
-set port_list [get_ports {time_bus* reg_* st_*}]
-set port_clocks [dict create]
-foreach pin [concat \
-    [get_fanout -from [get_ports -quiet -filter "direction == input" $port_list] -endpoints_only -flat -trace_arcs all] \
-    [get_fanin -to [get_ports -quiet -filter "direction == output" $port_list] -startpoints_only -flat -trace_arcs all]] {
-  if {[$pin is_top_level_port]} {
-    continue
-  }
-  set clock_pin [get_pins -quiet "[get_full_name [$pin instance]]/CLK"]
-  if {[llength $clock_pin] == 1} {
-    dict set port_clocks [get_full_name $clock_pin] $clock_pin
-  }
-}
-set port_buffers 0
-for {set round 0} {$round < 1} {incr round} {
-  set arrivals [dict create]
-  dict for {name pin} $port_clocks {
-    dict set arrivals $name [get_property $pin arrival_max_rise]
-  }
-  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[dict values $arrivals]]] / [dict size $arrivals]}]
-  set groups [dict create]
-  set group_nets [dict create]
-  dict for {name arrival} $arrivals {
-    if {$arrival < $mean - $port_tolerance} {
-      set pin [dict get $port_clocks $name]
-      set clock_net [get_nets -of_objects $pin]
-      dict set group_nets [get_full_name $clock_net] $clock_net
-      dict lappend groups [get_full_name $clock_net] $pin
-    }
-  }
-  puts "port registers, round $round: [dict size $arrivals], mean $mean ns, [dict size $groups] early clock nets"
-  dict for {net pins} $groups {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [centre [sta::sta_to_db_pin $pin]] ix iy
-      set x [expr {$x + $ix}]
-      set y [expr {$y + $iy}]
-    }
-    set count [llength $pins]
-    insert_buffer -buffer_cell $port_buffer -net [dict get $group_nets $net] -load_pins $pins \
-      -location [list [expr {$x / $count / double($units)}] [expr {$y / $count / double($units)}]] \
-      -buffer_name core_clk_port_buffer -net_name core_clk_port
-    incr port_buffers
-  }
-  estimate_parasitics -placement
-}
+# a clock pin behind an odd count of inversions would take the falling edge
+check_clock_parity $block
 
 # clock pins whose edge is still slow (far from their leaf buffer, or a memory's heavy pin) get a clock buffer
 # beside them; 0.17 ns at the slow corner keeps them near 0.1 ns at tt once routed
@@ -642,16 +710,8 @@ dict for {net pins} $slow_groups {
     $iterm connect $output
   }
 }
-puts "slow clock pins: [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_groups] {llength $pins}]] on [dict size $slow_groups] nets"
+puts $stream "slow clock pins: [tcl::mathop::+ 0 {*}[lmap pins [dict values $slow_groups] {llength $pins}]] on [dict size $slow_groups] nets"
 estimate_parasitics -placement
-
-set stream [open $report_dir/cts_taps.txt w]
-puts $stream [format "%-8s %8s %10s %10s" region sinks slow_ns fast_ns]
-foreach region $regions {
-  puts $stream [format "%-8s %8d %10.3f %10.3f" $region [llength $region_pins($region)] \
-    [mean_arrival $region_pins($region) max] [mean_arrival $region_pins($region) min]]
-}
-puts $stream "spine buffers $spine_stages, padding buffers $padding, port register buffers $port_buffers, early register buffers $early_buffers, slew buffers [dict size $slow_groups]"
 
 # the capture flops hang right after the root mux and would lead the rest of their lane by over a nanosecond,
 # in shift mode too: the same delay cells go ahead of the capture leaf and of every data bit of the lane, as

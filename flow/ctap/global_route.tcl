@@ -55,5 +55,6 @@ puts $stream "slew [sta::max_slew_violation_count], capacitance [sta::max_capaci
 close $stream
 unset_dont_touch [get_nets $matched_nets]
 unset_dont_touch [get_cells $matched_cells]
+estimate_parasitics -global_routing -spef_file $build_dir/gr.spef
 connect_supplies
 write_stage global_route
