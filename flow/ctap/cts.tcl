@@ -143,21 +143,23 @@ foreach lane {0 1 2 3} {
   set lane_net [[$mux findITerm X] getNet]
   lassign [centre $mux] mux_x mux_y
   set captures {}
-  set others {}
   foreach iterm [$lane_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[regexp "^lanes\\\[$lane\\\]\\.lane_unit\\.aligner\\.capture\\\[" [plain_name [[$iterm getInst] getName]]]} {
+    if {[$iterm isInputSignal] && [regexp "^lanes\\\[$lane\\\]\\.lane_unit\\.aligner\\.capture\\\[" \
+        [plain_name [[$iterm getInst] getName]]]} {
       lappend captures $iterm
-    } else {
-      lappend others $iterm
     }
   }
   if {[llength $captures] != 20} {
     error "lane $lane clock reaches [llength $captures] capture flops"
   }
-  set leaf [add_cell $capture_buffer lane${lane}_capture_clock_buffer $mux_x [expr {$mux_y + 2720}]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $captures {
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf [add_cell $capture_buffer lane${lane}_capture_clock_buffer [expr {$sum_x / 20}] [expr {$sum_y / 20 + 2720}]]
   set leaf_net [odb::dbNet_create $block lane${lane}_capture_clock]
   [$leaf findITerm X] connect $leaf_net
   foreach iterm $captures {
@@ -265,7 +267,8 @@ proc drive_pins {master prefix iterms x y} {
   global block clock_cells
   set name ${prefix}_[incr clock_cells]
   set cell [add_cell $master $name $x $y]
-  set net [odb::dbNet_create $block $name]
+  # a net named like a cell reads in SPEF as that cell's pins
+  set net [odb::dbNet_create $block ${name}_net]
   [output_iterm $cell] connect $net
   foreach iterm $iterms {
     if {[$iterm getNet] ne "NULL"} {
@@ -336,7 +339,6 @@ proc build_domain {prefix sinks} {
 }
 
 # lane trees: below the root mux, rib buffers beside it, each driving a group of the lane's gates and branches
-set lane_ribs [dict create]
 foreach lane {0 1 2 3} {
   set mux [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
   set lane_net [[$mux findITerm X] getNet]
@@ -352,12 +354,16 @@ foreach lane {0 1 2 3} {
     set rib [drive_group $rib_buffer lane${lane}_clock_rib $group]
     $rib setLocation [expr {int($x)}] [expr {int($y) + 2720}]
     [input_iterm $rib] connect $lane_net
-    dict lappend lane_ribs $lane $rib
   }
 }
+# the capture leaf stands at its flops, which for lanes 1 to 3 lie 0.6 mm east of the mux, and a buffer beside
+# the mux drives the run so that the mux does not
 foreach entry $capture_leaves {
   lassign $entry leaf lane_net
-  [$leaf findITerm A] connect $lane_net
+  lassign [centre [[net_driver $lane_net] getInst]] x y
+  set feed [drive_pins $capture_buffer [string map {_buffer _feed} [$leaf getName]] [list [$leaf findITerm A]] \
+    $x [expr {$y + 2 * 2720}]]
+  [$feed findITerm A] connect $lane_net
 }
 
 # core sinks: registers, clock gates and memories; the lane muxes' shift inputs are fed apart
@@ -553,7 +559,7 @@ foreach entry $gate_level {
   }
 }
 set gate_targets [dict map {domain pins} $gate_pins {mean_arrival $pins max}]
-foreach round {1 2} {
+foreach round {1 2 3} {
   set branches [lmap entry $gate_level {expr {[lindex $entry 0] eq "branch" ? $entry : [continue]}}]
   estimate_parasitics -placement
   set before [lmap entry $branches {mean_arrival [leaf_pins [lindex $entry 1]] max}]
