@@ -20,6 +20,6 @@ foreach inst $drivers {
   odb::dbInst_destroy $inst
 }
 if {![catch {check_clock_parity $block} message]} {
-  error "FAIL clock parity passes a tree without the inverters that drive core_clk_trunk_1"
+  error "FAIL clock parity passes the tree with the stage that drives core_clk_trunk_1 taken out"
 }
-puts "PASS clock parity fails on the tree without the [llength $drivers] inverters that drive core_clk_trunk_1: $message"
+puts "PASS clock parity fails on the tree with the stage that drives core_clk_trunk_1 taken out: $message"
