@@ -559,7 +559,7 @@ foreach entry $gate_level {
   }
 }
 set gate_targets [dict map {domain pins} $gate_pins {mean_arrival $pins max}]
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   set branches [lmap entry $gate_level {expr {[lindex $entry 0] eq "branch" ? $entry : [continue]}}]
   estimate_parasitics -placement
   set before [lmap entry $branches {mean_arrival [leaf_pins [lindex $entry 1]] max}]
