@@ -214,7 +214,7 @@ set gated_size 10
 set gated_span [expr {120 * $units}]
 set rib_size 10
 set rib_span [expr {400 * $units}]
-set lane_rib_size 10
+set lane_rib_size 5
 set clock_cells 0
 
 proc input_iterm {inst} {
