@@ -214,7 +214,7 @@ set gated_size 10
 set gated_span [expr {120 * $units}]
 set rib_size 10
 set rib_span [expr {400 * $units}]
-set lane_rib_size 5
+set lane_rib_size 10
 set clock_cells 0
 
 proc input_iterm {inst} {
@@ -559,7 +559,7 @@ foreach entry $gate_level {
   }
 }
 set gate_targets [dict map {domain pins} $gate_pins {mean_arrival $pins max}]
-foreach round {1 2 3 4} {
+foreach round {1 2 3} {
   set branches [lmap entry $gate_level {expr {[lindex $entry 0] eq "branch" ? $entry : [continue]}}]
   estimate_parasitics -placement
   set before [lmap entry $branches {mean_arrival [leaf_pins [lindex $entry 1]] max}]
