@@ -217,6 +217,17 @@ set rib_span [expr {400 * $units}]
 set lane_rib_size 10
 set clock_cells 0
 
+# trial switches (off by default): CTS_FINE_SIZES adds the slower clkbuf_1 and clkbuf_2 to the branch and leaf
+# masters and sizes the clock gates too, so that a branch can land between clkbuf_4 and the first delay buffer;
+# CTS_GATE_DIRECT lets a clock gate drive its registers itself where they are at most that many within
+# CTS_GATE_DIRECT_SPAN um, one level above the leaves like a leaf buffer
+set fine_sizes [expr {[info exists ::env(CTS_FINE_SIZES)] ? $::env(CTS_FINE_SIZES) : 0}]
+set gate_direct_size [expr {[info exists ::env(CTS_GATE_DIRECT)] ? $::env(CTS_GATE_DIRECT) : 0}]
+set gate_direct_span [expr {([info exists ::env(CTS_GATE_DIRECT_SPAN)] ? $::env(CTS_GATE_DIRECT_SPAN) : 150) * $units}]
+if {$fine_sizes} {
+  lappend branch_buffers sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+}
+
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {GATE SCE}} {
@@ -299,6 +310,7 @@ proc build_leaves {prefix iterms size span {master ""}} {
 # below one root: the gate level (clock gates, and a branch buffer over a few plain leaves) and the leaves;
 # returns the gate level's input pins
 set gate_level {}
+set direct_gates 0
 proc build_domain {prefix sinks} {
   global branch_buffer branch_size branch_span memory_buffer gate_level
   set level {}
@@ -310,6 +322,16 @@ proc build_domain {prefix sinks} {
     if {[string match *__sdlclkp_* [$master getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
       set registers [lmap pin [$gated getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $registers] <= $::gate_direct_size && \
+          [llength [bisect [located $registers] $::gate_direct_size $::gate_direct_span]] == 1} {
+        lassign [mean_point [located $registers]] x y
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $iterm disconnect
+        lappend level $iterm
+        lappend gate_level [list gate $inst $prefix]
+        incr ::direct_gates
+        continue
+      }
       set gate_leaves [build_leaves ${prefix}_gated $registers $::gated_size $::gated_span sky130_fd_sc_hd__clkbuf_16]
       foreach leaf $gate_leaves {
         [input_iterm $leaf] connect $gated
@@ -520,7 +542,12 @@ proc load_pins {inst} {
 proc leaf_pins {inst} {
   set pins {}
   foreach iterm [load_pins $inst] {
-    lappend pins {*}[load_pins [$iterm getInst]]
+    if {[regexp {__(clkbuf|clkdlybuf4s\d+|dlygate4sd\d|buf)_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins {*}[load_pins [$iterm getInst]]
+    } else {
+      # a clock gate that drives its registers itself
+      lappend pins $iterm
+    }
   }
   return $pins
 }
@@ -550,6 +577,11 @@ proc size_to {inst masters pins target estimated {slew_limit ""}} {
   return [lindex $best 1]
 }
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set gate_cells {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+if {$fine_sizes} {
+  set leaf_buffers [concat sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 $leaf_buffers]
+}
+puts $stream "clock gates driving their registers directly: $direct_gates"
 set leaf_slew_limit 0.17
 set gate_pins [dict create]
 foreach entry $gate_level {
@@ -584,7 +616,17 @@ foreach round {1 2 3} {
     lassign $entry leaf domain
     dict incr leaf_sizes [size_to $leaf $leaf_buffers [load_pins $leaf] [dict get $gate_targets $domain] $arrival $leaf_slew_limit]
   }
-  puts $stream "round $round: branch buffers $branch_sizes, leaf buffers $leaf_sizes"
+  set gate_sizes [dict create]
+  if {$fine_sizes} {
+    set gates [lmap entry $gate_level {expr {[lindex $entry 0] eq "gate" ? $entry : [continue]}}]
+    estimate_parasitics -placement
+    set before [lmap entry $gates {mean_arrival [leaf_pins [lindex $entry 1]] max}]
+    foreach entry $gates arrival $before {
+      lassign $entry kind inst domain
+      dict incr gate_sizes [size_to $inst $gate_cells [leaf_pins $inst] [dict get $gate_targets $domain] $arrival]
+    }
+  }
+  puts $stream "round $round: branch buffers $branch_sizes, leaf buffers $leaf_sizes, gates $gate_sizes"
 }
 estimate_parasitics -placement
 puts $stream "gate leaves' mean by domain [dict map {domain value} $gate_targets {format %.3f $value}] ns"
