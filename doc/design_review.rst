@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff (``make clock-report``, run by ``make signoff``); sign-off ``clocks``
-     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (branch ``tree5``, runs/r16_second_clock_structure.rst, not routed) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18)
+     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18)
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -93,13 +93,13 @@ A finding stays open until that test or run exists and passes, and its state is 
      - Shift mode at ss: lane 3's mux lies about 3.7 mm east and 0.6 mm south of the ``core_clk`` pin, so its shift input arrives no earlier than about 1.7 ns, and with the mux and a lane tree its registers land about 1 ns after the core; lane 2 about 0.6 ns.
      - Shift feeds of their own from a port buffer, each through its own repeaters; lane depth below the mux equal to the core's below a tap; the core's insertion built to the latest lane.
      - ``make clock-report`` in shift at ss and ff over every flop, at global route and on the final database; sign-off hold in shift at ff
-     - open: second structure (branch ``tree5``, runs/r16_second_clock_structure.rst), trial N17 on the tree stage 3.66 ns insertion and 0.75 ns skew in shift at ss, lane means +0.28 to -0.07 ns about the core mean, with lanes 1 to 3's muxes moved beside their FIFOs and feeds of one to three ``clkinv_16`` a stage; N18 on global route 3.48 ns and 0.84 ns (N20: 3.71 ns and 1.08 ns); no routed database, so sign-off hold in shift is not run for it; first structure (main) 6.10 ns and 2.88 ns routed
+     - open: second structure (runs/r16_second_clock_structure.rst; the flow's tree stage from 57b74a4), trial N17 on the tree stage 3.66 ns insertion and 0.75 ns skew in shift at ss, lane means +0.28 to -0.07 ns about the core mean, with lanes 1 to 3's muxes moved beside their FIFOs and feeds of one to three ``clkinv_16`` a stage; N18 on global route 3.48 ns and 0.84 ns (N20: 3.71 ns and 1.08 ns); no routed database, so sign-off hold in shift is not run for it; first structure (main) 6.10 ns and 2.88 ns routed
    * - DR-14
      - high
      - Functional mode at ss: one branch buffer under each lane mux driving all 32 FIFO entry gates and the lane's leaves takes about 0.9 ns, and a gate whose entry global placement spread takes about 0.65 ns: about 2.9 ns of lane insertion routed, against 3.0.
      - Lane ribs under a buffer at the mux; each FIFO as a bit-aligned array; leaf buffers below a gate whose entry lies wider.
      - ``make clock-report`` per lane at ss and ff at global route and routed; sign-off ``clocks`` clock-pin slew at tt; placement wire length of the FIFO write-data and read-select nets against the run at 667bef1
-     - open: lane ribs of at most 10 gate-level cells on ``clkbuf_16`` beside each mux and leaves below every gate are built (branch ``tree5``), lanes at most 2.32 ns on the tree stage (N17) and 2.46 to 2.53 ns on global route (N18); the FIFOs keep the placement of the run at 667bef1, so the bit-aligned array and its wire-length comparison were not done; clock-pin slew at tt on the tree stage 164 ps at lane 3's capture flops (limit 150), not judged routed
+     - open: lane ribs of at most 10 gate-level cells on ``clkbuf_16`` beside each mux and leaves below every gate are built (trial N18 at 385f01b onward), lanes at most 2.32 ns on the tree stage (N17) and 2.46 to 2.53 ns on global route (N18); the FIFOs keep the placement of the run at 667bef1, so the bit-aligned array and its wire-length comparison were not done; clock-pin slew at tt on the tree stage 164 ps at lane 3's capture flops (limit 150), not judged routed
    * - DR-15
      - medium
      - A gate of 3.1 ns and 0.5 ns on the tree stage's estimates let through 0.76 ns of func skew and 3.62 ns of shift insertion routed, since the first structure grew by 0.26 to 0.52 ns from the tree stage to the extracted database; lanes had no gate.
@@ -111,13 +111,13 @@ A finding stays open until that test or run exists and passes, and its state is 
      - With inverting repeaters, a tap or feed after an odd count of inversions clocks its registers on the falling edge of ``core_clk``, which makes core-to-lane paths half-cycle paths in shift.
      - Every sink behind an even count of inversions, checked by the tree script; other clock sources taken only at even nodes, through repeaters of their own.
      - the tree script's inversion check, seen to fail once on a tree with one inverter removed; scan-sim through all eight chains on the final database
-     - open: the check (``flow/lib/clock_parity.tcl``, run by the tree script on branch ``tree5``) passes on every trial and fails on trial N14's tree with one trunk stage taken out (``tests/clock_parity.tcl``, 14,472 clock pins odd); scan-sim waits for a final database of the second structure
+     - open: the check (``flow/lib/clock_parity.tcl``, run by the tree script from 385f01b on) passes on every trial and fails on trial N14's tree with one trunk stage taken out (``tests/clock_parity.tcl``, 14,472 clock pins odd); scan-sim waits for a final database of the second structure
    * - DR-17
      - low
      - A shift feed taken straight from a trunk or rib node loads it in func; south-band registers lie up to about 1.1 mm of wire from a middle-channel tap; a clock gate's 0.5 ns cannot be matched by sizing a plain leaf.
      - Each feed through its own repeater; a second rib level along a band beyond about 600 um; gates one level above the leaves, with plain branches given a driver at that level sized to the gate's arrival.
      - the run record's stage-by-stage path of the latest and earliest core sink
-     - open: the feeds start on a port buffer of their own, gates stand one level above the leaves and plain branches get delay buffers sized to the gates' mean (branch ``tree5``); ribs are split at 10 cells within 400 um, without a second rib level, and the latest core sinks in N17 sit behind a long rib and a ``clkdlybuf4s50_2`` branch (path in runs/r16_second_clock_structure.rst)
+     - open: the feeds start on a port buffer of their own, gates stand one level above the leaves and plain branches get delay buffers sized to the gates' mean (trials N18 to N21, 385f01b to 57b74a4); ribs are split at 10 cells within 400 um, without a second rib level, and the latest core sinks in N17 sit behind a long rib and a ``clkdlybuf4s50_2`` branch (path in runs/r16_second_clock_structure.rst)
    * - R-1
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.

@@ -300,24 +300,86 @@ The grid has met1 rails and met4 and met5 straps, and met5 straps cross the macr
 Clock structure
 ---------------
 
-``core_clk`` enters level with the middle channel and runs on a trunk along it, with a ``clkbuf_16`` repeater every 900 um, from the west pin to the middle of lane 3's column.
-Each region (the west region and each lane column) has a tap buffer beside the trunk level with the region's middle, fed from the trunk segment that passes there, so that no wire runs back west.
-The trunk and tap wires are routed at double width and spacing.
-Below each tap the tree builder places its root buffer at the middle of the region's registers and balances the region, with leaves of at most 20 registers within 60 um driven by ``clkbuf_8`` or ``clkbuf_16``.
-Each SRAM clock pin has a leaf buffer of its own beside the macro, fed from the level above the nearest register leaf.
-Padding buffers in front of the tap buffers bring every region's mean arrival to that of the latest region, counted once, so that padding never chases its own overshoot.
-A clock gate whose own tree is as deep as its region's hangs on the tap net, and a shallower one lower down, so that gated registers land with the others.
-After padding, registers (and SRAM clock pins) that arrive more than 0.6 ns before the latest wait behind one buffer for their clock net's early group, and then registers on port paths (time bus, register port, storage link) that arrive more than 0.15 ns before their mean get the same.
-Clock pins whose slew at the slow corner still exceeds 0.17 ns after the tree get a clock buffer of their own group beside them.
+The core clock tree is built by script, without the tree builder, from the stage delays of the Liberty tables.
+This is the second clock structure, the flow's tree stage from commit 57b74a4 on (trial N21 of runs/r16_second_clock_structure.rst); the first structure is built by the tree stage of 667bef1.
+A first structure (a spine of ``clkbuf_16`` stages of 900 um, a tap buffer per region, the tree builder below each tap and padding up to the latest region) missed the limits in every rework: 4.50 ns of insertion and 1.285 ns of skew at ss in func, 6.10 ns and 2.88 ns in shift.
+Each spine stage took 0.42 to 0.49 ns at ss, since a ``clkbuf_16`` is two stages, the builder's region trees spanned channels up to 900 um wide with three or four levels, and every region was padded to the latest.
+The stage study (``scripts/clock_stages.py``, runs/r16_clock_stages.txt) gives 0.27 ns a mm for ``clkinv_16`` at 1.0 mm stages at ss and 0.25 ns a mm at 1.3 mm, against 0.46 and 0.41 ns a mm for ``clkbuf_16``, so the trunk is a line of ``clkinv_16`` stages of 1.0 to 1.6 mm.
 
-In shift mode each lane's root mux takes ``core_clk`` through a repeated chain of its own, so that the wire to the mux loads no core net.
-The chain starts beside the driver of the point on the core path (the tap net, the padding before it or a trunk segment) at which the lane registers land nearest the core mean.
+The levels from the pin to a register are these:
 
-Each lane clock passes a clock buffer beside its pin and then its root mux.
-The 20 capture flops hang on one leaf buffer fed from the mux net, and the tree builder builds the rest of the lane domain from the mux net itself; clock gates of the lane hang below its root.
-Delay cells (``clkdlybuf4s25_1``) ahead of the capture leaf bring the capture flops to their lane's mean arrival, in both modes, and the same number of the same cells stands in each data bit's path, so that clock and data stay matched at every corner.
-Lane-domain registers that global placement pulled more than 700 um from their lane's median (status, settings and reset synchronizers, counters) are moved to the lane's cluster before repair, since one far register moves the root of a lane tree and lengthens every branch.
-Each data pin reaches its capture flop through an input buffer, the shared delay cells and a delay cell chosen to match the clock path, so each bit's pin-to-flop delay lies within 0.06 ns of the clock's at the slow corner after the tree.
+.. list-table::
+   :header-rows: 1
 
-A second structure, a ``clkinv_16`` trunk with an H to four equal taps, rib buffers, clock gates and sized branch drivers above sized leaves and shift feeds of their own, is built on the branch ``tree5`` and described in its copy of this section (runs/r16_second_clock_structure.rst).
-It reads at best 3.25 ns and 0.62 ns in func and 3.48 ns and 0.84 ns in shift at ss on global route, but has not been routed, so main builds the first structure.
+   * - Level
+     - Cells
+     - Placement
+   * - port buffer
+     - ``clkbuf_16``, whose input is all the pin drives
+     - at the ``core_clk`` pin
+   * - trunk
+     - an even count of ``clkinv_16`` stages (two)
+     - along the middle channel, from the pin to the centre of the taps
+   * - H
+     - two levels of ``clkinv_16``, one for each half of the taps
+     - in the middle channel, at the centre of each half
+   * - rib
+     - ``clkbuf_16``, each driving at most 10 gate-level cells within 400 um
+     - at the tap, one row north or south of the trunk
+   * - gate level
+     - the clock gates (``sdlclkp_4``), and a branch driver over at most four plain leaves
+     - the gate at the middle of its registers, the branch driver at the middle of its leaves
+   * - leaf
+     - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``
+     - at most 20 registers within 100 um (10 within 120 um below a gate, the leaf beside the gate)
+
+The budget at ss, planned on the tree stage's estimates and measured on the global route of trial N20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Global route, N20
+   * - port buffer
+     - 0.25 ns
+     - 0.38 ns
+   * - trunk, 1.57 mm
+     - 1.3 ns for trunk and H together
+     - 0.56 ns
+   * - H to the taps, 1.46 mm
+     -
+     - 0.55 ns
+   * - rib
+     - 0.3 ns
+     - 0.45 ns
+   * - gate level (gate, or branch driver sized to the gates)
+     - 0.3 to 0.5 ns
+     - 0.4 to 0.68 ns for a gate, up to 1.08 ns for a branch
+   * - leaf
+     - 0.4 ns
+     - 0.25 to 0.45 ns
+   * - core insertion
+     - 2.6 to 2.8 ns
+     - 2.64 to 3.30 ns, mean 2.95 ns
+
+In shift mode the lanes' muxes take their feeds at 1.39 ns (lane 0), 1.47 ns (lane 1), 1.32 ns (lane 2) and 1.57 ns (lane 3), and the latest registers of the lanes land at 3.38, 3.44, 3.33 and 3.71 ns against a mean of 3.02 ns over every flop.
+The limits stay 3.5 ns and 0.7 ns at ss and ff in both modes, over every flop, and the structure misses the shift skew and, once routed, probably the func insertion (runs/r16_second_clock_structure.rst).
+
+A tap stands in each vertical channel that holds at least a twentieth of the gate level: the west region and the channels east of lanes 0, 1 and 2.
+The east strip holds few registers, which join the nearest tap.
+The taps are the leaves of the H, so every tap is reached through the same four inverters and the same length of wire (about 1.46 mm from the trunk's centre).
+Each SRAM clock pin has a leaf buffer of its own, fed from a branch driver like a register leaf.
+The branch drivers are sized to the mean arrival of their domain's gated registers, from buffers and delay buffers (``clkbuf_4`` to ``clkbuf_16``, ``clkdlybuf4s15`` to ``clkdlybuf4s50``, ``dlygate4sd1`` and ``dlygate4sd2``), and then each leaf is sized to the same arrival within 0.17 ns of pin slew at ss.
+Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
+
+Each lane clock passes a clock buffer beside its pin and then its root mux, which for lanes 1 to 3 stands at the south end of the channel west of the lane's column, beside the lane's FIFO.
+Below the mux a lane has the same depth as the core below a tap: rib buffers beside the mux (at most 10 gate-level cells each), the lane's clock gates and branch drivers, and leaves.
+The 20 capture flops hang on one leaf at their middle, fed from the mux net.
+Delay cells (``clkdlybuf4s18_1``) ahead of the capture leaf bring the capture flops to their lane's mean arrival, in both modes, and the same number of the same cells stands in each data bit's path, so that clock and data stay matched at every corner.
+Each data pin reaches its capture flop through an input buffer, the shared delay cells and a delay cell chosen to match the clock path.
+Lane-domain registers that global placement pulled more than 700 um from their lane's median (status, settings and reset synchronizers, counters) are moved to the lane's cluster before repair.
+
+In shift mode each lane mux takes ``core_clk`` through a feed of its own: a ``clkbuf_16`` on the output of a second port buffer (or of the trunk's centre), then two or four stages of one to three ``clkinv_16`` side by side, along the middle channel, down the channel west of the lane's column and along the south band.
+The script tries both starting points and every width and stage count, and keeps the one that brings the lane's mean nearest the core mean in shift mode.
+

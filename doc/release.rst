@@ -8,7 +8,7 @@ Release 1.1 of ``ctap`` is built from commit 667bef1 with the first clock struct
 Its run is ``make signoff THREADS=8`` in a fresh clone of 667bef1 whose build folder started empty (runs/r15_clean_run_tree_trials.rst).
 Main's later commits up to this record change documents and add two scripts that the flow does not run (the stage study and a picture of clock cells), so the run builds main's flow as it stands.
 A second run of the same command in a fresh clone of 2f30d60 was started beside the trials of the second structure and stopped in its second ECO session, since at that pace it could not end in the time left, so it gives no figure here.
-The second clock structure (branch ``tree5``, runs/r16_second_clock_structure.rst) is not in release 1.1, since it has no full run: no trial of it met the global-route gate that a detailed route needs, and a full run takes about 5 h 20 min.
+The second clock structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4) is not in release 1.1, since it has no full run: no trial of it met the global-route gate that a detailed route needs, and a full run takes about 5 h 20 min.
 Release 1.1 is not signed off.
 The sign-off command passes, but the project's own clock report fails on the clock insertion and skew limits, so ``signoff run signoff/ctap.toml --release`` was not run.
 

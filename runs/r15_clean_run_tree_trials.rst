@@ -97,7 +97,7 @@ In shift mode the path to a lane 3 FIFO entry runs through six ``clkbuf_16`` of 
 Trials of a fourth tree
 -----------------------
 
-The trial switches are on the branch ``tree4`` (607c4d6, and 7f8d9bb for ``CTS_Y_BANDS``), in ``flow/ctap/cts.tcl``; main's tree is unchanged.
+The trial switches are in ``flow/ctap/cts.tcl`` at c837af6, and at 5180ce6 for ``CTS_Y_BANDS`` (both restored from the work trees that the trials ran), and were reverted in 76ba30f, so the tree of 667bef1 stayed the flow's.
 Each trial ran the tree stage of that script (4 threads, ``FLOW_SDC=constraints/ctap_flow.sdc``) on ``place.odb`` of the run at 700172a, then ``make clock-report DB=build/ctap/cts.odb`` on placement estimates; two of them also ran the global-route stage, whose parasitics were written with ``estimate_parasitics -global_routing -spef_file`` and read by the same report.
 
 - ``CTS_TAP_BYPASS``: after the builder, its root buffer on each tap net takes the tap buffer's place on the trunk line and its input, and the tap buffer is removed, so that each region's tree starts one buffer earlier.

@@ -1,10 +1,10 @@
 Second clock structure: inverter trunk, H to the taps, ribs and a sized gate level
 ==================================================================================
 
-The second clock structure replaces the tree builder's region trees with a tree that the script builds level by level (branch ``tree5``, ``flow/ctap/cts.tcl``).
+The second clock structure replaces the tree builder's region trees with a tree that the script builds level by level (``flow/ctap/cts.tcl``).
 It was built in trials on the placement of the run at 667bef1, judged on the tree stage's placement estimates (trials N1 to N17, three or four threads each) and on global route (N18 and N20 to N23, which ran the whole tree stage with its timing repair and the global-route stage).
-No trial met the global-route gate, so none went to detailed routing, and main keeps the first structure. The branch's head is trial N21.
-The tree script, the parity check and its test are on the branch (``flow/ctap/cts.tcl``, ``flow/lib/clock_parity.tcl``, ``tests/clock_parity.tcl``), and the stage study and the picture's script are on main as well.
+No trial met the global-route gate, so none went to detailed routing while the first structure stayed the flow's.
+The trials' scripts are commits of main, restored from the trials' work trees: 385f01b (N18, with the parity check ``flow/lib/clock_parity.tcl`` and its test ``tests/clock_parity.tcl``), a398aa9 (N20), 57b74a4 (N21), 101bcee (N22) and 6f159ca (N23), with N22 and N23 reverted in caa5423, so the tree stage is trial N21's; its full run is runs/r17.
 
 Stage study
 -----------
@@ -379,8 +379,8 @@ What limits the second structure:
 
 Not done, and not judged:
 
-- No detailed route, ECO stage or sign-off run of the second structure. The ECO stage's clock leaf splits and late-chain-end shortcuts, which were built for the first structure, are kept unchanged on the branch and were not run on it.
+- No detailed route, ECO stage or sign-off run of the second structure. The ECO stage's clock leaf splits and late-chain-end shortcuts, which were built for the first structure, were kept unchanged and were not run on it during these trials; the full run at caa5423 (runs/r17) is the first to run them.
 - The FIFOs keep the placement of the run at 667bef1; the bit-aligned FIFO arrays and the comparison of their write-data and read-select wire length were not done.
 - The capture budget, sign-off hold in shift and scan-sim were not run on a trial database.
 - N19 (three sizing rounds alone) was stopped before its report to leave the cores to the release run.
-- N22 (four sizing rounds) and N23 (the same with lane ribs of at most five cells) read 3.31 ns and 0.68 ns and 3.29 ns and 0.65 ns in func, 3.68 ns and 1.05 ns and 3.66 ns and 1.02 ns in shift on global route, with 7 port-path registers over 0.2 ns: within the spread of N18 to N21 and no better, so the branch stays at N21.
+- N22 (four sizing rounds) and N23 (the same with lane ribs of at most five cells) read 3.31 ns and 0.68 ns and 3.29 ns and 0.65 ns in func, 3.68 ns and 1.05 ns and 3.66 ns and 1.02 ns in shift on global route, with 7 port-path registers over 0.2 ns: within the spread of N18 to N21 and no better, so the tree stage stays at N21 (caa5423).

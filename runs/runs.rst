@@ -300,7 +300,7 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 50.0%
      - r14_long_read_nets_slots.rst
    * - clock tree trials T1 to T4 on the placement of the run at 700172a (tree stage, 2 to 4 threads; the tree of 667bef1 and T3 also to global route)
-     - tree4 (607c4d6, 7f8d9bb)
+     - c837af6 and 5180ce6 (switches restored from the trials' work trees), reverted in 76ba30f
      - tree stage, global route
      - not judged
      - not judged
@@ -320,7 +320,7 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 50.0%
      - r15_clean_run_tree_trials.rst
    * - second clock structure, trials N1 to N23 on the placement of the run at 667bef1 (tree stage, 3 or 4 threads; N18 and N20 to N23 with the stage's repair and global route)
-     - tree5 (067948d for N18, 075f660 for N20, c110f09 for N21)
+     - 385f01b for N18, a398aa9 for N20, 57b74a4 for N21, 101bcee for N22, 6f159ca for N23 (restored from the trials' work trees; N22 and N23 reverted in caa5423)
      - tree stage, global route
      - not judged
      - not judged
