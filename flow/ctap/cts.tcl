@@ -228,6 +228,14 @@ if {$fine_sizes} {
   lappend branch_buffers sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
 }
 
+# trial switch CTS_LANE_CLONES (off by default): below a lane mux each clock gate is cloned once for every group of
+# at most that many of its registers within CTS_LANE_CLONE_SPAN um, each copy beside its group and driving it, and
+# the plain leaves hang on the lane ribs without a branch driver, so the lane is a level shallower than the core
+set lane_clone_size [expr {[info exists ::env(CTS_LANE_CLONES)] ? $::env(CTS_LANE_CLONES) : 0}]
+set lane_clone_span [expr {([info exists ::env(CTS_LANE_CLONE_SPAN)] ? $::env(CTS_LANE_CLONE_SPAN) : 60) * $units}]
+set lane_leaves {}
+set gate_clones 0
+
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {GATE SCE}} {
@@ -322,6 +330,35 @@ proc build_domain {prefix sinks} {
     if {[string match *__sdlclkp_* [$master getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
       set registers [lmap pin [$gated getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {$::lane_clone_size > 0 && [string match lane* $prefix]} {
+        set groups [bisect [located $registers] $::lane_clone_size $::lane_clone_span]
+        lassign [mean_point [lindex $groups 0]] x y
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        foreach item [lindex $groups 0] {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $gated
+        }
+        $iterm disconnect
+        lappend level $iterm
+        lappend gate_level [list gate $inst $prefix]
+        foreach group [lrange $groups 1 end] {
+          lassign [mean_point $group] x y
+          set name ${prefix}_gate_clone_[incr ::gate_clones]
+          set clone [add_cell [$master getName] $name $x $y]
+          foreach pin {GATE SCE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+          }
+          set clone_net [odb::dbNet_create $::block ${name}_net]
+          [$clone findITerm GCLK] connect $clone_net
+          foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $clone_net
+          }
+          lappend level [$clone findITerm CLK]
+          lappend gate_level [list gate $clone $prefix]
+        }
+        continue
+      }
       if {[llength $registers] <= $::gate_direct_size && \
           [llength [bisect [located $registers] $::gate_direct_size $::gate_direct_span]] == 1} {
         lassign [mean_point [located $registers]] x y
@@ -352,6 +389,13 @@ proc build_domain {prefix sinks} {
     }
   }
   lappend leaves {*}[build_leaves $prefix $plain $::leaf_size $::leaf_span]
+  if {$::lane_clone_size > 0 && [string match lane* $prefix]} {
+    foreach leaf $leaves {
+      lappend level [input_iterm $leaf]
+      lappend ::lane_leaves [list $leaf $prefix]
+    }
+    return $level
+  }
   foreach group [bisect [located [lmap leaf $leaves {input_iterm $leaf}]] $branch_size $branch_span] {
     set branch [drive_group $branch_buffer ${prefix}_branch $group]
     lappend level [input_iterm $branch]
@@ -582,6 +626,7 @@ if {$fine_sizes} {
   set leaf_buffers [concat sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 $leaf_buffers]
 }
 puts $stream "clock gates driving their registers directly: $direct_gates"
+puts $stream "clock gate copies below the lane muxes: $gate_clones, plain lane leaves on the ribs: [llength $lane_leaves]"
 set leaf_slew_limit 0.17
 set gate_pins [dict create]
 foreach entry $gate_level {
@@ -600,7 +645,7 @@ foreach round {1 2 3} {
     lassign $entry kind inst domain
     dict incr branch_sizes [size_to $inst $branch_buffers [leaf_pins $inst] [dict get $gate_targets $domain] $arrival]
   }
-  set leaves {}
+  set leaves $lane_leaves
   foreach entry $gate_level {
     lassign $entry kind inst domain
     foreach iterm [load_pins $inst] {
