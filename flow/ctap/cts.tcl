@@ -217,25 +217,6 @@ set rib_span [expr {400 * $units}]
 set lane_rib_size 10
 set clock_cells 0
 
-# trial switches (off by default): CTS_FINE_SIZES adds the slower clkbuf_1 and clkbuf_2 to the branch and leaf
-# masters and sizes the clock gates too, so that a branch can land between clkbuf_4 and the first delay buffer;
-# CTS_GATE_DIRECT lets a clock gate drive its registers itself where they are at most that many within
-# CTS_GATE_DIRECT_SPAN um, one level above the leaves like a leaf buffer
-set fine_sizes [expr {[info exists ::env(CTS_FINE_SIZES)] ? $::env(CTS_FINE_SIZES) : 0}]
-set gate_direct_size [expr {[info exists ::env(CTS_GATE_DIRECT)] ? $::env(CTS_GATE_DIRECT) : 0}]
-set gate_direct_span [expr {([info exists ::env(CTS_GATE_DIRECT_SPAN)] ? $::env(CTS_GATE_DIRECT_SPAN) : 150) * $units}]
-if {$fine_sizes} {
-  lappend branch_buffers sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-}
-
-# trial switch CTS_LANE_CLONES (off by default): below a lane mux each clock gate is cloned once for every group of
-# at most that many of its registers within CTS_LANE_CLONE_SPAN um, each copy beside its group and driving it, and
-# the plain leaves hang on the lane ribs without a branch driver, so the lane is a level shallower than the core
-set lane_clone_size [expr {[info exists ::env(CTS_LANE_CLONES)] ? $::env(CTS_LANE_CLONES) : 0}]
-set lane_clone_span [expr {([info exists ::env(CTS_LANE_CLONE_SPAN)] ? $::env(CTS_LANE_CLONE_SPAN) : 60) * $units}]
-set lane_leaves {}
-set gate_clones 0
-
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {GATE SCE}} {
@@ -318,7 +299,6 @@ proc build_leaves {prefix iterms size span {master ""}} {
 # below one root: the gate level (clock gates, and a branch buffer over a few plain leaves) and the leaves;
 # returns the gate level's input pins
 set gate_level {}
-set direct_gates 0
 proc build_domain {prefix sinks} {
   global branch_buffer branch_size branch_span memory_buffer gate_level
   set level {}
@@ -330,45 +310,6 @@ proc build_domain {prefix sinks} {
     if {[string match *__sdlclkp_* [$master getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
       set registers [lmap pin [$gated getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-      if {$::lane_clone_size > 0 && [string match lane* $prefix]} {
-        set groups [bisect [located $registers] $::lane_clone_size $::lane_clone_span]
-        lassign [mean_point [lindex $groups 0]] x y
-        $inst setLocation [expr {int($x)}] [expr {int($y)}]
-        foreach item [lindex $groups 0] {
-          [lindex $item 0] disconnect
-          [lindex $item 0] connect $gated
-        }
-        $iterm disconnect
-        lappend level $iterm
-        lappend gate_level [list gate $inst $prefix]
-        foreach group [lrange $groups 1 end] {
-          lassign [mean_point $group] x y
-          set name ${prefix}_gate_clone_[incr ::gate_clones]
-          set clone [add_cell [$master getName] $name $x $y]
-          foreach pin {GATE SCE} {
-            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-          }
-          set clone_net [odb::dbNet_create $::block ${name}_net]
-          [$clone findITerm GCLK] connect $clone_net
-          foreach item $group {
-            [lindex $item 0] disconnect
-            [lindex $item 0] connect $clone_net
-          }
-          lappend level [$clone findITerm CLK]
-          lappend gate_level [list gate $clone $prefix]
-        }
-        continue
-      }
-      if {[llength $registers] <= $::gate_direct_size && \
-          [llength [bisect [located $registers] $::gate_direct_size $::gate_direct_span]] == 1} {
-        lassign [mean_point [located $registers]] x y
-        $inst setLocation [expr {int($x)}] [expr {int($y)}]
-        $iterm disconnect
-        lappend level $iterm
-        lappend gate_level [list gate $inst $prefix]
-        incr ::direct_gates
-        continue
-      }
       set gate_leaves [build_leaves ${prefix}_gated $registers $::gated_size $::gated_span sky130_fd_sc_hd__clkbuf_16]
       foreach leaf $gate_leaves {
         [input_iterm $leaf] connect $gated
@@ -389,13 +330,6 @@ proc build_domain {prefix sinks} {
     }
   }
   lappend leaves {*}[build_leaves $prefix $plain $::leaf_size $::leaf_span]
-  if {$::lane_clone_size > 0 && [string match lane* $prefix]} {
-    foreach leaf $leaves {
-      lappend level [input_iterm $leaf]
-      lappend ::lane_leaves [list $leaf $prefix]
-    }
-    return $level
-  }
   foreach group [bisect [located [lmap leaf $leaves {input_iterm $leaf}]] $branch_size $branch_span] {
     set branch [drive_group $branch_buffer ${prefix}_branch $group]
     lappend level [input_iterm $branch]
@@ -586,12 +520,7 @@ proc load_pins {inst} {
 proc leaf_pins {inst} {
   set pins {}
   foreach iterm [load_pins $inst] {
-    if {[regexp {__(clkbuf|clkdlybuf4s\d+|dlygate4sd\d|buf)_} [[[$iterm getInst] getMaster] getName]]} {
-      lappend pins {*}[load_pins [$iterm getInst]]
-    } else {
-      # a clock gate that drives its registers itself
-      lappend pins $iterm
-    }
+    lappend pins {*}[load_pins [$iterm getInst]]
   }
   return $pins
 }
@@ -621,12 +550,6 @@ proc size_to {inst masters pins target estimated {slew_limit ""}} {
   return [lindex $best 1]
 }
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set gate_cells {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-if {$fine_sizes} {
-  set leaf_buffers [concat sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 $leaf_buffers]
-}
-puts $stream "clock gates driving their registers directly: $direct_gates"
-puts $stream "clock gate copies below the lane muxes: $gate_clones, plain lane leaves on the ribs: [llength $lane_leaves]"
 set leaf_slew_limit 0.17
 set gate_pins [dict create]
 foreach entry $gate_level {
@@ -645,7 +568,7 @@ foreach round {1 2 3} {
     lassign $entry kind inst domain
     dict incr branch_sizes [size_to $inst $branch_buffers [leaf_pins $inst] [dict get $gate_targets $domain] $arrival]
   }
-  set leaves $lane_leaves
+  set leaves {}
   foreach entry $gate_level {
     lassign $entry kind inst domain
     foreach iterm [load_pins $inst] {
@@ -661,17 +584,7 @@ foreach round {1 2 3} {
     lassign $entry leaf domain
     dict incr leaf_sizes [size_to $leaf $leaf_buffers [load_pins $leaf] [dict get $gate_targets $domain] $arrival $leaf_slew_limit]
   }
-  set gate_sizes [dict create]
-  if {$fine_sizes} {
-    set gates [lmap entry $gate_level {expr {[lindex $entry 0] eq "gate" ? $entry : [continue]}}]
-    estimate_parasitics -placement
-    set before [lmap entry $gates {mean_arrival [leaf_pins [lindex $entry 1]] max}]
-    foreach entry $gates arrival $before {
-      lassign $entry kind inst domain
-      dict incr gate_sizes [size_to $inst $gate_cells [leaf_pins $inst] [dict get $gate_targets $domain] $arrival]
-    }
-  }
-  puts $stream "round $round: branch buffers $branch_sizes, leaf buffers $leaf_sizes, gates $gate_sizes"
+  puts $stream "round $round: branch buffers $branch_sizes, leaf buffers $leaf_sizes"
 }
 estimate_parasitics -placement
 puts $stream "gate leaves' mean by domain [dict map {domain value} $gate_targets {format %.3f $value}] ns"
