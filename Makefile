@@ -136,7 +136,7 @@ $(BUILD)/global_route.odb: $(STAMPS)/global_route
 	@$(call run,global_route,$(OPENROAD) -no_init -exit $(FLOW)/global_route.tcl)
 
 # detailed route
-$(STAMPS)/route: $(BUILD)/global_route.odb $(FLOW)/route.tcl $(SETUP) $(LATE_SETUP) FORCE
+$(STAMPS)/route: $(BUILD)/global_route.odb $(FLOW)/route.tcl $(FLOW)/antenna_repair.tcl $(SETUP) $(LATE_SETUP) FORCE
 	@$(call stamp)
 
 $(BUILD)/route.odb: $(STAMPS)/route
@@ -153,13 +153,13 @@ $(TYPICAL_WIRE_RC): $(STAMPS)/typical_rc
 
 # repair of what routing left, in two sessions (eco.tcl): the first on the routed database, the second
 # (eco_second.tcl) on the first one's, each a stage of its own so that a change to the second reruns only it
-$(STAMPS)/eco_first: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
+$(STAMPS)/eco_first: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 
 $(BUILD)/eco_first.odb: $(STAMPS)/eco_first
 	@$(call run,eco,ECO_SESSION=first $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
-$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/eco_second.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
+$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/eco_second.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
   $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 

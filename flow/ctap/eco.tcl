@@ -1,6 +1,7 @@
 source flow/ctap/setup.tcl
 source flow/ctap/corners.tcl
 source flow/lib/openroad.tcl
+source flow/ctap/antenna_repair.tcl
 
 # the typical corner joins for hold repair: sign-off times hold at tt too, where the clock trees' spread in
 # absolute terms lies between the other two corners' and a path can miss that holds at ff
@@ -191,7 +192,7 @@ set repair_edits {
   unset_dont_touch [get_nets $::matched_nets]
   unset_dont_touch [get_cells $::matched_cells]
   # diodes only: with jumpers the incremental global route stopped with GRT-0232 on the second route
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
+  if {[catch {repair_diodes sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only} message]} {
     puts "ECO repair: antenna repair stopped: $message"
   }
 }
@@ -221,7 +222,7 @@ proc antenna_rounds {name} {
       break
     }
     if {[catch {
-      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+      repair_diodes sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
       detailed_route -output_drc $report_dir/eco_${name}_antennas_${round}_drc.rpt -verbose 1
       connect_supplies
       extract_corners
@@ -239,8 +240,11 @@ proc misses_left {} {
 }
 
 set repair [expr {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0")}]
+source [file join [file dirname [info script]] clock_balance.tcl]
 if {$session eq "first"} {
-  if {$misses && $repair} {
+  # the clock balance resizes tree cells, so this round runs even without a miss
+  if {$repair} {
+    set repair_edits "balance_clock_tree $report_dir/eco_clock_balance.txt\n$repair_edits"
     repair_round repaired
   }
   antenna_rounds repaired

@@ -1,6 +1,7 @@
 source flow/ctap/setup.tcl
 source flow/ctap/corners.tcl
 source flow/lib/openroad.tcl
+source flow/ctap/antenna_repair.tcl
 
 set ::clock_tree_built 1
 read_stage global_route
@@ -13,7 +14,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[ant::antenna_violation_count] == 0} {
     break
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+  repair_diodes sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
   detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.txt
