@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by reads that each hunted one kind of failure: ordinary operation, limits and mode changes, and the budgets.
-A second read of the plan added the cases R-1 to R-5, and a read of the second clock structure added DR-13 to DR-17.
+A second read of the plan added the cases R-1 to R-5, a read of the second clock structure added DR-13 to DR-17, and reads of two trial changes to its gate level added DR-18 and DR-19.
 Each finding below names the change that followed and the test or run that covers it.
 A finding stays open until that test or run exists and passes, and its state is given in the last column.
 
@@ -118,6 +118,18 @@ A finding stays open until that test or run exists and passes, and its state is 
      - Each feed through its own repeater; a second rib level along a band beyond about 600 um; gates one level above the leaves, with plain branches given a driver at that level sized to the gate's arrival.
      - the run record's stage-by-stage path of the latest and earliest core sink
      - open: the feeds start on a port buffer of their own, gates stand one level above the leaves and plain branches get delay buffers sized to the gates' mean (trials N18 to N21, 385f01b to 57b74a4); ribs are split at 10 cells within 400 um, without a second rib level, and the latest core sinks in N17 sit behind a long rib and a ``clkdlybuf4s50_2`` branch (path in runs/r16_second_clock_structure.rst)
+   * - DR-18
+     - medium
+     - A clock gate that drives its registers itself where they are few and close (trial switch ``CTS_GATE_DIRECT``), and gates resized among ``sdlclkp_1`` to ``sdlclkp_4`` on placement estimates (``CTS_FINE_SIZES``): an ``sdlclkp_4`` on the 19 clock pins of a FIFO entry gives about 0.19 ns of pin slew at ss before any wire and 0.43 to 0.56 ns over 150 um, above the tree stage's 0.17 ns screen, and the slow-pin buffers would then put the removed level back unbalanced; ``clkbuf_1`` branches and ``sdlclkp_1`` gates have no slew or load screen on estimates.
+     - Not adopted. Gates keep their leaves beside them, and gates, branch drivers and leaves are resized only on extracted parasitics, in the first ECO session's clock balance, within 0.17 ns of pin slew.
+     - trials N24 and N25 at the tree stage and global route (runs/r17_second_structure_routed.rst)
+     - closed: N25 found no FIFO entry within 150 um, so its tree was N21's; N24 read 3.565 ns and 0.944 ns in func at ss on global route against 3.251 ns and 0.621 ns, its gates sized to ``sdlclkp_2`` landing 0.3 to 0.5 ns late; switches reverted in 54200a7
+   * - DR-19
+     - medium
+     - Copies of each lane clock gate for every group of at most 10 registers within 60 um, with the plain lane leaves on the lane ribs (trial switch ``CTS_LANE_CLONES``): each copy gives about 0.22 to 0.26 ns of pin slew at ss, each lane mux takes 12 to 21 rib buffers in place of 4 or 5 and slows by 0.2 to 0.4 ns, which gives back most of the 0.4 ns the shallower lane saves; the copies stand outside the clock-gate wrapper's instance path, every FIFO entry enable reaches 3 to 6 gate inputs, and a lane is no longer as deep below its mux as the core below a tap.
+     - Not adopted. A lane keeps the core's depth below its mux.
+     - trial N26 at the tree stage (runs/r17_second_structure_routed.rst)
+     - closed: N26 stopped in the tree stage's slow-pin step (EST-0104) on copies over 0.17 ns of pin slew; switch reverted in 54200a7; the sign-off ``equiv``, ``rtl`` and ``structure`` checks were not run on a netlist with copies
    * - R-1
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.

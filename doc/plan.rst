@@ -370,7 +370,10 @@ A tap stands in each vertical channel that holds at least a twentieth of the gat
 The east strip holds few registers, which join the nearest tap.
 The taps are the leaves of the H, so every tap is reached through the same four inverters and the same length of wire (about 1.46 mm from the trunk's centre).
 Each SRAM clock pin has a leaf buffer of its own, fed from a branch driver like a register leaf.
-The branch drivers are sized to the mean arrival of their domain's gated registers, from buffers and delay buffers (``clkbuf_4`` to ``clkbuf_16``, ``clkdlybuf4s15`` to ``clkdlybuf4s50``, ``dlygate4sd1`` and ``dlygate4sd2``), and then each leaf is sized to the same arrival within 0.17 ns of pin slew at ss.
+The branch drivers are sized to the mean arrival of their domain's gated registers, from buffers and delay buffers (``clkbuf_4`` to ``clkbuf_16``, ``clkdlybuf4s15`` to ``clkdlybuf4s25``, ``dlygate4sd1`` and ``dlygate4sd2``), and then each leaf is sized to the same arrival within 0.17 ns of pin slew at ss.
+These choices rest on placement estimates, which miss single branches by up to 0.3 ns once routed, so the first ECO session balances the tree again on the routed database's extracted parasitics (``flow/ctap/clock_balance.tcl``).
+There each clock gate (``sdlclkp_1`` to ``sdlclkp_4``), branch driver (the masters above, with ``clkbuf_1``, ``clkbuf_2``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``) and leaf (``clkbuf_2`` to ``clkbuf_16``) whose registers' mean lies more than 0.04 ns from its domain's mean in func at ss takes the master that lands nearest that mean, within 0.17 ns of pin slew, and the branch drivers are balanced once more after the leaves.
+A swap keeps the routed nets' parasitics, so each candidate is timed as it will be routed, and the round's legalization and route follow.
 Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
 
 Each lane clock passes a clock buffer beside its pin and then its root mux, which for lanes 1 to 3 stands at the south end of the channel west of the lane's column, beside the lane's FIFO.
