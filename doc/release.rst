@@ -1,12 +1,22 @@
 CTAP releases
 =============
 
+Release 1.2, not built
+----------------------
+
+Release 1.2 is to be the second clock structure's release, from a run of ``make signoff THREADS=8`` in a fresh clone of main with an empty build folder.
+The first such run, in a fresh clone of caa5423, stopped in the route stage with GRT-0183 in ``repair_antennas`` (runs/r17_second_structure_routed.rst).
+After the fix (6468331) the same clone was updated and the command resumed from the route stage, which is not a release run.
+On that run's first ECO session the core and lane clocks meet their limits in functional mode (3.474 ns and 0.604 ns at ss) and shift mode misses them (3.755 ns and 0.885 ns), and its later stages and sign-off are not recorded here.
+So release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
+
 Release 1.1
 -----------
 
 Release 1.1 of ``ctap`` is built from commit 667bef1 with the first clock structure, the spine of ``clkbuf_16`` stages with the tree builder below each tap.
 Its run is ``make signoff THREADS=8`` in a fresh clone of 667bef1 whose build folder started empty (runs/r15_clean_run_tree_trials.rst).
-Main's later commits up to this record change documents and add two scripts that the flow does not run (the stage study and a picture of clock cells), so the run builds main's flow as it stands.
+Main's commits up to bd559a0 changed only documents and two scripts that the flow does not run; from 385f01b on, main's tree stage builds the second structure, so the first structure is built from 667bef1 itself.
+Its clock nets and tree cells over the macros are drawn in runs/clock_tree.png (the core spine along the middle channel, the region trees, and each lane's tree from its root mux).
 A second run of the same command in a fresh clone of 2f30d60 was started beside the trials of the second structure and stopped in its second ECO session, since at that pace it could not end in the time left, so it gives no figure here.
 The second clock structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4) is not in release 1.1, since it has no full run: no trial of it met the global-route gate that a detailed route needs, and a full run takes about 5 h 20 min.
 Release 1.1 is not signed off.
@@ -64,6 +74,11 @@ The sign-off command passes, but the project's own clock report fails on the clo
 
 The run wrote the hand-off views from its final database (``make views``, the files listed for release 1.0), with the abstract's obstructions over the whole outline.
 The integration notes (doc/integration.rst) quote this run.
+
+The RTL is frozen at commit 09e3406; the bench and ``design.json`` were frozen there too, until 19a2b53 added one bench run (``scan_capture``, capture in test mode) that catches the three mutants which had survived every earlier run, with no RTL change.
+The planned size stays about 36,000 cells. The locked limits' cell figure of 72,000 is a ceiling on synthesis, set at twice the planned size because synthesis settings alone move the count by half, so the size check is a bar the design must stay under, not a target.
+The locked limits cap the die area at 5,900,000 um2, the outline that 46% starting utilization at 3:1 gives the frozen RTL; the frozen outline is 5,890,201 um2.
+The memory input pins are held to the SDC's slew limit of 1.5 ns instead of their view's 0.04 ns (``[[timing.macro_pin]]``, with the reason).
 
 Open items of release 1.1, each with its reason in ``signoff/pending``:
 

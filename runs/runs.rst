@@ -329,3 +329,33 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - core_clk at ss 3.25 ns and 0.62 ns in func (N21), 3.48 ns and 0.84 ns in shift (N18) on global route, against 4.24 ns and 1.17 ns for the first structure; lanes at most 2.53 ns; not routed
      - not judged
      - r16_second_clock_structure.rst
+   * - second clock structure, trials N24 to N26 on the placement of the run at 667bef1 (tree stage, 3 threads; N24 also to global route, with its antenna repair left out for the measurement)
+     - bf6edd3 and 072d021, reverted in 54200a7
+     - tree stage, global route; N24 3.565 ns and 0.944 ns in func at ss on global route against N21's 3.251 ns and 0.621 ns, N25 no gate qualified, N26 stopped in the tree stage (EST-0104)
+     - not judged
+     - not judged
+     - not judged
+     - 0 on global route (N24)
+     - not routed
+     - not judged
+     - r17_second_structure_routed.rst
+   * - make signoff THREADS=8 in a fresh clone of caa5423, empty build folder
+     - caa5423
+     - route stage, stopped by GRT-0183 in repair_antennas; tree and global route byte for byte those of trial N21
+     - not judged
+     - not judged
+     - not judged
+     - 0 on global route
+     - 0 after the detailed route, before the diodes
+     - 50%
+     - r17_second_structure_routed.rst
+   * - the same clone updated to 6468331, make signoff resumed from the route stage
+     - 6468331
+     - first ECO session (later stages not recorded); core_clk 3.474 ns and 0.604 ns in func, 3.755 ns and 0.885 ns in shift at ss after its clock balance and repair round
+     - -1.324 ns on the routed database (clock groups -0.395 ns)
+     - not judged
+     - +0.059 ns on the routed database
+     - 0
+     - 0 after the route stage's diode rounds
+     - 50%
+     - r17_second_structure_routed.rst
