@@ -280,7 +280,7 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - not judged
      - r14_long_read_nets_slots.rst
    * - sign-off bench and mutants of the scan_capture run (4 threads), and gate-level simulation of it on the 700172a run's netlists with bbd07b8's finish (3 threads)
-     - da56330 (bench as 19a2b53)
+     - the bench of 19a2b53 (run from a working tree whose commit is not in main's history)
      - partial sign-off (lock, design, bench, coverage, mutants; gatesim)
      - not judged
      - not judged
