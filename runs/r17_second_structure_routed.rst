@@ -12,7 +12,7 @@ Trials before routing
 ---------------------
 
 Three trials attacked the gate level that runs/r16_second_clock_structure.rst names as the first limit, each on the placement of the run at 667bef1 with three threads, switches at bf6edd3 and 072d021 and all reverted in 54200a7.
-The per-register arrivals behind the table come from ``levels`` dumps of each database (clock pin arrival and every driver up to the port, at ss with the global route's parasitics).
+The per-register arrivals behind the text come from ``scripts/clock_paths.tcl`` (each clock pin's arrival and every driver up to the port, run like ``make clock-report`` with the database, mode, corner and parasitics in its environment), summed up by ``scripts/clock_paths.py``.
 
 .. list-table:: core_clk at ss on global route, ns
    :header-rows: 1
