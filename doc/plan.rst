@@ -385,4 +385,5 @@ Lane-domain registers that global placement pulled more than 700 um from their l
 
 In shift mode each lane mux takes ``core_clk`` through a feed of its own: a ``clkbuf_16`` on the output of a second port buffer (or of the trunk's centre), then two or four stages of one to three ``clkinv_16`` side by side, along the middle channel, down the channel west of the lane's column and along the south band.
 The script tries both starting points and every width and stage count, and keeps the one that brings the lane's mean nearest the core mean in shift mode.
+The inverters of one feed stage share their input and output nets, so the sign-off structure check lists those output nets under ``[[allow]]`` as nets with several drivers.
 

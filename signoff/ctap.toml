@@ -48,6 +48,11 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
 [[allow]]
+what = "drivers"
+names = ["lane*_shift_clock_*"]
+reason = "each stage of a lane's shift clock feed is one to three clkinv_16 side by side, with one input net and one output net, so its drivers switch together"
+
+[[allow]]
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has bits above 23, so the top byte of write data is not captured"
