@@ -148,6 +148,25 @@ The core's earliest pins rose from 2.87 to 2.93 ns and its latest fell from 3.58
 After the round's legalization, timing repair and route, ``make clock-report`` on the round's database (``eco_repaired.odb``, extracted in the same way) reads 3.474 ns and 0.604 ns in func at ss, 0.170 ns of skew at ff, lanes at most 2.494 ns and 3 port-path registers over 0.2 ns (the last column of the table above).
 These are the first figures of either structure within the func limits of 3.5 ns and 0.7 ns, and within the lane limit of 3.0 ns.
 
+Sign-off items on the first ECO session's database
+---------------------------------------------------
+
+Some sign-off items were run on ``eco_repaired.odb`` with a copy of the configuration that names it as the final database (not committed), to find faults of the second structure before the run's own sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - ``equiv``, ``rtl``, ``crossings``
+     - pass (6 of 6, 6 of 6, 8 of 8), with the four resized FIFO entry gates
+   * - ``structure``
+     - fail, 12 nets with drivers that can fight: the output nets of the shift feed stages with two or three ``clkinv_16`` side by side (``lane0_shift_clock_1`` and 11 more); with those nets listed under ``[[allow]]`` what = "drivers" (1c80ce0), 7 of 7 pass
+   * - ``clocks``
+     - pass, 10 of 10
+   * - ``slack``, ``electrical``
+     - fail on this database, which the second ECO session repairs again: setup -0.142 ns at ss in func (``event_log.read_pointer[1]`` to ``regs.reg_rdata[0]``), 238 pins over the 1.5 ns slew limit at ss, the worst at diodes of the first session's antenna rounds (1.648 ns)
+
 Shift mode
 ----------
 
