@@ -158,8 +158,8 @@ Some sign-off items were run on ``eco_repaired.odb`` with a copy of the configur
 
    * - Item
      - Result
-   * - ``equiv``, ``rtl``, ``crossings``
-     - pass (6 of 6, 6 of 6, 8 of 8), with the four resized FIFO entry gates
+   * - ``equiv``, ``rtl``, ``crossings``, ``gatesim``
+     - pass (6 of 6, 6 of 6, 8 of 8, 20 of 20), with the four resized FIFO entry gates
    * - ``structure``
      - fail, 12 nets with drivers that can fight: the output nets of the shift feed stages with two or three ``clkinv_16`` side by side (``lane0_shift_clock_1`` and 11 more); with those nets listed under ``[[allow]]`` what = "drivers" (1c80ce0), 7 of 7 pass
    * - ``clocks``

@@ -352,9 +352,9 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
    * - the same clone updated to 6468331, make signoff resumed from the route stage
      - 6468331
      - first ECO session (later stages not recorded); core_clk 3.474 ns and 0.604 ns in func, 3.755 ns and 0.885 ns in shift at ss after its clock balance and repair round
-     - -1.324 ns on the routed database (clock groups -0.395 ns)
+     - -1.317 ns after the first ECO session (clock groups -0.094 ns; routed -1.324 and -0.395 ns)
      - not judged
-     - +0.059 ns on the routed database
+     - +0.054 ns after the first ECO session, 238 slew pins over
      - 0
      - 0 after the route stage's diode rounds
      - 50%
