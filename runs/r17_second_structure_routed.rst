@@ -167,6 +167,31 @@ Some sign-off items were run on ``eco_repaired.odb`` with a copy of the configur
    * - ``slack``, ``electrical``
      - fail on this database, which the second ECO session repairs again: setup -0.142 ns at ss in func (``event_log.read_pointer[1]`` to ``regs.reg_rdata[0]``), 238 pins over the 1.5 ns slew limit at ss, the worst at diodes of the first session's antenna rounds (1.648 ns)
 
+Steps of the second ECO session built for the first structure
+--------------------------------------------------------------
+
+The second ECO session judges its clock steps on the first session's database, and on this tree they came out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure that decides
+     - What it did here
+     - Judgement
+   * - clock leaf splits (pins over 135 ps at tt)
+     - worst clock-pin slew at tt before the splits 0.146 ns, against sign-off's 150 ps
+     - 14 buffers at far pins and 9 for the near pins, on gated leaves of the core and lanes 0 and 1
+     - kept, since 4 ps of margin before the splits is too little for the session's own route; their effect on the balance is read on the session's database
+   * - late-chain-end shortcuts (chain ends more than 0.6 ns over the shift mean)
+     - latest chain end +0.504 ns over the shift mean of 3.062 ns (``lanes[3].lane_unit.fifo.storage[1].entry[7]``)
+     - none moved
+     - kept as a guard; it changes nothing on this tree
+   * - capture trims
+     - worst data-to-clock difference 0.492 ns in lane 1 and 0.409 ns in lane 3
+     - a ``clkdlybuf4s25_1`` on each of lane 1's 20 bits and a ``clkdlybuf4s15_1`` on each of lane 3's, leaving 0.080 and 0.094 ns
+     - kept
+
 Shift mode
 ----------
 
@@ -180,7 +205,6 @@ Not done, and open
 ------------------
 
 - The second ECO session (capture trim, clock leaf splits, late-chain-end moves, second repair round), the finish stage, the views, ``signoff run`` and the project's own checks of this run are not in this record, so the capture budget, sign-off hold in shift, scan-sim and the final database's clock figures are not judged here.
-- The clock leaf splits and late-chain-end shortcuts that the second ECO session builds for the first structure were not judged against the second structure (keep, change or remove).
 - Shift mode misses 3.5 ns and 0.7 ns after the balance; the lane mux swap above and a shift-mode target for the lanes' branch drivers are not in the flow.
 - The global-route stage still calls ``repair_antennas`` with the clock nets' rule on; N24's global route stopped there with GRT-0183, while this tree's did not.
 - The clock-pin slew at tt was not measured on typical-corner extracted parasitics in these sessions (``make clock-report`` here read ss and ff from extraction only).
