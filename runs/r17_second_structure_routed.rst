@@ -208,4 +208,4 @@ Not done, and open
 - Shift mode misses 3.5 ns and 0.7 ns after the balance; the lane mux swap above and a shift-mode target for the lanes' branch drivers are not in the flow.
 - The global-route stage still calls ``repair_antennas`` with the clock nets' rule on; N24's global route stopped there with GRT-0183, while this tree's did not.
 - The clock-pin slew at tt was not measured on typical-corner extracted parasitics in these sessions (``make clock-report`` here read ss and ff from extraction only).
-- The gate sizes that the balance chose (four FIFO entry gates to ``sdlclkp_2`` or ``sdlclkp_1``) have not yet been through the sign-off ``equiv`` and ``rtl`` checks.
+- The gate sizes that the balance chose (four FIFO entry gates to ``sdlclkp_2`` or ``sdlclkp_1``) passed ``equiv`` and ``rtl`` on the first ECO session's database only; the run's own sign-off on its final database is not in this record.
