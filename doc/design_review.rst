@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff (``make clock-report``, run by ``make signoff``); sign-off ``clocks``
-     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18); second structure routed (runs/r17_second_structure_routed.rst, run at 6468331): 3.579 ns and 0.830 ns at ss on the route stage's database, 3.474 ns and 0.604 ns at ss and 0.170 ns skew at ff after the first ECO session's clock balance and repair round (``make clock-report`` on ``eco_repaired.odb``), 3 port-path registers over 0.2 ns; the final database of that run is not yet measured
+     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18); second structure routed (runs/r17_second_structure_routed.rst, run at 6468331): 3.579 ns and 0.830 ns at ss on the route stage's database, 3.474 ns and 0.604 ns at ss and 0.170 ns skew at ff after the first ECO session's clock balance and repair round (``make clock-report`` on ``eco_repaired.odb``), 3 port-path registers over 0.2 ns; after the second ECO session's round 3.770 ns and 0.905 ns, since its 23 clock leaf splits stand a level below their leaves; the final database of that run is not yet measured
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -87,7 +87,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - With the spine ending at the block's centre, the west region's trunk wire runs back west, every region waits for the latest behind padding, and leaves of 50 registers on ``clkbuf_4`` leave clock pins at 0.5 ns of slew at tt.
      - A repeated trunk from the west pin with a tap buffer beside each region's middle, leaves of 20 registers within 60 um on ``clkbuf_8`` or ``clkbuf_16``, own buffers for the SRAM clock pins and for slow pins, shift chains started at the trunk point chosen for each lane, and capture leaves delayed with their data bits to their lane's mean.
      - clock report after the tree and on the routed database, with clock-pin slew at tt (``make clock-report``); sign-off ``clocks``
-     - clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst; the second structure replaces the spine, taps and padding (runs/r16_second_clock_structure.rst), with 135 ps worst at tt on its global route (N20); second structure (run at 6468331): not yet measured on the final database with typical-corner parasitics
+     - clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst; the second structure replaces the spine, taps and padding (runs/r16_second_clock_structure.rst), with 135 ps worst at tt on its global route (N20); second structure (run at 6468331): worst clock-pin slew at tt 0.146 ns before the second ECO session's leaf splits, whose buffers sit a level below their leaves and put 82 pins up to 0.32 ns late (runs/r17_second_structure_routed.rst); not yet measured on the final database with typical-corner parasitics
    * - DR-13
      - high
      - Shift mode at ss: lane 3's mux lies about 3.7 mm east and 0.6 mm south of the ``core_clk`` pin, so its shift input arrives no earlier than about 1.7 ns, and with the mux and a lane tree its registers land about 1 ns after the core; lane 2 about 0.6 ns.

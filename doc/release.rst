@@ -7,7 +7,7 @@ Release 1.2, not built
 Release 1.2 is to be the second clock structure's release, from a run of ``make signoff THREADS=8`` in a fresh clone of main with an empty build folder.
 The first such run, in a fresh clone of caa5423, stopped in the route stage with GRT-0183 in ``repair_antennas`` (runs/r17_second_structure_routed.rst).
 After the fix (6468331) the same clone was updated and the command resumed from the route stage, which is not a release run.
-On that run's first ECO session the core and lane clocks meet their limits in functional mode (3.474 ns and 0.604 ns at ss) and shift mode misses them (3.755 ns and 0.885 ns), and its later stages and sign-off are not recorded here.
+On that run's first ECO session the core and lane clocks meet their limits in functional mode (3.474 ns and 0.604 ns at ss) and shift mode misses them (3.755 ns and 0.885 ns); the second session's clock leaf splits take func back to 3.770 ns and 0.905 ns, and the run's final database and sign-off are not recorded here.
 So release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
 
 Release 1.1

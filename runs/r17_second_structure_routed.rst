@@ -68,41 +68,48 @@ Routed figures
      - Second, global route (N21)
      - Second, routed
      - Second, after the first ECO session
+     - Second, after the second ECO session's round
    * - core, func
      - 4.24 / 3.76 / 1.17
      - 4.503 / 3.972 / 1.285
      - 3.251 / 2.947 / 0.621
      - 3.579 / 3.183 / 0.830
      - 3.474 / 3.165 / 0.604
+     - 3.770 / 3.173 / 0.905
    * - core, func, skew at ff
      - not measured
      - 0.412
      - 0.176
      - 0.244
      - 0.170
+     - 0.264
    * - core, shift, max / skew
      - 5.74 / 2.67
      - 6.101 / 2.883
      - 3.752 / 1.121
      - 4.072 / 1.323
      - 3.755 / 0.885
+     - 3.783 / 0.918
    * - core, shift, skew at ff
      - not measured
      - 0.878
      - 0.342
      - 0.397
      - 0.252
+     - 0.265
    * - lanes, max at ss
      - 2.96
      - 3.169 (lane 1)
      - 2.527
      - 2.585
      - 2.494
+     - 2.466
    * - port-path registers over 0.2 ns at ss
      - 114
      - 102
      - 54
      - 91
+     - 3
      - 3
 
 Routing added 0.33 ns to the largest core insertion in func and 0.21 ns to the skew, against 0.26 ns and 0.12 ns from global route to the final database for the first structure.
@@ -147,6 +154,7 @@ The core's earliest pins rose from 2.87 to 2.93 ns and its latest fell from 3.58
 
 After the round's legalization, timing repair and route, ``make clock-report`` on the round's database (``eco_repaired.odb``, extracted in the same way) reads 3.474 ns and 0.604 ns in func at ss, 0.170 ns of skew at ff, lanes at most 2.494 ns and 3 port-path registers over 0.2 ns (the last column of the table above).
 These are the first figures of either structure within the func limits of 3.5 ns and 0.7 ns, and within the lane limit of 3.0 ns.
+The second ECO session's round then put 23 clock leaf splits a level below their leaves (next section), and on its database (``eco_settled.odb``, before its diode rounds) func reads 3.770 ns and 0.905 ns again, while the pins not behind a split stay within 3.470 ns.
 
 Sign-off items on the first ECO session's database
 ---------------------------------------------------
@@ -180,9 +188,9 @@ The second ECO session judges its clock steps on the first session's database, a
      - What it did here
      - Judgement
    * - clock leaf splits (pins over 135 ps at tt)
-     - worst clock-pin slew at tt before the splits 0.146 ns, against sign-off's 150 ps
-     - 14 buffers at far pins and 9 for the near pins, on gated leaves of the core and lanes 0 and 1
-     - kept, since 4 ps of margin before the splits is too little for the session's own route; their effect on the balance is read on the session's database
+     - worst clock-pin slew at tt before the splits 0.146 ns, against sign-off's 150 ps; on the session's database (``eco_settled.odb``) 29 of the 82 pins behind the split buffers land above 3.4 ns at ss, the latest at 3.770 ns
+     - 14 buffers at far pins and 9 for the near pins, each a ``clkbuf_8`` on the leaf's output net, so a level below the leaf (0.32 ns below ``core_clk_gated_leaf_761`` for ``event_log.storage[5]``)
+     - change: on this tree a split must stand beside the leaf, fed from the leaf's input net as the tree stage's slow-pin buffers are, or the clock balance must run after it; not done in this run, which keeps the splits
    * - late-chain-end shortcuts (chain ends more than 0.6 ns over the shift mean)
      - latest chain end +0.504 ns over the shift mean of 3.062 ns (``lanes[3].lane_unit.fifo.storage[1].entry[7]``)
      - none moved
