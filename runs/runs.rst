@@ -351,7 +351,7 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - r17_second_structure_routed.rst
    * - the same clone updated to 6468331, make signoff resumed from the route stage
      - 6468331
-     - first ECO session (later stages not recorded); core_clk 3.474 ns and 0.604 ns in func, 3.755 ns and 0.885 ns in shift at ss after its clock balance and repair round
+     - second ECO session's round (later stages not recorded); core_clk 3.474 ns and 0.604 ns in func, 3.755 ns and 0.885 ns in shift at ss after the first session's clock balance and repair round, 3.770 ns and 0.905 ns, 3.783 ns and 0.918 ns after the second session's round with its clock leaf splits
      - -1.317 ns after the first ECO session (clock groups -0.094 ns; routed -1.324 and -0.395 ns)
      - not judged
      - +0.054 ns after the first ECO session, 238 slew pins over
