@@ -152,7 +152,7 @@ Its report (``eco_clock_balance.txt``) on this run, over the register and memory
 It resized 4 clock gates, 99 branch drivers (counting the second pass) and 123 leaves.
 The core's earliest pins rose from 2.87 to 2.93 ns and its latest fell from 3.58 to 3.42 ns; what remains is the spread of the gated registers below their gates, whose leaves are already ``clkbuf_16``, and of single registers far from their leaf.
 
-After the round's legalization, timing repair and route, ``make clock-report`` on the round's database (``eco_repaired.odb``, extracted in the same way) reads 3.474 ns and 0.604 ns in func at ss, 0.170 ns of skew at ff, lanes at most 2.494 ns and 3 port-path registers over 0.2 ns (the last column of the table above).
+After the round's legalization, timing repair and route, ``make clock-report`` on the round's database (``eco_repaired.odb``, extracted in the same way) reads 3.474 ns and 0.604 ns in func at ss, 0.170 ns of skew at ff, lanes at most 2.494 ns and 3 port-path registers over 0.2 ns (the column "after the first ECO session" of the table above).
 These are the first figures of either structure within the func limits of 3.5 ns and 0.7 ns, and within the lane limit of 3.0 ns.
 The second ECO session's round then put 23 clock leaf splits a level below their leaves (next section), and on its database (``eco_settled.odb``, before its diode rounds) func reads 3.770 ns and 0.905 ns again, while the pins not behind a split stay within 3.470 ns.
 
