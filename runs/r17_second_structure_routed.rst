@@ -212,7 +212,7 @@ Swapping the four lane muxes to ``mux2_8`` in an STA session on that database, w
 Not done, and open
 ------------------
 
-- The second ECO session's diode rounds, the finish stage, the views, ``signoff run`` and the project's own checks of this run are not in this record (the session ended before the run did), so the capture budget, sign-off hold in shift, scan-sim and the final database's clock figures are not judged here.
+- The second ECO session's diode rounds, the finish stage, the views, ``signoff run`` and the project's own checks of this run are not in this record, since the run was stopped in the second session's diode rounds to land within the session, so the capture budget, sign-off hold in shift, scan-sim and the final database's clock figures are not judged here.
 - The clock leaf splits of the second ECO session are to stand beside their leaves, fed from the leaf's input net, or the clock balance is to run after them; neither is in the flow yet.
 - Shift mode misses 3.5 ns and 0.7 ns after the balance; the lane mux swap above and a shift-mode target for the lanes' branch drivers are not in the flow.
 - The global-route stage still calls ``repair_antennas`` with the clock nets' rule on; N24's global route stopped there with GRT-0183, while this tree's did not.
