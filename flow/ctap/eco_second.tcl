@@ -140,6 +140,11 @@ proc slow_clock_pins {} {
 # few routed leaves span several hundred um. The far slow pins of each leaf, in groups within the split radius,
 # get a buffer of their own at the group's centre. Beside the leaf's driver instead, the new buffer drove the
 # long branch alone and its far pin read 421 ps at tt.
+# Where the leaf's driver is a clock buffer, the new buffer is its sibling: a copy of the leaf's master, fed from
+# the leaf's input net, so that the pins keep their depth in the tree. Hung on the leaf's output net instead, a
+# level below their leaf, the 23 splits of the run at caa5423 (r17) put 82 pins up to 0.32 ns later and took
+# func from 3.474/0.604 to 3.770/0.905 ns of insertion and skew at ss. A leaf driven otherwise keeps the buffer
+# on its output net, and its pins left near the driver get one of their own (below).
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_radius 100.0
 proc inst_centre {inst} {
@@ -201,20 +206,53 @@ proc split_slow_clocks {pins} {
     dict set groups $net $clusters
   }
   set index 0
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set siblings [dict create]
   dict for {net clusters} $groups {
+    set leaf ""
+    foreach iterm [[sta::sta_to_db_net [get_nets $net]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    set sibling [expr {$leaf ne "" && [regexp {^sky130_fd_sc_hd__clkbuf_\d+$} [[$leaf getMaster] getName]]}]
     foreach cluster $clusters {
       lassign $cluster cx cy members
-      insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins [lmap member $members {lindex $member 0}]] \
-        -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
-      puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d, worst %.3f ns" $net \
-        [llength $members] $cx $cy $index [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]]
+      set pins [lmap member $members {lindex $member 0}]
+      set worst [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]
+      if {$sibling} {
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clock_split_$index]
+        $buffer setLocation [expr {int($cx * $units)}] [expr {int($cy * $units)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        set output [odb::dbNet_create $block clock_split_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        foreach pin $pins {
+          set iterm [sta::sta_to_db_pin [get_pins $pin]]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        dict set siblings $net 1
+        puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d (%s beside %s), worst %.3f ns" \
+          $net [llength $members] $cx $cy $index [[$leaf getMaster] getName] [$leaf getName] $worst]
+      } else {
+        insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $pins] \
+          -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
+        puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d, worst %.3f ns" $net \
+          [llength $members] $cx $cy $index $worst]
+      }
       incr index
     }
   }
   # The leaf's driver still drives the long branches to the new buffers, and its near pins read up to 169 ps at tt
   # behind it (trial on the release database): the register pins left on such a leaf get a buffer of their own at
-  # their centre, so that the long branches end only on buffer inputs.
+  # their centre, so that the long branches end only on buffer inputs. A leaf with siblings has no such branches.
   dict for {net clusters} $groups {
+    if {[dict exists $siblings $net]} {
+      continue
+    }
     set near {}
     set x 0.0
     set y 0.0
