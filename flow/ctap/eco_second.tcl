@@ -647,11 +647,38 @@ proc size_new_repeaters {} {
   close $stream
 }
 
+# Each lane's root mux selects the lane clock in func and the shift feed in shift; the tree stage gives it a
+# mux2_4. Lane 3's registers are the latest of the shift tree: its mux input sits at 1.61 ns after 4.4 mm of feed
+# and the mux2_4 takes 0.75 ns at ss (run at 6468331). With mux2_8 in an STA trial on that run's first-session
+# database and its extraction, shift read 3.647/0.777 ns of insertion and skew at ss against 3.755/0.885 ns, the
+# lanes in func 0.11 to 0.13 ns earlier (at most 2.367 ns), and every lane's capture budget nearer its centre
+# (lane 1's worst difference at ss -0.365 ns against -0.492 ns). The swap is the round's first edit, so that the
+# capture trims and chain-end moves are judged behind the new muxes.
+set lane_mux_master sky130_fd_sc_hd__mux2_8
+proc swap_lane_muxes {} {
+  global block lane_mux_master report_dir
+  set stream [open $report_dir/eco_lane_muxes.txt w]
+  foreach lane {0 1 2 3} {
+    set inst [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
+    if {$inst eq "NULL"} {
+      error "lane $lane's clock mux is not in the database"
+    }
+    set old [[$inst getMaster] getName]
+    replace_cell [sta::find_instance [$inst getName]] $lane_mux_master
+    if {[[$inst getMaster] getName] ne $lane_mux_master} {
+      error "lane $lane's clock mux kept $old"
+    }
+    puts $stream "[$inst getName]: $old -> $lane_mux_master"
+  }
+  close $stream
+}
+
 set trim_cells {}
-set trim_lanes [capture_lanes_to_trim]
+set trim_lanes {}
+set late_ends {}
 set slow_clocks [slow_clock_pins]
-set late_ends [late_chain_ends]
-if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clocks] > 0 || [llength $late_ends] > 0)} {
+# the lane mux swap makes the round run even without a miss, as the balance does in the first session
+if {$repair} {
   # The whole route after this round and its diodes raised slews by up to a fifth (trial on the release
   # database: 88 pins over at ss, up to 1.64 ns, after a repair with 10% margin), so this round keeps 20% of slew
   # margin.
@@ -678,7 +705,7 @@ if {$repair && ([misses_left] || [llength $trim_lanes] > 0 || [llength $slow_clo
     error "the second round's long-net buffers were not applied"
   }
   set repair_edits $mapped
-  set repair_edits "trim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
+  set repair_edits "swap_lane_muxes\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
