@@ -138,13 +138,16 @@ proc slow_clock_pins {} {
 
 # The slow-pin buffers of the tree were placed on estimated parasitics, where the worst pin read 110 ps, and a
 # few routed leaves span several hundred um. The far slow pins of each leaf, in groups within the split radius,
-# get a buffer of their own at the group's centre. Beside the leaf's driver instead, the new buffer drove the
+# get a buffer of their own. On the leaf's output net beside the leaf's driver, a buffer drove the
 # long branch alone and its far pin read 421 ps at tt.
-# Where the leaf's driver is a clock buffer, the new buffer is its sibling: a copy of the leaf's master, fed from
-# the leaf's input net, so that the pins keep their depth in the tree. Hung on the leaf's output net instead, a
-# level below their leaf, the 23 splits of the run at caa5423 (r17) put 82 pins up to 0.32 ns later and took
-# func from 3.474/0.604 to 3.770/0.905 ns of insertion and skew at ss. A leaf driven otherwise keeps the buffer
-# on its output net, and its pins left near the driver get one of their own (below).
+# Where the leaf's driver is a clock buffer, the new buffer is its sibling, fed from the leaf's input net beside
+# the leaf, so that the pins keep their depth in the tree and the gate's net gains one buffer input and no long
+# wire. Hung on the leaf's output net instead, a level below their leaf, the 23 splits of the run at caa5423
+# (r17) put 82 pins up to 0.32 ns later and took func from 3.474/0.604 to 3.770/0.905 ns of insertion and skew
+# at ss. Siblings at the groups' centres (run at 2babde4, r18) hung 100 to 290 um of wire on the gates' nets:
+# event_log.storage[5]'s gate, with two, came out 0.17 ns later and func read 3.680/0.808 ns. The sibling is a
+# clkbuf_8 (3.9 fF of input against the clkbuf_16's 7.4 fF), or the leaf's master where that is smaller. A leaf
+# driven otherwise keeps the buffer on its output net, and its pins left near the driver get one of their own.
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_radius 100.0
 proc inst_centre {inst} {
@@ -222,11 +225,19 @@ proc split_slow_clocks {pins} {
       set pins [lmap member $members {lindex $member 0}]
       set worst [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]
       if {$sibling} {
-        set buffer [odb::dbInst_create $block [$leaf getMaster] clock_split_$index]
-        $buffer setLocation [expr {int($cx * $units)}] [expr {int($cy * $units)}]
+        set master [$leaf getMaster]
+        regexp {_(\d+)$} [$master getName] -> drive
+        if {$drive > 8} {
+          set master [[ord::get_db] findMaster $clock_split_buffer]
+        }
+        set buffer [odb::dbInst_create $block $master clock_split_$index]
+        $buffer setLocation {*}[$leaf getLocation]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-        set output [odb::dbNet_create $block clock_split_$index]
+        # the net's name differs from its driver's: with both named clock_split_N, the extraction's internal
+        # nodes (clock_split_N:35) read back as pins of the buffer, and the 14 split nets had no parasitics
+        # (run at 2babde4, make clock-report on its final database)
+        set output [odb::dbNet_create $block clock_split_${index}_net]
         $output setSigType CLOCK
         [$buffer findITerm X] connect $output
         foreach pin $pins {
@@ -236,7 +247,7 @@ proc split_slow_clocks {pins} {
         }
         dict set siblings $net 1
         puts $stream [format "%s: %d pins at (%.1f, %.1f) um behind clock_split_%d (%s beside %s), worst %.3f ns" \
-          $net [llength $members] $cx $cy $index [[$leaf getMaster] getName] [$leaf getName] $worst]
+          $net [llength $members] $cx $cy $index [$master getName] [$leaf getName] $worst]
       } else {
         insert_buffer -buffer_cell $clock_split_buffer -load_pins [get_pins $pins] \
           -location [list $cx $cy] -buffer_name clock_split_$index -net_name clock_split_$index
