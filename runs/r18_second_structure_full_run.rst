@@ -1,0 +1,77 @@
+Second clock structure to a final database, and its full run
+=============================================================
+
+This record follows runs/r17_second_structure_routed.rst, whose run stopped in its second ECO session.
+It has two runs of ``make signoff THREADS=8``:
+
+- r18, in a clone of 2babde4 with the build folder of the run at 6468331 copied in. The content stamps found every stage through the first ECO session current, so only the second ECO session onward ran (5,215 s for that session). It is a trial of the second session's changes, not a release run.
+- r19, in a fresh clone of 2babde4 with an empty build folder, updated to ec444d0 while its first ECO session ran. ec444d0 changes only ``flow/ctap/eco_second.tcl``, which the second ECO session alone reads, and that session had not started. Its results are in the section on r19 below.
+
+Changes to the second ECO session
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Figure that decided it
+   * - 5c7c3a1
+     - a clock leaf split behind a ``clkbuf`` leaf becomes the leaf's sibling on the leaf's input net, not a buffer on its output net
+     - r17: the 23 splits a level below their leaves put 82 pins up to 0.32 ns late, func 3.474/0.604 to 3.770/0.905 ns at ss
+   * - 2babde4
+     - the four lane root muxes go from ``mux2_4`` to ``mux2_8`` as the round's first edit, and the capture trims and chain-end moves are judged behind them
+     - STA trial on r17's ``eco_repaired.odb`` with its extraction: shift 3.647/0.777 against 3.755/0.885 ns at ss, lanes 0.11 to 0.13 ns earlier in func, every lane's capture budget nearer its centre (lane 1's worst difference at ss -0.365 against -0.492 ns)
+   * - ec444d0
+     - the sibling stands at its leaf's place, not at its group's centre, and is a ``clkbuf_8`` (or the leaf's smaller master); its net is named ``clock_split_N_net``
+     - r18 below: siblings at the group centres, and the name shared by buffer and net
+
+r18: the second ECO session at 2babde4
+--------------------------------------
+
+The session swapped the four lane muxes, found no lane beyond the capture trim limit (so no trim), put 14 siblings at the centres of their pin groups (5 on three ``event_log`` storage gates, 9 on lane FIFO gates), moved no chain end (latest +0.434 ns over the shift mean of 3.024 ns), and ran its repair round and three diode rounds.
+Its own end report read setup -0.007 ns in the clock groups (2 endpoints of ``core_clk``), hold -0.015 ns, no slew or capacitance miss and no antenna violation.
+
+The sign-off command ended with SIGNOFF FAIL, 19 checks passed; the project's own checks ``scan-idle`` and ``check-floorplan`` passed.
+Every failure but one has the same cause: each sibling and its output net were both named ``clock_split_N``.
+
+- ``parasitics`` failed on 11 nets without parasitics, and ``make clock-report``, ``make capture-budget`` and the views' own check (``make views``) stopped on 56 to 58 loaded nets without parasitics: the extraction's internal nodes of net ``clock_split_10`` (``clock_split_10:35``) read back as pins of the instance of that name.
+- ``rtl``, ``structure``, ``equiv``, ``crossings``, ``power``, ``ir`` and ``gatesim`` stopped in Yosys on the final netlist ("Cannot add cell ``\clock_split_0`` because a signal with the same name was already created"), and ``make scan-sim`` and ``make reset-sim`` on the same names in the netlist.
+- ``slack`` failed on hold at ff in both modes: -0.0154 ns from ``event_log.storage[15].entry[45]`` to the scan input of ``event_log.storage[5].entry[33]``, 3 endpoints.
+  That register's gate came out 0.17 ns later than on r17's first-session database (below), after the round's hold repair, which saw the new nets without parasitics.
+
+``drc``, ``lvs``, ``routing``, ``antenna``, ``electrical``, ``clocks`` (10 of 10), ``placement``, ``grid``, ``macros``, ``corners``, ``sdc``, ``constrained``, ``exceptions``, ``bench``, ``coverage``, ``mutants``, ``design`` and ``size`` passed.
+
+To read the clock figures, the 14 nets were renamed in a copy of the final database (not a flow step), which was then extracted as the ECO stage extracts and measured with ``make clock-report``:
+
+.. list-table:: ns, max / mean / skew at ss unless named
+   :header-rows: 1
+
+   * - Figure
+     - r17, after the first ECO session
+     - r18, final (nets renamed)
+   * - core, func
+     - 3.474 / 3.165 / 0.604
+     - 3.680 / 3.185 / 0.808
+   * - core, func, skew at ff
+     - 0.170
+     - 0.227
+   * - core, shift, max / skew
+     - 3.755 / 0.885
+     - 3.680 / 0.808
+   * - core, shift, skew at ff
+     - 0.252
+     - 0.253
+   * - lanes, max at ss
+     - 2.494
+     - 2.365
+   * - port-path registers over 0.2 ns at ss
+     - 3
+     - 3
+   * - worst clock-pin slew at tt
+     - 0.146 before the splits
+     - 0.113
+
+The latest pins in both modes are now the ``event_log`` registers: the gates of ``event_log.storage[0]``, ``[4]`` and ``[5]``, which carry the five core siblings, switch 0.18, 0.18 and 0.17 ns later than on r17's first-session database, since each sibling at its group's centre hangs 100 to 290 um of wire on the gate's net.
+Lane 3 is no longer the latest in shift: the ``mux2_8`` took it below the ``event_log`` registers.
+So ec444d0 puts each sibling at its leaf's place, where the gate's net gains one buffer input and a short wire, and the sibling drives its group over the wire that the leaf drove before.
