@@ -374,6 +374,9 @@ The branch drivers are sized to the mean arrival of their domain's gated registe
 These choices rest on placement estimates, which miss single branches by up to 0.3 ns once routed, so the first ECO session balances the tree again on the routed database's extracted parasitics (``flow/ctap/clock_balance.tcl``).
 There each clock gate (``sdlclkp_1`` to ``sdlclkp_4``), branch driver (the masters above, with ``clkbuf_1``, ``clkbuf_2``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``) and leaf (``clkbuf_2`` to ``clkbuf_16``) whose registers' mean lies more than 0.04 ns from its domain's mean in func at ss takes the master that lands nearest that mean, within 0.17 ns of pin slew, and the branch drivers are balanced once more after the leaves.
 A swap keeps the routed nets' parasitics, so each candidate is timed as it will be routed, and the round's legalization and route follow.
+The second ECO session changes the tree twice more, as the first edits of its round.
+Each lane's root mux becomes a ``mux2_8`` in place of the tree stage's ``mux2_4``, which moves every lane register 0.11 to 0.13 ns earlier in func and lane 3's, the latest in shift, by as much (STA trial on the first-session database of runs/r17_second_structure_routed.rst).
+A leaf whose far register pins read over 135 ps of slew at tt gets, for each group of them within 100 um, a ``clkbuf_8`` (or the leaf's master, if smaller) beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
 Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
 
 Each lane clock passes a clock buffer beside its pin and then its root mux, which for lanes 1 to 3 stands at the south end of the channel west of the lane's column, beside the lane's FIFO.
