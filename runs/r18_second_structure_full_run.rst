@@ -75,3 +75,53 @@ To read the clock figures, the 14 nets were renamed in a copy of the final datab
 The latest pins in both modes are now the ``event_log`` registers: the gates of ``event_log.storage[0]``, ``[4]`` and ``[5]``, which carry the five core siblings, switch 0.18, 0.18 and 0.17 ns later than on r17's first-session database, since each sibling at its group's centre hangs 100 to 290 um of wire on the gate's net.
 Lane 3 is no longer the latest in shift: the ``mux2_8`` took it below the ``event_log`` registers.
 So ec444d0 puts each sibling at its leaf's place, where the gate's net gains one buffer input and a short wire, and the sibling drives its group over the wire that the leaf drove before.
+
+r19: the full run
+-----------------
+
+``make signoff THREADS=8`` in a fresh clone of 2babde4 with an empty build folder, the clone updated to ec444d0 during its first ECO session.
+Its databases through the first ECO session are byte for byte those of the run at 6468331 (same MD5 for ``place.odb``, ``cts.odb``, ``global_route.odb``, ``route.odb`` and ``eco_first.odb``), so r17's figures up to that session are this run's too.
+Stage times: synthesis 30 s, global placement 474 s, detailed placement 54 s, tree 902 s, global route 365 s, route 3,821 s, first ECO session 4,668 s.
+
+The second ECO session swapped the lane muxes, trimmed no lane, put the same 14 leaf splits as r18 beside their leaves (12 ``clkbuf_8``, 2 ``clkbuf_4``), moved no chain end (latest +0.434 ns over the shift mean of 3.024 ns), and ran its round and diode rounds.
+
+``make clock-report`` on the round's database (``eco_settled.odb``, before the diode rounds), extracted as the ECO stage extracts:
+
+.. list-table:: ns, max / mean / skew at ss unless named
+   :header-rows: 1
+
+   * - Figure
+     - r17, after the first ECO session
+     - r18, final (nets renamed)
+     - r19, after the second ECO session's round
+   * - core, func
+     - 3.474 / 3.165 / 0.604
+     - 3.680 / 3.185 / 0.808
+     - 3.540 / 3.174 / 0.676
+   * - core, func, skew at ff
+     - 0.170
+     - 0.227
+     - 0.189
+   * - core, shift, max / skew
+     - 3.755 / 0.885
+     - 3.680 / 0.808
+     - 3.540 / 0.676
+   * - core, shift, skew at ff
+     - 0.252
+     - 0.253
+     - 0.214
+   * - lanes, max at ss
+     - 2.494
+     - 2.365
+     - 2.366
+   * - port-path registers over 0.2 ns at ss
+     - 3
+     - 3
+     - 3
+   * - worst clock-pin slew at tt
+     - 0.146 before the splits
+     - 0.113
+     - 0.131
+
+21 core pins lie over 3.5 ns, all behind ``event_log.storage[5]``'s gate: its two siblings add 0.044 ns to the gate (2.876 ns at its output against 2.832 ns on r17's first-session database), and the far group's ``clkbuf_8`` (``clock_split_3``) reaches its pins at 3.515 ns.
+In shift the same registers are the latest; lane 3, behind its ``mux2_8``, no longer is, and the shift skew is within 0.7 ns for the first time.
