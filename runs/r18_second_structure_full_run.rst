@@ -85,7 +85,7 @@ Stage times: synthesis 30 s, global placement 474 s, detailed placement 54 s, tr
 
 The second ECO session swapped the lane muxes, trimmed no lane, put the same 14 leaf splits as r18 beside their leaves (12 ``clkbuf_8``, 2 ``clkbuf_4``), moved no chain end (latest +0.434 ns over the shift mean of 3.024 ns), and ran its round and diode rounds.
 
-``make clock-report`` on the round's database (``eco_settled.odb``, before the diode rounds), extracted as the ECO stage extracts:
+``make clock-report`` on the round's database (``eco_settled.odb``, before the diode rounds) and on the final database, each extracted as the ECO stage extracts:
 
 .. list-table:: ns, max / mean / skew at ss unless named
    :header-rows: 1
@@ -94,27 +94,34 @@ The second ECO session swapped the lane muxes, trimmed no lane, put the same 14 
      - r17, after the first ECO session
      - r18, final (nets renamed)
      - r19, after the second ECO session's round
+     - r19, final
    * - core, func
      - 3.474 / 3.165 / 0.604
      - 3.680 / 3.185 / 0.808
      - 3.540 / 3.174 / 0.676
+     - 3.536 / 3.166 / 0.676
    * - core, func, skew at ff
      - 0.170
      - 0.227
+     - 0.189
      - 0.189
    * - core, shift, max / skew
      - 3.755 / 0.885
      - 3.680 / 0.808
      - 3.540 / 0.676
+     - 3.536 / 0.676
    * - core, shift, skew at ff
      - 0.252
      - 0.253
      - 0.214
+     - 0.220
    * - lanes, max at ss
      - 2.494
      - 2.365
      - 2.366
+     - 2.362
    * - port-path registers over 0.2 ns at ss
+     - 3
      - 3
      - 3
      - 3
@@ -122,6 +129,7 @@ The second ECO session swapped the lane muxes, trimmed no lane, put the same 14 
      - 0.146 before the splits
      - 0.113
      - 0.131
+     - 0.131
 
-21 core pins lie over 3.5 ns, all behind ``event_log.storage[5]``'s gate: its two siblings add 0.044 ns to the gate (2.876 ns at its output against 2.832 ns on r17's first-session database), and the far group's ``clkbuf_8`` (``clock_split_3``) reaches its pins at 3.515 ns.
+On the final database 12 core pins lie over 3.5 ns (21 on the round's), all behind ``event_log.storage[5]``'s gate: its two siblings add 0.039 ns to the gate (2.871 ns at its output against 2.832 ns on r17's first-session database), and the far group's ``clkbuf_8`` (``clock_split_3``) reaches its pins at 3.512 ns.
 In shift the same registers are the latest; lane 3, behind its ``mux2_8``, no longer is, and the shift skew is within 0.7 ns for the first time.

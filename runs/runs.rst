@@ -359,3 +359,23 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 0 after the route stage's diode rounds
      - 50%
      - r17_second_structure_routed.rst
+   * - r18: make signoff THREADS=8 in a clone of 2babde4 with the build folder of the run at 6468331 copied in (second ECO session onward)
+     - 2babde4
+     - sign-off, SIGNOFF FAIL with 19 checks passed: buffer and net of each leaf split named alike (parasitics, netlist readers), hold -0.015 ns at ff; func and shift 3.680 ns and 0.808 ns at ss with the nets renamed in a copy
+     - -0.007 ns in the clock groups (flow's end report)
+     - not judged
+     - -0.0154 ns at ff (sign-off)
+     - 0
+     - 0 (sign-off ``drc``, ``routing``)
+     - 50%
+     - r18_second_structure_full_run.rst
+   * - r19: make signoff THREADS=8 in a fresh clone of 2babde4, empty build folder, updated to ec444d0 before its second ECO session
+     - 2babde4, ec444d0
+     - final database and GDS; sign-off still running when recorded; func and shift 3.536 ns and 0.676 ns at ss, lanes 2.362 ns, on the final database
+     - -0.036 ns in the clock groups (flow's end report)
+     - not judged
+     - +0.037 ns (flow's end report)
+     - 0
+     - 0 in the router's reports after the second ECO session's five diode rounds
+     - 50%
+     - r18_second_structure_full_run.rst

@@ -5,14 +5,16 @@ It captures four source-synchronous camera lanes (20-bit words on forwarded cloc
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
 Release 1.1, built from commit 667bef1 (doc/release.rst), is the current release. Its run, `make signoff THREADS=8` in a fresh clone with an empty build folder, ends with SIGNOFF PASS, 29 checks passed, and the project's own checks pass except the clock report, so the design is not signed off at the clock targets.
-Main's flow now builds the second clock structure, an inverter trunk and H to four equal taps with ribs, gates and sized branch drivers above sized leaves, and its first ECO session balances the tree on extracted parasitics.
-Its run at 6468331 meets the core and lane clock limits in functional mode after that session, loses that in the second ECO session's clock leaf splits and misses the limits in shift mode (runs/r17_second_structure_routed.rst); it has no full run from an empty build folder yet, so release 1.2 is not built.
+Main's flow builds the second clock structure: an inverter trunk and H to four equal taps with ribs, gates and sized branch drivers above sized leaves, balanced on extracted parasitics in the first ECO session, with the lane muxes upsized and slow leaves split beside themselves in the second.
+Its full run, r19 (runs/r18_second_structure_full_run.rst), is `make signoff THREADS=8` in a fresh clone of 2babde4 with an empty build folder, updated to ec444d0 (which changes only the second ECO session) before that session ran.
+It reached its final database and GDS; its sign-off command and the project's own checks were still running when this was written, so release 1.2 is not built and release 1.1 stays current.
+On that final database the core clock meets the skew limit in both modes and misses the insertion limit by 0.036 ns, and the lanes meet theirs.
 
 ![ctap after routing, the ECO stage and the finish stage: eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the release 1.1 run (667bef1) unless the run column names the run at 6468331 (r17), whose first ECO session's database is `eco_repaired.odb` and whose second session's repaired database, before its diode rounds, is `eco_settled.odb`.
+Figures come from the release 1.1 run (667bef1) unless the run column names r19, the second structure's full run, measured with `make clock-report` on its final database, extracted as the ECO stage extracts.
 Figures that involve the SRAMs rest on the macro's typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run | State |
@@ -27,11 +29,11 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Static IR drop | 3% per rail | 0.047% on VPWR, 0.041% on VGND, ideal feed at the met5 pins | 667bef1, `ir` | met |
 | Routed setup and hold, both modes | met at ss, tt and ff | setup +0.227 ns, hold +0.065 ns | 667bef1, `slack` | met |
 | Slew, capacitance, port buffers | Liberty and SDC | pass | 667bef1, `electrical` | met |
-| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 4.50 / 1.285 ns at ss; second structure 3.474 / 0.604 ns after the first ECO session, 3.770 / 0.905 ns after the second | 667bef1; r17 `eco_repaired.odb`, `eco_settled.odb` | open, met on r17's first ECO database only |
-| Core clock, shift, over every flop | 3.5 ns insertion, 0.7 ns skew | 6.10 / 2.88 ns at ss; second structure 3.755 / 0.885 ns, then 3.783 / 0.918 ns | 667bef1; r17 `eco_repaired.odb`, `eco_settled.odb` | open |
-| Lane clock insertion | 3.0 ns | 3.17 ns (lane 1); second structure 2.494 ns at most | 667bef1; r17 `eco_repaired.odb` | open, met on r17's first ECO database |
-| Port-path registers about their mean | within 0.2 ns | 102 of 395 over; second structure 3 over | 667bef1; r17 `eco_repaired.odb` | open |
-| Clock-pin slew at tt | 150 ps | 135 ps | 667bef1, `clocks` | met |
+| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 4.50 / 1.285 ns at ss; second structure 3.536 / 0.676 ns at ss, 0.189 ns skew at ff | 667bef1; r19 | open: 12 registers up to 0.036 ns over 3.5 ns |
+| Core clock, shift, over every flop | 3.5 ns insertion, 0.7 ns skew | 6.10 / 2.88 ns at ss; second structure 3.536 / 0.676 ns at ss, 0.220 ns skew at ff | 667bef1; r19 | open: skew met in r19, insertion 0.036 ns over |
+| Lane clock insertion | 3.0 ns | 3.17 ns (lane 1); second structure 2.362 ns at most | 667bef1; r19 | met in r19 |
+| Port-path registers about their mean | within 0.2 ns | 102 of 395 over; second structure 3 over (at most 0.302 ns) | 667bef1; r19 | open |
+| Clock-pin slew at tt | 150 ps | 135 ps; second structure 131 ps | 667bef1, `clocks`; r19 | met |
 | Shift-mode port skew | 1.2 ns | 1.003 ns | 667bef1, `clocks` | met |
 | Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | worst bit -0.372 ns | 667bef1, `make capture-budget` | met |
 | Scan shift, reset simulation | every pattern through, no unknown | pass | 667bef1, `make scan-sim`, `make reset-sim` | met |
@@ -41,8 +43,8 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 ## Open items
 
 The clock limits are the open item (`ctap_clock_tree` in `signoff/pending`).
-The second structure meets the functional-mode core and lane limits once the first ECO session has balanced it on extracted parasitics, until the second session's clock leaf splits put 23 buffers a level below their leaves (3.770 ns and 0.905 ns after them), and in shift mode lane 3's registers land at 3.755 ns, 0.6 ns after the core's mean, because its mux lies 4.4 mm of feed from the `core_clk` pin and the mux, rib, gate and leaf below it take 2.15 ns; three port-path registers sit more than 0.2 ns from their mean.
-That run has not yet reached a final database and sign-off, and release 1.2 needs a full run of main's flow from an empty build folder.
+In r19, 12 registers land up to 0.036 ns over 3.5 ns in both modes, all behind `event_log.storage[5]`'s clock gate, which its two leaf splits slow by 0.039 ns; three port-path registers (`time_spine.input_register` bits 52, 56, 57) sit up to 0.302 ns from their mean.
+r19's sign-off verdict is not recorded, since its run was still in the sign-off command when the session had to land; release 1.2 needs that verdict, and `signoff run --release` needs every own check, the clock report too, to pass.
 Each ECO round still routes the whole block again (`ctap_eco_repair`), and the static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
 
 ## Building
