@@ -133,3 +133,11 @@ The second ECO session swapped the lane muxes, trimmed no lane, put the same 14 
 
 On the final database 12 core pins lie over 3.5 ns (21 on the round's), all behind ``event_log.storage[5]``'s gate: its two siblings add 0.039 ns to the gate (2.871 ns at its output against 2.832 ns on r17's first-session database), and the far group's ``clkbuf_8`` (``clock_split_3``) reaches its pins at 3.512 ns.
 In shift the same registers are the latest; lane 3, behind its ``mux2_8``, no longer is, and the shift skew is within 0.7 ns for the first time.
+
+Sign-off of r19
+---------------
+
+When this was written (00:36, about 23 minutes into ``signoff run --record`` of ``make signoff``), the command had passed design, size, structure, equiv, crossings, antenna, grid, placement, parasitics, electrical, slack (42 of 42, so setup and hold are met at ss, tt and ff in both modes), corners, macros, coverage, bench, routing, exceptions, constrained, rtl, sdc, gatesim (20 of 20), mutants and lvs, and had failed ``clocks``: clock-pin slew at tt of 163.4 ps on ``event_log.storage[4].entry[20]``, 5 of 10,712 pins over 150 ps, in both modes.
+Power, ir and drc were still running, and the project's own checks had not started, so the run's verdict is SIGNOFF FAIL at least on ``clocks`` and is not recorded in runs/signoff.csv.
+``make clock-report`` on the final database with the ECO stage's extraction read 131 ps at worst, so sign-off's extraction reads those leaf nets slower than the flow's.
+``event_log.storage[4]``'s far group of 5 pins is driven by its leaf-side ``clkbuf_8`` (``clock_split_1``) over about 200 um: a sibling beside the leaf keeps the long wire, so the split must use a stronger buffer there, or stand nearer its group on a gate net that the balance then corrects.

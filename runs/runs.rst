@@ -371,8 +371,8 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - r18_second_structure_full_run.rst
    * - r19: make signoff THREADS=8 in a fresh clone of 2babde4, empty build folder, updated to ec444d0 before its second ECO session
      - 2babde4, ec444d0
-     - final database and GDS; sign-off still running when recorded; func and shift 3.536 ns and 0.676 ns at ss, lanes 2.362 ns, on the final database
-     - -0.036 ns in the clock groups (flow's end report)
+     - sign-off, still running when recorded: slack, lvs, routing, gatesim and 19 more passed, ``clocks`` failed (clock-pin slew 163.4 ps at tt, 5 pins); func and shift 3.536 ns and 0.676 ns at ss, lanes 2.362 ns, on the final database
+     - -0.036 ns in the clock groups (flow's end report); sign-off slack passed (42 of 42)
      - not judged
      - +0.037 ns (flow's end report)
      - 0

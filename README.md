@@ -7,7 +7,7 @@ Each lane's Manchester back channel is decoded into I2C tunnel events, which are
 Release 1.1, built from commit 667bef1 (doc/release.rst), is the current release. Its run, `make signoff THREADS=8` in a fresh clone with an empty build folder, ends with SIGNOFF PASS, 29 checks passed, and the project's own checks pass except the clock report, so the design is not signed off at the clock targets.
 Main's flow builds the second clock structure: an inverter trunk and H to four equal taps with ribs, gates and sized branch drivers above sized leaves, balanced on extracted parasitics in the first ECO session, with the lane muxes upsized and slow leaves split beside themselves in the second.
 Its full run, r19 (runs/r18_second_structure_full_run.rst), is `make signoff THREADS=8` in a fresh clone of 2babde4 with an empty build folder, updated to ec444d0 (which changes only the second ECO session) before that session ran.
-It reached its final database and GDS; its sign-off command and the project's own checks were still running when this was written, so release 1.2 is not built and release 1.1 stays current.
+It reached its final database and GDS. Its sign-off command, still running when this was written, had passed slack (setup and hold at every corner, both modes), lvs, routing, gatesim and most other checks, and failed `clocks` on clock-pin slew (163.4 ps at tt on 5 pins, limit 150 ps); so release 1.2 is not built and release 1.1 stays current.
 On that final database the core clock meets the skew limit in both modes and misses the insertion limit by 0.036 ns, and the lanes meet theirs.
 
 ![ctap after routing, the ECO stage and the finish stage: eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
@@ -33,7 +33,7 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Core clock, shift, over every flop | 3.5 ns insertion, 0.7 ns skew | 6.10 / 2.88 ns at ss; second structure 3.536 / 0.676 ns at ss, 0.220 ns skew at ff | 667bef1; r19 | open: skew met in r19, insertion 0.036 ns over |
 | Lane clock insertion | 3.0 ns | 3.17 ns (lane 1); second structure 2.362 ns at most | 667bef1; r19 | met in r19 |
 | Port-path registers about their mean | within 0.2 ns | 102 of 395 over; second structure 3 over (at most 0.302 ns) | 667bef1; r19 | open |
-| Clock-pin slew at tt | 150 ps | 135 ps; second structure 131 ps | 667bef1, `clocks`; r19 | met |
+| Clock-pin slew at tt | 150 ps | 135 ps; second structure 163.4 ps, 5 pins over (131 ps with the flow's extraction) | 667bef1, `clocks`; r19, `clocks` | met in 667bef1, open in r19 |
 | Shift-mode port skew | 1.2 ns | 1.003 ns | 667bef1, `clocks` | met |
 | Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | worst bit -0.372 ns | 667bef1, `make capture-budget` | met |
 | Scan shift, reset simulation | every pattern through, no unknown | pass | 667bef1, `make scan-sim`, `make reset-sim` | met |
@@ -44,7 +44,7 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 
 The clock limits are the open item (`ctap_clock_tree` in `signoff/pending`).
 In r19, 12 registers land up to 0.036 ns over 3.5 ns in both modes, all behind `event_log.storage[5]`'s clock gate, which its two leaf splits slow by 0.039 ns; three port-path registers (`time_spine.input_register` bits 52, 56, 57) sit up to 0.302 ns from their mean.
-r19's sign-off verdict is not recorded, since its run was still in the sign-off command when the session had to land; release 1.2 needs that verdict, and `signoff run --release` needs every own check, the clock report too, to pass.
+r19's sign-off fails `clocks` on 5 clock pins at 163.4 ps of slew at tt, behind the leaf splits beside `event_log.storage[4]`'s leaf, which drive their far groups over about 200 um; its drc, power and ir items and the own checks had not ended when the session had to land.
 Each ECO round still routes the whole block again (`ctap_eco_repair`), and the static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
 
 ## Building
