@@ -9,6 +9,7 @@ The first such run, in a fresh clone of caa5423, stopped in the route stage with
 The second, r19 (runs/r18_second_structure_full_run.rst), started in a fresh clone of 2babde4 with an empty build folder; the clone was updated to ec444d0, which changes only the second ECO session's script, before that session ran.
 Its databases through the first ECO session are byte for byte those of the run at 6468331, and it reached its final database and GDS (second ECO session 7,586 s, finish stage 213 s).
 Its sign-off command, still running when this was written, had passed slack, lvs, routing, gatesim and 19 more checks and failed ``clocks`` on clock-pin slew (163.4 ps at tt on 5 pins behind ``event_log.storage[4]``'s leaf splits, limit 150 ps), so it is not a release.
+That run fails a check, ``clocks``, that release 1.1 passed; main keeps the second structure for now, since the failing pins sit behind the second ECO session's leaf splits rather than the tree stage, and the first structure still builds from 667bef1.
 On its final database the core clock reads 3.536 ns and 0.676 ns at ss in both modes and the lanes at most 2.362 ns, against limits of 3.5 ns, 0.7 ns and 3.0 ns (``make clock-report``, extracted as the ECO stage extracts).
 So release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
 
