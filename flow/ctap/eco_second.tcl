@@ -116,8 +116,14 @@ proc trim_captures {lanes} {
   close $stream
 }
 
-# clock pins whose slew at the typical corner comes near sign-off's 150 ps, with their drivers
-set clock_slew_limit 0.135
+# clock pins whose slew at the typical corner comes near sign-off's 150 ps, with their drivers.
+# The session's typical extraction reads sign-off's within 1 ps on clock pins (run at ec444d0, r19: 164.1 against
+# 163.4 ps on event_log.storage[4].entry[20], 145.1 against 145.0 on storage[0].entry[40]), so 5 ps of margin
+# serves. Each split hangs a buffer input and its wire on a clock gate's net: in that run the two splits of
+# event_log.storage[5]'s leaves made the gate 0.039 ns later and its registers the latest of the core tree
+# (3.536 ns at ss), while the leaves they relieved read 136 to 141 ps before the split. At 135 ps 14 splits
+# were made, at 145 ps only the lane 2 leaf whose pins read 145 and 146 ps qualifies.
+set clock_slew_limit 0.145
 proc slow_clock_pins {} {
   global clock_slew_limit
   set scenes [sta::find_scenes typical]
@@ -145,9 +151,11 @@ proc slow_clock_pins {} {
 # wire. Hung on the leaf's output net instead, a level below their leaf, the 23 splits of the run at caa5423
 # (r17) put 82 pins up to 0.32 ns later and took func from 3.474/0.604 to 3.770/0.905 ns of insertion and skew
 # at ss. Siblings at the groups' centres (run at 2babde4, r18) hung 100 to 290 um of wire on the gates' nets:
-# event_log.storage[5]'s gate, with two, came out 0.17 ns later and func read 3.680/0.808 ns. The sibling is a
-# clkbuf_8 (3.9 fF of input against the clkbuf_16's 7.4 fF), or the leaf's master where that is smaller. A leaf
-# driven otherwise keeps the buffer on its output net, and its pins left near the driver get one of their own.
+# event_log.storage[5]'s gate, with two, came out 0.17 ns later and func read 3.680/0.808 ns. The sibling takes
+# its leaf's master: a clkbuf_8 sibling of a clkbuf_16 leaf (run at ec444d0, r19) drove its 5 pins 300 um away
+# at 163.4 ps in sign-off, worse than the leaf itself had (136 ps), and with clkbuf_16 in its place on that
+# run's database and sign-off's extraction every clock pin read at most 139 ps. A leaf driven otherwise keeps
+# the buffer on its output net, and its pins left near the driver get one of their own.
 set clock_split_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_split_radius 100.0
 proc inst_centre {inst} {
@@ -226,10 +234,6 @@ proc split_slow_clocks {pins} {
       set worst [tcl::mathfunc::max {*}[lmap member $members {lindex $member 3}]]
       if {$sibling} {
         set master [$leaf getMaster]
-        regexp {_(\d+)$} [$master getName] -> drive
-        if {$drive > 8} {
-          set master [[ord::get_db] findMaster $clock_split_buffer]
-        }
         set buffer [odb::dbInst_create $block $master clock_split_$index]
         $buffer setLocation {*}[$leaf getLocation]
         $buffer setPlacementStatus PLACED
@@ -684,6 +688,91 @@ proc swap_lane_muxes {} {
   close $stream
 }
 
+# Port-path registers (data from or to time_bus, reg_ or st_ ports through logic only) take their port budgets
+# from the mean clock arrival of that group, and each must lie within 0.2 ns of it. In the run at ec444d0 (r19)
+# time_spine.input_register[52], [56] and [57] read +0.302, +0.302 and +0.281 ns over the mean at ss: their
+# leaves, core_clk_leaf_915 (clkbuf_16) and leaf_923 (clkbuf_8), hang on core_clk_branch_1332, a clkbuf_2, whose
+# slow edge made leaf_915 take 0.586 ns where the leaves of the neighbouring branches take about 0.37 ns. With
+# the branch a clkbuf_4 on that run's database and sign-off's extraction the group read -0.181 to +0.191 ns
+# about its mean; a clkbuf_8 overshot to -0.250 ns. So a branch driver of the clkbuf_1 or clkbuf_2 size that
+# feeds a port-path register more than the window over the mean at the slow corner becomes a clkbuf_4.
+set port_window 0.2
+set port_branch_master sky130_fd_sc_hd__clkbuf_4
+proc port_registers {} {
+  set ports [get_ports {time_bus* reg_* st_*}]
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+    error "no time bus, register port or storage link ports"
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs all] \
+      [get_fanin -to $outputs -startpoints_only -flat -trace_arcs all]] {
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  return $registers
+}
+
+proc size_port_branches {} {
+  global block port_window port_branch_master report_dir
+  set stream [open $report_dir/eco_port_branches.txt w]
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  set registers [port_registers]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set arrivals [dict create]
+  set insts [dict create]
+  dict for {pin corners} $pins {
+    set instance [get_full_name [$pin instance]]
+    if {[dict exists $registers $instance] && [dict exists $corners slow]} {
+      dict set arrivals $instance [sta::time_sta_ui [dict get $corners slow]]
+      dict set insts $instance [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no port-path register has a clock arrival at the slow corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  puts $stream [format "%d port-path registers, mean arrival at the slow corner %.3f ns" [dict size $arrivals] $mean]
+  set sized {}
+  dict for {instance arrival} $arrivals {
+    set over [expr {$arrival - $mean}]
+    if {$over <= $port_window} {
+      continue
+    }
+    set branch ""
+    set net [[[dict get $insts $instance] findITerm CLK] getNet]
+    foreach level {leaf branch} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set $level $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$branch eq ""} {
+      puts $stream [format "%s %+.3f ns: no clock buffer two levels up" $instance $over]
+      continue
+    }
+    set old [[$branch getMaster] getName]
+    if {[$branch getName] ni $sized && [regexp {__clkbuf_[12]$} $old]} {
+      replace_cell [sta::find_instance [$branch getName]] $port_branch_master
+      lappend sized [$branch getName]
+      puts $stream [format "%s %+.3f ns: %s %s -> %s" $instance $over [$branch getName] $old $port_branch_master]
+    } else {
+      puts $stream [format "%s %+.3f ns: %s %s kept" $instance $over [$branch getName] [[$branch getMaster] getName]]
+    }
+  }
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  close $stream
+}
+
 set trim_cells {}
 set trim_lanes {}
 set late_ends {}
@@ -716,7 +805,7 @@ if {$repair} {
     error "the second round's long-net buffers were not applied"
   }
   set repair_edits $mapped
-  set repair_edits "swap_lane_muxes\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
+  set repair_edits "swap_lane_muxes\nsize_port_branches\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
