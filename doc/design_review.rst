@@ -87,7 +87,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - With the spine ending at the block's centre, the west region's trunk wire runs back west, every region waits for the latest behind padding, and leaves of 50 registers on ``clkbuf_4`` leave clock pins at 0.5 ns of slew at tt.
      - A repeated trunk from the west pin with a tap buffer beside each region's middle, leaves of 20 registers within 60 um on ``clkbuf_8`` or ``clkbuf_16``, own buffers for the SRAM clock pins and for slow pins, shift chains started at the trunk point chosen for each lane, and capture leaves delayed with their data bits to their lane's mean.
      - clock report after the tree and on the routed database, with clock-pin slew at tt (``make clock-report``); sign-off ``clocks``
-     - clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst; the second structure replaces the spine, taps and padding (runs/r16_second_clock_structure.rst), with 135 ps worst at tt on its global route (N20); second structure (run at 6468331): worst clock-pin slew at tt 0.146 ns before the second ECO session's leaf splits, whose buffers sit a level below their leaves and put 82 pins up to 0.32 ns late (runs/r17_second_structure_routed.rst); r18 put the splits at their groups' centres (0.113 ns worst, but gates 0.17 ns slower), and r19 puts them beside their leaves: 131 ps worst at tt on the final database with the flow's extraction (``make clock-report``), but sign-off ``clocks`` reads 163.4 ps and fails on 5 pins behind ``event_log.storage[4]``'s splits, whose ``clkbuf_8`` drives its far group over about 200 um, so clock-pin slew is open again for the second structure (runs/r18_second_structure_full_run.rst)
+     - clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst; the second structure replaces the spine, taps and padding (runs/r16_second_clock_structure.rst), with 135 ps worst at tt on its global route (N20); second structure (run at 6468331): worst clock-pin slew at tt 0.146 ns before the second ECO session's leaf splits, whose buffers sit a level below their leaves and put 82 pins up to 0.32 ns late (runs/r17_second_structure_routed.rst); r18 put the splits at their groups' centres (0.113 ns worst, but gates 0.17 ns slower), and r19 puts them beside their leaves: 164.1 ps worst at tt on the final database with the flow's typical extraction (an earlier reading of 131 ps used estimated tt parasitics), and sign-off ``clocks`` reads 163.4 ps and fails on 5 pins behind ``event_log.storage[4]``'s splits, whose ``clkbuf_8`` drives its far group over about 200 um, so clock-pin slew is open again for the second structure (runs/r18_second_structure_full_run.rst)
    * - DR-13
      - high
      - Shift mode at ss: lane 3's mux lies about 3.7 mm east and 0.6 mm south of the ``core_clk`` pin, so its shift input arrives no earlier than about 1.7 ns, and with the mux and a lane tree its registers land about 1 ns after the core; lane 2 about 0.6 ns.

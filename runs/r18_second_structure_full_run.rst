@@ -125,7 +125,7 @@ The second ECO session swapped the lane muxes, trimmed no lane, put the same 14 
      - 3
      - 3
      - 3
-   * - worst clock-pin slew at tt
+   * - worst clock-pin slew at tt (see below: the last three read on estimated parasitics)
      - 0.146 before the splits
      - 0.113
      - 0.131
@@ -139,5 +139,8 @@ Sign-off of r19
 
 When this was written (00:36, about 23 minutes into ``signoff run --record`` of ``make signoff``), the command had passed design, size, structure, equiv, crossings, antenna, grid, placement, parasitics, electrical, slack (42 of 42, so setup and hold are met at ss, tt and ff in both modes), corners, macros, coverage, bench, routing, exceptions, constrained, rtl, sdc, gatesim (20 of 20), mutants and lvs, and had failed ``clocks``: clock-pin slew at tt of 163.4 ps on ``event_log.storage[4].entry[20]``, 5 of 10,712 pins over 150 ps, in both modes.
 Power, ir and drc were still running, and the project's own checks had not started, so the run's verdict is SIGNOFF FAIL at least on ``clocks`` and is not recorded in runs/signoff.csv.
-``make clock-report`` on the final database with the ECO stage's extraction read 131 ps at worst, so sign-off's extraction reads those leaf nets slower than the flow's.
-``event_log.storage[4]``'s far group of 5 pins is driven by its leaf-side ``clkbuf_8`` (``clock_split_1``) over about 200 um: a sibling beside the leaf keeps the long wire, so the split must use a stronger buffer there, or stand nearer its group on a gate net that the balance then corrects.
+The 0.131 ns of the table's slew row was read wrongly: those ``make clock-report`` runs were given the slow and fast extractions only, so their tt row used parasitics estimated from placement.
+With the ECO stage's own typical extraction (``eco_typical.spef``) on r19's final database, an STA session read 164.1 ps on ``event_log.storage[4].entry[20]`` and 145.1 ps on ``storage[0].entry[40]``, against sign-off's 163.4 and 145.0 ps: the flow's extraction and sign-off's agree on these nets within 1 ps.
+``event_log.storage[4]``'s far group of 5 pins, about 300 um from ``core_clk_gated_leaf_766``, is driven by its leaf-side ``clkbuf_8`` (``clock_split_1``), weaker than the ``clkbuf_16`` leaf that drove them at 136 ps before the split.
+With the five siblings made ``clkbuf_16`` on r19's final database (master swapped, sign-off's extraction kept), ``make clock-report`` read at most 139 ps at tt; core insertion stayed 3.538 ns at ss, now on ``event_log.storage[5]``'s own leaves behind its gate.
+The fix (bba1c28) gives a sibling its leaf's master and splits only pins over 145 ps, which leaves the event_log leaves (136 to 141 ps before the split) whole; see r20.

@@ -33,7 +33,7 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Core clock, shift, over every flop | 3.5 ns insertion, 0.7 ns skew | 6.10 / 2.88 ns at ss; second structure 3.536 / 0.676 ns at ss, 0.220 ns skew at ff | 667bef1; r19 | open: skew met in r19, insertion 0.036 ns over |
 | Lane clock insertion | 3.0 ns | 3.17 ns (lane 1); second structure 2.362 ns at most | 667bef1; r19 | met in r19 |
 | Port-path registers about their mean | within 0.2 ns | 102 of 395 over; second structure 3 over (at most 0.302 ns) | 667bef1; r19 | open |
-| Clock-pin slew at tt | 150 ps | 135 ps; second structure 163.4 ps, 5 pins over (131 ps with the flow's extraction) | 667bef1, `clocks`; r19, `clocks` | met in 667bef1, open in r19 |
+| Clock-pin slew at tt | 150 ps | 135 ps; second structure 163.4 ps, 5 pins over (the flow's extraction reads 164.1 ps) | 667bef1, `clocks`; r19, `clocks` | met in 667bef1, open in r19 |
 | Shift-mode port skew | 1.2 ns | 1.003 ns | 667bef1, `clocks` | met |
 | Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | worst bit -0.372 ns | 667bef1, `make capture-budget` | met |
 | Scan shift, reset simulation | every pattern through, no unknown | pass | 667bef1, `make scan-sim`, `make reset-sim` | met |
