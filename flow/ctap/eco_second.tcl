@@ -696,7 +696,11 @@ proc swap_lane_muxes {} {
 # the branch a clkbuf_4 on that run's database and sign-off's extraction the group read -0.181 to +0.191 ns
 # about its mean; a clkbuf_8 overshot to -0.250 ns. So a branch driver of the clkbuf_1 or clkbuf_2 size that
 # feeds a port-path register more than the window over the mean at the slow corner becomes a clkbuf_4.
+# The branch is judged before the round's route, hold buffers and diodes, which moved the group's registers by up
+# to +0.03 ns about their mean (bba1c28's trial: input_register[5] from +0.187 to +0.214 ns, behind the clkbuf_2
+# core_clk_branch_1312), so the step acts from the window less a margin.
 set port_window 0.2
+set port_margin 0.05
 set port_branch_master sky130_fd_sc_hd__clkbuf_4
 proc port_registers {} {
   set ports [get_ports {time_bus* reg_* st_*}]
@@ -716,7 +720,7 @@ proc port_registers {} {
 }
 
 proc size_port_branches {} {
-  global block port_window port_branch_master report_dir
+  global block port_window port_margin port_branch_master report_dir
   set stream [open $report_dir/eco_port_branches.txt w]
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
   set registers [port_registers]
@@ -738,7 +742,7 @@ proc size_port_branches {} {
   set sized {}
   dict for {instance arrival} $arrivals {
     set over [expr {$arrival - $mean}]
-    if {$over <= $port_window} {
+    if {$over <= $port_window - $port_margin} {
       continue
     }
     set branch ""
@@ -767,6 +771,120 @@ proc size_port_branches {} {
       puts $stream [format "%s %+.3f ns: %s %s -> %s" $instance $over [$branch getName] $old $port_branch_master]
     } else {
       puts $stream [format "%s %+.3f ns: %s %s kept" $instance $over [$branch getName] [[$branch getMaster] getName]]
+    }
+  }
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  close $stream
+}
+
+# Each lane's mux drives a few ribs beside it, and a rib drives clock gates, or branch drivers towards the lane's
+# other logic, or both. In shift the lane trees hang behind the 4.4 mm shift feed, and in the run at bba1c28's
+# trial (r19's first-session database, second session at bba1c28) lane 3 was the latest of the shift tree:
+# lane3_clock_rib_505 drove four FIFO entry gates and six branch drivers up to 330 um east, 0.216 pF, and took
+# 0.489 ns at ss where the lane's gate-only ribs took 0.39 to 0.43 ns, so its gates' registers read 3.516 ns in
+# shift against the 3.5 ns limit. In a lane whose registers come within the rib margin of the latest register of
+# the shift tree at the slow corner, the latest rib's clock gates, if that rib also drives branches, move to the
+# lane's gate-only rib with the nearest gate, whose net already passes there.
+set rib_margin 0.05
+proc rib_registers {rib} {
+  set pins {}
+  set nets [list [[$rib findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {dlclkp} $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp $::buffer_masters $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc balance_lane_ribs {} {
+  global block rib_margin report_dir
+  set stream [open $report_dir/eco_lane_ribs.txt w]
+  set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "no register has a shift clock arrival at the slow corner"
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts $stream [format "latest shift arrival at the slow corner %.3f ns" $latest]
+  foreach lane {0 1 2 3} {
+    set mux [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
+    if {$mux eq "NULL"} {
+      error "lane $lane's clock mux is not in the database"
+    }
+    set ribs {}
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        set times [lmap pin [rib_registers $inst] {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : 0.0}}]
+        set gates {}
+        set others 0
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $inst} {
+            continue
+          }
+          set master [[$cell getMaster] getName]
+          if {[regexp {dlclkp} $master]} {
+            lappend gates $cell
+          } elseif {![string match *diode* $master]} {
+            incr others
+          }
+        }
+        lappend ribs [list $inst [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : 0.0}] $gates $others]
+      }
+    }
+    set ribs [lsort -real -decreasing -index 1 $ribs]
+    lassign [lindex $ribs 0] rib worst gates others
+    puts $stream [format "lane %d: %d ribs, latest %s at %.3f ns, %d gates and %d other loads" $lane [llength $ribs] \
+      [$rib getName] $worst [llength $gates] $others]
+    if {$worst < $latest - $rib_margin || [llength $gates] == 0 || $others == 0} {
+      continue
+    }
+    set targets [lmap entry [lrange $ribs 1 end] {
+      if {[lindex $entry 3] > 0 || [llength [lindex $entry 2]] == 0} continue
+      set entry
+    }]
+    if {[llength $targets] == 0} {
+      puts $stream "  no gate-only rib in the lane"
+      continue
+    }
+    foreach gate $gates {
+      lassign [inst_centre $gate] x y
+      set best ""
+      foreach entry $targets {
+        foreach other [lindex $entry 2] {
+          lassign [inst_centre $other] ox oy
+          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $entry 0]]
+          }
+        }
+      }
+      lassign $best distance target
+      set iterm [$gate findITerm CLK]
+      $iterm disconnect
+      $iterm connect [[$target findITerm X] getNet]
+      puts $stream [format "  %s: from %s to %s, whose nearest gate is %.0f um away" [$gate getName] [$rib getName] \
+        [$target getName] $distance]
     }
   }
   unset_case_analysis [get_ports {scan_mode scan_en}]
@@ -805,7 +923,7 @@ if {$repair} {
     error "the second round's long-net buffers were not applied"
   }
   set repair_edits $mapped
-  set repair_edits "swap_lane_muxes\nsize_port_branches\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
+  set repair_edits "swap_lane_muxes\nbalance_lane_ribs\nsize_port_branches\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
