@@ -761,7 +761,7 @@ proc size_port_branches {} {
       set net [[$driver findITerm A] getNet]
     }
     if {$branch eq ""} {
-      puts $stream [format "%s %+.3f ns: no clock buffer two levels up" $instance $over]
+      puts $stream [format "%s %+.3f ns: its leaf or branch driver is no clkbuf" $instance $over]
       continue
     }
     set old [[$branch getMaster] getName]
@@ -777,14 +777,14 @@ proc size_port_branches {} {
   close $stream
 }
 
-# Each lane's mux drives a few ribs beside it, and a rib drives clock gates, or branch drivers towards the lane's
-# other logic, or both. In shift the lane trees hang behind the 4.4 mm shift feed, and in the run at bba1c28's
-# trial (r19's first-session database, second session at bba1c28) lane 3 was the latest of the shift tree:
-# lane3_clock_rib_505 drove four FIFO entry gates and six branch drivers up to 330 um east, 0.216 pF, and took
-# 0.489 ns at ss where the lane's gate-only ribs took 0.39 to 0.43 ns, so its gates' registers read 3.516 ns in
-# shift against the 3.5 ns limit. In a lane whose registers come within the rib margin of the latest register of
-# the shift tree at the slow corner, the latest rib's clock gates, if that rib also drives branches, move to the
-# lane's gate-only rib with the nearest gate, whose net already passes there.
+# Each lane's mux drives a few ribs beside it, each of at most 10 gate-level cells, and a rib drives clock gates,
+# or branch drivers towards the lane's other logic, or both. In shift the lane trees hang behind the 4.4 mm shift
+# feed, and in bba1c28's trial (r19's first-session database, second session at bba1c28) lane 3 was the latest
+# of the shift tree: lane3_clock_rib_505 drove four FIFO entry gates and six branch drivers up to 330 um east,
+# 0.216 pF, and took 0.489 ns at ss where the lane's gate-only ribs took 0.39 to 0.43 ns, so its gates'
+# registers read 3.516 ns in shift against the 3.5 ns limit. In a lane whose registers come within the rib margin
+# of the latest register of the shift tree at the slow corner, the latest rib's clock gates, if that rib also
+# drives branches, move to a new rib of the same master beside it, since the lane's gate-only ribs carry 10 each.
 set rib_margin 0.05
 proc rib_registers {rib} {
   set pins {}
@@ -859,32 +859,19 @@ proc balance_lane_ribs {} {
     if {$worst < $latest - $rib_margin || [llength $gates] == 0 || $others == 0} {
       continue
     }
-    set targets [lmap entry [lrange $ribs 1 end] {
-      if {[lindex $entry 3] > 0 || [llength [lindex $entry 2]] == 0} continue
-      set entry
-    }]
-    if {[llength $targets] == 0} {
-      puts $stream "  no gate-only rib in the lane"
-      continue
-    }
+    set name lane${lane}_clock_rib_gates
+    set new [odb::dbInst_create $block [$rib getMaster] $name]
+    $new setLocation {*}[$rib getLocation]
+    $new setPlacementStatus PLACED
+    [$new findITerm A] connect [[$rib findITerm A] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$new findITerm X] connect $output
     foreach gate $gates {
-      lassign [inst_centre $gate] x y
-      set best ""
-      foreach entry $targets {
-        foreach other [lindex $entry 2] {
-          lassign [inst_centre $other] ox oy
-          set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance [lindex $entry 0]]
-          }
-        }
-      }
-      lassign $best distance target
       set iterm [$gate findITerm CLK]
       $iterm disconnect
-      $iterm connect [[$target findITerm X] getNet]
-      puts $stream [format "  %s: from %s to %s, whose nearest gate is %.0f um away" [$gate getName] [$rib getName] \
-        [$target getName] $distance]
+      $iterm connect $output
+      puts $stream "  [$gate getName]: from [$rib getName] to $name"
     }
   }
   unset_case_analysis [get_ports {scan_mode scan_en}]
