@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by reads that each hunted one kind of failure: ordinary operation, limits and mode changes, and the budgets.
-A second read of the plan added the cases R-1 to R-5, a read of the second clock structure added DR-13 to DR-17, and reads of two trial changes to its gate level added DR-18 and DR-19.
+A second read of the plan added the cases R-1 to R-5, a read of the second clock structure added DR-13 to DR-17, reads of two trial changes to its gate level added DR-18 and DR-19, and a read of the second ECO session's rib, port-branch and split steps added DR-20.
 Each finding below names the change that followed and the test or run that covers it.
 A finding stays open until that test or run exists and passes, and its state is given in the last column.
 
@@ -130,6 +130,12 @@ A finding stays open until that test or run exists and passes, and its state is 
      - Not adopted. A lane keeps the core's depth below its mux.
      - trial N26 at the tree stage (runs/r17_second_structure_routed.rst)
      - closed: N26 stopped in the tree stage's slow-pin step (EST-0104) on copies over 0.17 ns of pin slew; switch reverted in 54200a7; the sign-off ``equiv``, ``rtl`` and ``structure`` checks were not run on a netlist with copies
+   * - DR-20
+     - medium
+     - The second ECO session's rib step (987621d's predecessor 99ac09a) moved lane 3's four FIFO entry gates onto the lane's gate-only ribs, which already carry 10 gate-level cells each, so two ribs would carry 13 and 11 against the plan's 10. Neither the rib step nor the port-branch step times its own result; registers behind a moved gate arrive up to about 0.1 ns earlier at ss and lose that much hold margin; a branch sized up can push its other registers below the port window's early edge; 13 ``time_spine.input_register`` bits lie at +0.157 to +0.177 ns over the port-path mean behind delay-cell branches that the step cannot size; and the split limit of 145 ps keeps 5 ps of margin, which covers the two extractions of one database but not the round's drift.
+     - The gates take a new rib of the old rib's master beside it (987621d). Hold, the port window and the clock limits are judged on the routed run, which the round's hold repair and sign-off ``slack`` precede.
+     - r20, ``make clock-report`` on its final database at ss, ff and tt, sign-off ``slack``, ``clocks``, ``equiv``, ``structure`` and ``crossings``
+     - open until r20's final database is measured; the read found that no step adds a level, an inverter or a gate, that each moved gate is still clocked by its lane clock in func and by the shift feed in shift, and that the capture flops hang on their own feed buffer, which no step touches
    * - R-1
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.

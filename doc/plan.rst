@@ -374,9 +374,13 @@ The branch drivers are sized to the mean arrival of their domain's gated registe
 These choices rest on placement estimates, which miss single branches by up to 0.3 ns once routed, so the first ECO session balances the tree again on the routed database's extracted parasitics (``flow/ctap/clock_balance.tcl``).
 There each clock gate (``sdlclkp_1`` to ``sdlclkp_4``), branch driver (the masters above, with ``clkbuf_1``, ``clkbuf_2``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``) and leaf (``clkbuf_2`` to ``clkbuf_16``) whose registers' mean lies more than 0.04 ns from its domain's mean in func at ss takes the master that lands nearest that mean, within 0.17 ns of pin slew, and the branch drivers are balanced once more after the leaves.
 A swap keeps the routed nets' parasitics, so each candidate is timed as it will be routed, and the round's legalization and route follow.
-The second ECO session changes the tree twice more, as the first edits of its round.
+The second ECO session changes the tree four times more, as the first edits of its round, each judged on the first session's extraction.
 Each lane's root mux becomes a ``mux2_8`` in place of the tree stage's ``mux2_4``, which moves every lane register 0.11 to 0.13 ns earlier in func and lane 3's, the latest in shift, by as much (STA trial on the first-session database of runs/r17_second_structure_routed.rst).
-A leaf whose far register pins read over 135 ps of slew at tt gets, for each group of them within 100 um, a ``clkbuf_8`` (or the leaf's master, if smaller) beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
+In a lane whose registers come within 0.05 ns of the latest register of the shift tree at ss, the latest rib, if it drives both clock gates and branch drivers, gives its gates to a new rib of its own master beside it on the mux net, since a rib carries at most 10 gate-level cells and the lane's gate-only ribs are full.
+On the test database this moves lane 3's four gates off ``lane3_clock_rib_505``, which with six branch drivers took 0.49 ns at ss against 0.39 to 0.43 ns for the lane's other ribs.
+A ``clkbuf_1`` or ``clkbuf_2`` branch driver above a port-path register that lies more than 0.15 ns over its group's mean at ss becomes a ``clkbuf_4``, since such a branch gives its ``clkbuf_16`` leaf a slow edge (0.59 ns through ``core_clk_leaf_915`` against about 0.37 ns for its neighbours).
+A leaf whose far register pins read over 145 ps of slew at tt gets, for each group of them within 100 um, a buffer of the leaf's own master beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
+A weaker sibling left its far group slower than the leaf had driven it, and each sibling on a gate's net delays that gate's other leaves, so the limit leaves the pins under 150 ps that the flow's extraction, which reads sign-off's within 1 ps, already puts there.
 Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
 
 Each lane clock passes a clock buffer beside its pin and then its root mux, which for lanes 1 to 3 stands at the south end of the channel west of the lane's column, beside the lane's FIFO.
