@@ -548,16 +548,19 @@ proc split_net {net buffer name fraction stream} {
   return 1
 }
 
-proc split_slow_nets {} {
-  global report_dir slow_net_buffer
-  set stream [open $report_dir/eco_slow_nets.txt w]
-  set factor [expr {1.0 - $::eco_slew_margin / 100.0}]
-  set_max_transition [expr {1.5 * $factor}] [current_design]
-  report_check_types -max_slew -violators -corner slow > $report_dir/eco_slow_net_pins.txt
+# A net that carries many diodes is routed through each of them: net7972 (reg_addr[3] from its input buffer to
+# regs.request_address[3], 985 um, 45 diodes from the route stage) read 1.09 ns at ss before this round and 1.68
+# and 1.69 ns after its route in two trials of this session (bba1c28, 987621d), while r19's route kept it under
+# 1.5 ns. A net with at least 20 diodes is therefore split from 1.0 ns.
+set diode_net_count 20
+set diode_net_slew 1.0
+proc slow_net_pins {limit file} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators -corner slow > $file
   set_max_transition 1.5 [current_design]
   set nets [dict create]
-  set file [open $report_dir/eco_slow_net_pins.txt]
-  while {[gets $file line] >= 0} {
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       set pin [sta::find_pin $name]
       if {$pin ne "" && $pin ne "NULL"} {
@@ -568,7 +571,27 @@ proc split_slow_nets {} {
       }
     }
   }
-  close $file
+  close $stream
+  return $nets
+}
+
+proc split_slow_nets {} {
+  global report_dir slow_net_buffer diode_net_count diode_net_slew
+  set stream [open $report_dir/eco_slow_nets.txt w]
+  set factor [expr {1.0 - $::eco_slew_margin / 100.0}]
+  set nets [slow_net_pins [expr {1.5 * $factor}] $report_dir/eco_slow_net_pins.txt]
+  dict for {name net} [slow_net_pins $diode_net_slew $report_dir/eco_diode_net_pins.txt] {
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        incr diodes
+      }
+    }
+    if {$diodes >= $diode_net_count && ![dict exists $nets $name]} {
+      puts $stream "$name: $diodes diodes, over $diode_net_slew ns at the slow corner"
+      dict set nets $name $net
+    }
+  }
   set index 0
   dict for {name net} $nets {
     if {[split_net $net $slow_net_buffer slow_net_$index 0 $stream]} {
