@@ -123,9 +123,12 @@ proc trim_captures {lanes} {
 # event_log.storage[5]'s leaves made the gate 0.039 ns later and its registers the latest of the core tree
 # (3.536 ns at ss), while the leaves they relieved read 136 to 141 ps before the split. At 135 ps 14 splits
 # were made, at 145 ps only the lane 2 leaf whose pins read 145 and 146 ps qualifies.
+# The lanes keep 0.6 ns of insertion margin, so their leaves are split from 135 ps as before: in the trial at
+# 987621d lane 1's unsplit leaf_236 went from 142 ps before the round to 149 ps after it.
 set clock_slew_limit 0.145
+set lane_clock_slew_limit 0.135
 proc slow_clock_pins {} {
-  global clock_slew_limit
+  global clock_slew_limit lane_clock_slew_limit
   set scenes [sta::find_scenes typical]
   set pins {}
   foreach pin [all_registers -clock_pins] {
@@ -135,7 +138,11 @@ proc slow_clock_pins {} {
         set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scenes max 0 4])}]
       }
     }
-    if {$slew > $clock_slew_limit} {
+    set limit $clock_slew_limit
+    if {[regexp {^lane\d_clock} [get_full_name [get_nets -of_objects $pin]]]} {
+      set limit $lane_clock_slew_limit
+    }
+    if {$slew > $limit} {
       lappend pins [list [get_full_name $pin] $slew]
     }
   }
