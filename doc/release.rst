@@ -6,12 +6,15 @@ Release 1.2, not built
 
 Release 1.2 is to be the second clock structure's release, from a run of ``make signoff THREADS=8`` in a fresh clone of main with an empty build folder.
 The first such run, in a fresh clone of caa5423, stopped in the route stage with GRT-0183 in ``repair_antennas`` (runs/r17_second_structure_routed.rst).
-The second, r19 (runs/r18_second_structure_full_run.rst), started in a fresh clone of 2babde4 with an empty build folder; the clone was updated to ec444d0, which changes only the second ECO session's script, before that session ran.
-Its databases through the first ECO session are byte for byte those of the run at 6468331, and it reached its final database and GDS (second ECO session 7,586 s, finish stage 213 s).
-Its sign-off command, still running when this was written, had passed slack, lvs, routing, gatesim and 19 more checks and failed ``clocks`` on clock-pin slew (163.4 ps at tt on 5 pins behind ``event_log.storage[4]``'s leaf splits, limit 150 ps), so it is not a release.
-That run fails a check, ``clocks``, that release 1.1 passed; main keeps the second structure for now, since the failing pins sit behind the second ECO session's leaf splits rather than the tree stage, and the first structure still builds from 667bef1.
-On its final database the core clock reads 3.536 ns and 0.676 ns at ss in both modes and the lanes at most 2.362 ns, against limits of 3.5 ns, 0.7 ns and 3.0 ns (``make clock-report``, extracted as the ECO stage extracts).
-So release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
+The second, r19 (runs/r18_second_structure_full_run.rst), reached its final database and failed sign-off ``clocks`` on clock-pin slew (163.4 ps at tt on 5 pins behind ``event_log.storage[4]``'s leaf splits, limit 150 ps), a check that release 1.1 passed; the failing pins sat behind the second ECO session's leaf splits, not the tree stage, so main kept the second structure and the session was fixed (runs/r20_second_session_fixes.rst).
+A trial of the fixed session on r19's first-session database (r20a, bba1c28) passed sign-off ``clocks`` and failed ``electrical`` on one register-port net with 45 diodes, which the session now buffers (84da64a).
+
+The third, r20, is ``make signoff THREADS=8`` in a fresh clone of 18300f3 with an empty build folder.
+The clone was moved to 671d213 while its first ECO session ran; the commits between change only ``flow/ctap/eco_second.tcl``, which the second session alone reads, and documents.
+The second session had started at 84da64a and was stopped 1 minute in, and the same command was started again in the same clone and build folder, so that session and every later stage ran at 671d213.
+Its databases through the first ECO session are byte for byte those of r19.
+On its second session's round database every clock limit is met in both modes (``make clock-report`` with the ECO stage's extractions: core 3.485 ns and 0.605 ns in func, 3.489 ns and 0.609 ns in shift at ss, lanes at most 2.365 ns, port-path registers within -0.174 and +0.187 ns of their mean, clock-pin slew 141 ps at tt).
+Its diode rounds, finish stage, sign-off and own checks were still running when this was written, so release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
 
 Release 1.1
 -----------

@@ -379,3 +379,33 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 0 in the router's reports after the second ECO session's five diode rounds
      - 50%
      - r18_second_structure_full_run.rst
+   * - r20a: make signoff THREADS=8 in a clone of bba1c28 with r19's build folder copied in (second ECO session onward)
+     - bba1c28
+     - sign-off, SIGNOFF FAIL with 27 checks passed, ``electrical`` failed (``net7972``, 46 pins at 1.697 ns at ss); ``clocks`` passed; func 3.487/0.624 ns, shift 3.530/0.667 ns at ss, 2 port-path registers at +0.206 ns, clock-pin slew 142 ps
+     - sign-off slack passed (42 of 42)
+     - not judged
+     - sign-off slack passed
+     - 0
+     - 0 (sign-off ``drc``, ``routing``)
+     - 50%
+     - r20_second_session_fixes.rst
+   * - r20b: the same at 987621d, stopped after the second ECO session's round
+     - 987621d
+     - second ECO session's round; func and shift 3.483/0.611 ns at ss, port-path group -0.182 to +0.197 ns, clock-pin slew 149 ps; ``net7972`` 1.68 ns at ss
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 50%
+     - r20_second_session_fixes.rst
+   * - r20: make signoff THREADS=8 in a fresh clone of 18300f3, empty build folder, moved to 671d213 before its second ECO session
+     - 18300f3, 671d213
+     - second ECO session's round when recorded; func 3.485/0.605 ns, shift 3.489/0.609 ns at ss, lanes 2.365 ns, port-path group -0.174 to +0.187 ns, clock-pin slew 141 ps
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 50%
+     - r20_second_session_fixes.rst
