@@ -123,4 +123,35 @@ Its round took from 04:14 to 05:17, and its first diode round inserted 314 diode
      - 150 ps
 
 On the same database and the slow extraction, no pin other than the SRAMs' listed inputs reads over 1.35 ns of slew at ss in func.
-The diode rounds, finish stage, views, sign-off and the project's own checks were still running when this was written.
+
+Four diode rounds followed (314, 43, 39 and 15 diodes; the fifth found none), and the session ended at 06:24 (7,836 s); the finish stage took 200 s and the GDS 20 s.
+The session's end report reads setup -0.020 ns in the clock groups with all three corners loaded, hold +0.049 ns, and no slew, capacitance or antenna miss.
+``make clock-report`` on the final database, with the ECO stage's three extractions of it:
+
+.. list-table:: ns at ss unless named
+   :header-rows: 1
+
+   * - Figure
+     - r20, final
+     - Limit
+   * - core, func, max / mean / skew
+     - 3.487 / 3.178 / 0.605
+     - 3.5 / - / 0.7
+   * - core, shift, max / mean / skew
+     - 3.487 / 3.179 / 0.605
+     - 3.5 / - / 0.7
+   * - core skew at ff, func / shift
+     - 0.174 / 0.214
+     - 0.7
+   * - lanes, max in func at ss
+     - 2.357 (lane 1)
+     - 3.0
+   * - port-path registers about their mean (395)
+     - -0.173 to +0.187, none over
+     - 0.2
+   * - clock-pin slew at tt, worst
+     - 138 ps (``event_log.storage[5].entry[55]``)
+     - 150 ps
+
+The clock nets and tree cells of the final database are drawn in runs/r20_clock_tree.png (``scripts/clock_picture.tcl``), and runs/layout.png is its GDS (``scripts/layout_picture.py``).
+The sign-off command and the project's own checks were still running when this was written.

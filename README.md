@@ -5,13 +5,13 @@ It captures four source-synchronous camera lanes (20-bit words on forwarded cloc
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
 Release 1.1 (commit 667bef1, doc/release.rst) is the current release; it passes the sign-off command but misses the clock targets.
-Main builds the second clock structure, whose full run r20 (`make signoff THREADS=8` from an empty build folder, ending at commit 671d213, runs/r20_second_session_fixes.rst) reached the end of its second ECO session's repair round with every clock limit met in both modes; its diode rounds, finish stage, sign-off and own checks were still running when this was written, so release 1.2 is not built yet.
+Main builds the second clock structure, whose full run r20 (`make signoff THREADS=8` from an empty build folder, ending at commit 671d213, runs/r20_second_session_fixes.rst) reached its final database and GDS with every clock limit met in both modes; its sign-off and own checks were still running when this was written, so release 1.2 is not built yet.
 
 ![ctap after routing, the ECO stage and the finish stage: eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ## Targets and results
 
-Figures marked r20 come from that run's second ECO session's round database (`eco_settled.odb`), measured with `make clock-report` on the ECO stage's own three extractions of it; the others come from the release 1.1 run at 667bef1.
+Figures marked r20 come from that run's final database, measured with `make clock-report` on the ECO stage's own three extractions of it; the others come from the release 1.1 run at 667bef1.
 Figures that involve the SRAMs rest on the macro's typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Run | State |
@@ -25,11 +25,11 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Routing, DRC, LVS, antennas | clean, met1 to met4 | clean | 667bef1 sign-off | met |
 | Static IR drop | 3% per rail | 0.047% VPWR, 0.041% VGND | 667bef1 `ir` | met |
 | Setup and hold, both modes | met at ss, tt and ff | +0.227 / +0.065 ns | 667bef1 `slack` | met |
-| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.485 / 0.605 ns at ss, 0.173 ns skew at ff | r20 | met on the round database |
-| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.489 / 0.609 ns at ss, 0.215 ns skew at ff | r20 | met on the round database |
-| Lane clock insertion | 3.0 ns | 2.365 ns at most | r20 | met |
-| Port-path registers | within 0.2 ns of their mean | -0.174 to +0.187 ns | r20 | met on the round database |
-| Clock-pin slew at tt | 150 ps | 141 ps | r20 | met on the round database |
+| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.487 / 0.605 ns at ss, 0.174 ns skew at ff | r20 | met |
+| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.487 / 0.605 ns at ss, 0.214 ns skew at ff | r20 | met |
+| Lane clock insertion | 3.0 ns | 2.357 ns at most | r20 | met |
+| Port-path registers | within 0.2 ns of their mean | -0.173 to +0.187 ns | r20 | met |
+| Clock-pin slew at tt | 150 ps | 138 ps | r20 | met |
 | Shift-mode port skew | 1.2 ns | 1.003 ns | 667bef1 `clocks` | met |
 | Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | worst bit -0.372 ns | 667bef1 `make capture-budget` | met |
 | Scan shift, reset simulation | every pattern through, no unknown | pass | 667bef1 `make scan-sim`, `make reset-sim` | met |
@@ -38,8 +38,8 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 
 ## Open items
 
-The clock targets (`ctap_clock_tree` in `signoff/pending`) stay open until r20's final database, its sign-off and its own clock report confirm the round's figures; release 1.1, the only signed release, misses them (4.50 / 1.285 ns in func, 6.10 / 2.88 ns in shift, lane 1 at 3.17 ns).
-The trial r20a of the same session (runs/r20_second_session_fixes.rst) failed sign-off `electrical` on one long register-port net carrying 45 diodes (1.697 ns of slew at ss), which the session now buffers; r20's round database reads no slew over 1.35 ns at ss.
+The clock targets (`ctap_clock_tree` in `signoff/pending`) stay open until r20's sign-off and its own clock report, on the hand-off views' parasitics, confirm these figures; release 1.1, the only signed release, misses them (4.50 / 1.285 ns in func, 6.10 / 2.88 ns in shift, lane 1 at 3.17 ns).
+The trial r20a of the same session (runs/r20_second_session_fixes.rst) failed sign-off `electrical` on one long register-port net carrying 45 diodes (1.697 ns of slew at ss), which the session now buffers; r20's sign-off passes `electrical`.
 Each ECO round still routes the whole block again (`ctap_eco_repair`), and the static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
 
 ## Building
