@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff (``make clock-report``, run by ``make signoff``); sign-off ``clocks``
-     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18); second structure routed (runs/r17_second_structure_routed.rst, run at 6468331): 3.579 ns and 0.830 ns at ss on the route stage's database, 3.474 ns and 0.604 ns at ss and 0.170 ns skew at ff after the first ECO session's clock balance and repair round (``make clock-report`` on ``eco_repaired.odb``), 3 port-path registers over 0.2 ns; after the second ECO session's round 3.770 ns and 0.905 ns, since its 23 clock leaf splits stand a level below their leaves; full run r19 (runs/r18_second_structure_full_run.rst), with the second ECO session's leaf splits beside their leaves: 3.536 ns and 0.676 ns at ss and 0.189 ns of skew at ff on the final database, 3 port-path registers over 0.2 ns (at most +0.302 ns); the 12 registers over 3.5 ns lie behind ``event_log.storage[5]``'s gate, which its two splits slow by 0.039 ns; r20 (671d213, runs/r20_second_session_fixes.rst) on its second ECO session's round database: 3.485 ns and 0.605 ns in func at ss, 0.173 ns at ff, port-path registers -0.174 to +0.187 ns about their mean, with ``core_clk_branch_1332`` and ``_1312`` sized to ``clkbuf_4`` and no leaf split in the core; its final database and sign-off were still running when recorded
+     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18); second structure routed (runs/r17_second_structure_routed.rst, run at 6468331): 3.579 ns and 0.830 ns at ss on the route stage's database, 3.474 ns and 0.604 ns at ss and 0.170 ns skew at ff after the first ECO session's clock balance and repair round (``make clock-report`` on ``eco_repaired.odb``), 3 port-path registers over 0.2 ns; after the second ECO session's round 3.770 ns and 0.905 ns, since its 23 clock leaf splits stand a level below their leaves; full run r19 (runs/r18_second_structure_full_run.rst), with the second ECO session's leaf splits beside their leaves: 3.536 ns and 0.676 ns at ss and 0.189 ns of skew at ff on the final database, 3 port-path registers over 0.2 ns (at most +0.302 ns); the 12 registers over 3.5 ns lie behind ``event_log.storage[5]``'s gate, which its two splits slow by 0.039 ns; r20 (671d213, runs/r20_second_session_fixes.rst) on its final database: 3.487 ns and 0.605 ns in func at ss, 0.174 ns at ff, port-path registers -0.173 to +0.187 ns about their mean, with ``core_clk_branch_1332`` and ``_1312`` sized to ``clkbuf_4`` and no leaf split in the core; its sign-off was still running when recorded
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -75,7 +75,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - In shift mode the core clock reaches lane 3's root mux 4.3 mm from its pin, over the insertion limit.
      - Each lane mux takes its shift input from its column's tap on the core tree.
      - clock report in shift mode at ss and ff over every core clock sink (``make clock-report``)
-     - open: in the run from an empty build folder at 667bef1 6.10 ns insertion and 2.88 ns skew at ss, 2.00 ns and 0.88 ns at ff (be0b1d2 6.15 and 2.86 ns, release 6.00 and 2.73 ns at ss); the tree below each lane mux takes about 2.2 ns against the planned 0.8 ns, so the far lanes land after the core mean; the capture flops, which led their lanes by 1.4 ns, are delayed to their lane's mean; sign-off's shift port skew passes at 1.003 ns at 667bef1 (be0b1d2 1.023 ns, release 1.50 ns), since the ECO gives the six chain ends that sat over 0.6 ns after the shift mean a clock from two buffer levels higher; the second structure (not routed) reads 3.48 ns and 0.84 ns in shift at ss on global route, with lane 3's registers latest (DR-13); second structure routed (run at 6468331): 4.072 ns and 1.323 ns in shift at ss on the route stage's database, 3.755 ns and 0.885 ns (0.252 ns skew at ff) after the first ECO session, lane 3's FIFO registers latest; with the lane muxes at ``mux2_8`` (r19, runs/r18_second_structure_full_run.rst) 3.536 ns and 0.676 ns at ss and 0.220 ns of skew at ff on the final database, with the ``event_log`` registers latest and lane 3 below them; r20 on its round database: 3.489 ns and 0.609 ns in shift at ss, 0.215 ns at ff, with lane 3's FIFO entry gates on a rib of their own (``lane3_clock_rib_gates``); r20a (bba1c28) without that rib read 3.530 ns on lane 3 on its final database
+     - open: in the run from an empty build folder at 667bef1 6.10 ns insertion and 2.88 ns skew at ss, 2.00 ns and 0.88 ns at ff (be0b1d2 6.15 and 2.86 ns, release 6.00 and 2.73 ns at ss); the tree below each lane mux takes about 2.2 ns against the planned 0.8 ns, so the far lanes land after the core mean; the capture flops, which led their lanes by 1.4 ns, are delayed to their lane's mean; sign-off's shift port skew passes at 1.003 ns at 667bef1 (be0b1d2 1.023 ns, release 1.50 ns), since the ECO gives the six chain ends that sat over 0.6 ns after the shift mean a clock from two buffer levels higher; the second structure (not routed) reads 3.48 ns and 0.84 ns in shift at ss on global route, with lane 3's registers latest (DR-13); second structure routed (run at 6468331): 4.072 ns and 1.323 ns in shift at ss on the route stage's database, 3.755 ns and 0.885 ns (0.252 ns skew at ff) after the first ECO session, lane 3's FIFO registers latest; with the lane muxes at ``mux2_8`` (r19, runs/r18_second_structure_full_run.rst) 3.536 ns and 0.676 ns at ss and 0.220 ns of skew at ff on the final database, with the ``event_log`` registers latest and lane 3 below them; r20 on its final database: 3.487 ns and 0.605 ns in shift at ss, 0.214 ns at ff, with lane 3's FIFO entry gates on a rib of their own (``lane3_clock_rib_gates``); r20a (bba1c28) without that rib read 3.530 ns on lane 3 on its final database
    * - DR-11
      - low
      - The plan placed some SRAM address pins on the wrong edge.
@@ -93,7 +93,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - Shift mode at ss: lane 3's mux lies about 3.7 mm east and 0.6 mm south of the ``core_clk`` pin, so its shift input arrives no earlier than about 1.7 ns, and with the mux and a lane tree its registers land about 1 ns after the core; lane 2 about 0.6 ns.
      - Shift feeds of their own from a port buffer, each through its own repeaters; lane depth below the mux equal to the core's below a tap; the core's insertion built to the latest lane.
      - ``make clock-report`` in shift at ss and ff over every flop, at global route and on the final database; sign-off hold in shift at ff
-     - open: second structure (runs/r16_second_clock_structure.rst; the flow's tree stage from 57b74a4), trial N17 on the tree stage 3.66 ns insertion and 0.75 ns skew in shift at ss, lane means +0.28 to -0.07 ns about the core mean, with lanes 1 to 3's muxes moved beside their FIFOs and feeds of one to three ``clkinv_16`` a stage; N18 on global route 3.48 ns and 0.84 ns (N20: 3.71 ns and 1.08 ns); no routed database, so sign-off hold in shift is not run for it; first structure (main) 6.10 ns and 2.88 ns routed; routed (run at 6468331, after the first ECO session): lane means in shift at ss 3.20, 3.31, 3.18 and 3.62 ns against a core mean of 3.17 ns, latest 3.755 ns (limit 3.5); r19 with the lane muxes at ``mux2_8``: lane 3 no longer the latest in shift, 3.536 ns and 0.676 ns at ss; sign-off hold in shift: -0.0154 ns at ff in r18 on one ``event_log`` scan path, behind a gate that r18's group-centre splits slowed by 0.17 ns; r19's sign-off was still running when recorded; r20a (bba1c28) passed sign-off ``clocks`` (10 of 10) with siblings of their leaf's master and no core split, clock-pin slew 142 ps at tt; r20's round database reads 141 ps, with 9 lane splits from 135 ps; r20's round database: the latest shift registers are ``event_log`` entries at 3.489 ns, and lane 3 is below them since its entry gates left ``lane3_clock_rib_505``; sign-off hold in shift passed in r20a (``slack`` 42 of 42)
+     - open: second structure (runs/r16_second_clock_structure.rst; the flow's tree stage from 57b74a4), trial N17 on the tree stage 3.66 ns insertion and 0.75 ns skew in shift at ss, lane means +0.28 to -0.07 ns about the core mean, with lanes 1 to 3's muxes moved beside their FIFOs and feeds of one to three ``clkinv_16`` a stage; N18 on global route 3.48 ns and 0.84 ns (N20: 3.71 ns and 1.08 ns); no routed database, so sign-off hold in shift is not run for it; first structure (main) 6.10 ns and 2.88 ns routed; routed (run at 6468331, after the first ECO session): lane means in shift at ss 3.20, 3.31, 3.18 and 3.62 ns against a core mean of 3.17 ns, latest 3.755 ns (limit 3.5); r19 with the lane muxes at ``mux2_8``: lane 3 no longer the latest in shift, 3.536 ns and 0.676 ns at ss; sign-off hold in shift: -0.0154 ns at ff in r18 on one ``event_log`` scan path, behind a gate that r18's group-centre splits slowed by 0.17 ns; r19's sign-off was still running when recorded; r20a (bba1c28) passed sign-off ``clocks`` (10 of 10) with siblings of their leaf's master and no core split, clock-pin slew 142 ps at tt; r20's final database reads 138 ps, with 9 lane splits from 135 ps; r20's final database: the latest shift registers are ``event_log`` entries at 3.487 ns, and lane 3 is below them since its entry gates left ``lane3_clock_rib_505``; sign-off hold in shift passed in r20a (``slack`` 42 of 42)
    * - DR-14
      - high
      - Functional mode at ss: one branch buffer under each lane mux driving all 32 FIFO entry gates and the lane's leaves takes about 0.9 ns, and a gate whose entry global placement spread takes about 0.65 ns: about 2.9 ns of lane insertion routed, against 3.0.
@@ -135,7 +135,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - The second ECO session's rib step (987621d's predecessor 99ac09a) moved lane 3's four FIFO entry gates onto the lane's gate-only ribs, which already carry 10 gate-level cells each, so two ribs would carry 13 and 11 against the plan's 10. Neither the rib step nor the port-branch step times its own result; registers behind a moved gate arrive up to about 0.1 ns earlier at ss and lose that much hold margin; a branch sized up can push its other registers below the port window's early edge; 13 ``time_spine.input_register`` bits lie at +0.157 to +0.177 ns over the port-path mean behind delay-cell branches that the step cannot size; and the split limit of 145 ps keeps 5 ps of margin, which covers the two extractions of one database but not the round's drift.
      - The gates take a new rib of the old rib's master beside it (987621d). Hold, the port window and the clock limits are judged on the routed run, which the round's hold repair and sign-off ``slack`` precede.
      - r20, ``make clock-report`` on its final database at ss, ff and tt, sign-off ``slack``, ``clocks``, ``equiv``, ``structure`` and ``crossings``
-     - open until r20's final database is measured; the read found that no step adds a level, an inverter or a gate, that each moved gate is still clocked by its lane clock in func and by the shift feed in shift, and that the capture flops hang on their own feed buffer, which no step touches; r20's round database (671d213) meets every clock limit (runs/r20_second_session_fixes.rst); r20a's sign-off passed ``equiv``, ``structure``, ``crossings``, ``clocks`` and ``slack`` with the port-branch step and the split change (bba1c28), without the rib step
+     - open until r20's final database is measured; the read found that no step adds a level, an inverter or a gate, that each moved gate is still clocked by its lane clock in func and by the shift feed in shift, and that the capture flops hang on their own feed buffer, which no step touches; r20's final database (671d213) meets every clock limit (runs/r20_second_session_fixes.rst); r20a's sign-off passed ``equiv``, ``structure``, ``crossings``, ``clocks`` and ``slack`` with the port-branch step and the split change (bba1c28), without the rib step
    * - R-1
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.

@@ -13,8 +13,8 @@ The third, r20, is ``make signoff THREADS=8`` in a fresh clone of 18300f3 with a
 The clone was moved to 671d213 while its first ECO session ran; the commits between change only ``flow/ctap/eco_second.tcl``, which the second session alone reads, and documents.
 The second session had started at 84da64a and was stopped 1 minute in, and the same command was started again in the same clone and build folder, so that session and every later stage ran at 671d213.
 Its databases through the first ECO session are byte for byte those of r19.
-On its second session's round database every clock limit is met in both modes (``make clock-report`` with the ECO stage's extractions: core 3.485 ns and 0.605 ns in func, 3.489 ns and 0.609 ns in shift at ss, lanes at most 2.365 ns, port-path registers within -0.174 and +0.187 ns of their mean, clock-pin slew 141 ps at tt).
-Its diode rounds, finish stage, sign-off and own checks were still running when this was written, so release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
+It reached its final database and GDS, on which every clock limit is met in both modes (``make clock-report`` with the ECO stage's extractions: core 3.487 ns and 0.605 ns in func and in shift at ss, 0.174 ns and 0.214 ns of skew at ff, lanes at most 2.357 ns, port-path registers within -0.173 and +0.187 ns of their mean, clock-pin slew 138 ps at tt).
+Its sign-off and own checks were still running when this was written, so release 1.1 stays the current release, and ``signoff run --release`` has not been run on any build.
 
 Release 1.1
 -----------
