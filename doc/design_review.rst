@@ -63,7 +63,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - A trunk from the west pin with balancing only below each tap gives about 1.9 ns of core clock skew.
      - A spine to the block's centre and a balanced trunk east and west, every sink built to one insertion.
      - clock report after CTS and on the routed database at ss and ff (``make clock-report``, run by ``make signoff``); sign-off ``clocks``
-     - open: in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18); second structure routed (runs/r17_second_structure_routed.rst, run at 6468331): 3.579 ns and 0.830 ns at ss on the route stage's database, 3.474 ns and 0.604 ns at ss and 0.170 ns skew at ff after the first ECO session's clock balance and repair round (``make clock-report`` on ``eco_repaired.odb``), 3 port-path registers over 0.2 ns; after the second ECO session's round 3.770 ns and 0.905 ns, since its 23 clock leaf splits stand a level below their leaves; full run r19 (runs/r18_second_structure_full_run.rst), with the second ECO session's leaf splits beside their leaves: 3.536 ns and 0.676 ns at ss and 0.189 ns of skew at ff on the final database, 3 port-path registers over 0.2 ns (at most +0.302 ns); the 12 registers over 3.5 ns lie behind ``event_log.storage[5]``'s gate, which its two splits slow by 0.039 ns; r20 (671d213, runs/r20_second_session_fixes.rst) on its final database: 3.487 ns and 0.605 ns in func at ss, 0.174 ns at ff, port-path registers -0.173 to +0.187 ns about their mean, with ``core_clk_branch_1332`` and ``_1312`` sized to ``clkbuf_4`` and no leaf split in the core; its sign-off was still running when recorded
+     - closed: r20 at 671d213 meets the func limits on its final database with the views' parasitics (3.487 ns and 0.605 ns at ss, ``make clock-report`` pass) and passes sign-off ``clocks``; before that, in the run from an empty build folder at 667bef1 (runs/r15_clean_run_tree_trials.rst) core insertion 4.50 ns and skew 1.285 ns at ss, 1.53 ns and 0.41 ns at ff; 102 port-path registers more than 0.2 ns from their mean at ss (-0.21/+0.24 ns); be0b1d2 4.53 ns and 1.24 ns, release run (c58112e) 4.50 ns and 1.23 ns; the tree was reworked three times (runs/r03, r06, r09) and a fourth attempt was tried on the tree stage and global route (r15: 0.2 ns less with the tap buffers bypassed, not enough); sign-off ``clocks`` passes in that run (port skew 0.212 ns at ss against 0.5); the second structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4, not routed in these trials) reads 3.25 ns and 0.62 ns at ss and 0.18 ns of skew at ff on global route (trial N21), and 7 port-path registers over 0.2 ns (N18); second structure routed (runs/r17_second_structure_routed.rst, run at 6468331): 3.579 ns and 0.830 ns at ss on the route stage's database, 3.474 ns and 0.604 ns at ss and 0.170 ns skew at ff after the first ECO session's clock balance and repair round (``make clock-report`` on ``eco_repaired.odb``), 3 port-path registers over 0.2 ns; after the second ECO session's round 3.770 ns and 0.905 ns, since its 23 clock leaf splits stand a level below their leaves; full run r19 (runs/r18_second_structure_full_run.rst), with the second ECO session's leaf splits beside their leaves: 3.536 ns and 0.676 ns at ss and 0.189 ns of skew at ff on the final database, 3 port-path registers over 0.2 ns (at most +0.302 ns); the 12 registers over 3.5 ns lie behind ``event_log.storage[5]``'s gate, which its two splits slow by 0.039 ns; r20 (671d213, runs/r20_second_session_fixes.rst) on its final database: 3.487 ns and 0.605 ns in func at ss, 0.174 ns at ff, port-path registers -0.173 to +0.187 ns about their mean, with ``core_clk_branch_1332`` and ``_1312`` sized to ``clkbuf_4`` and no leaf split in the core; its sign-off was still running when recorded
    * - DR-9
      - medium
      - Stamping all four sync kinds, 200-word lines with a frame boundary inside a 25 us stall need more words than exist.
@@ -75,7 +75,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - In shift mode the core clock reaches lane 3's root mux 4.3 mm from its pin, over the insertion limit.
      - Each lane mux takes its shift input from its column's tap on the core tree.
      - clock report in shift mode at ss and ff over every core clock sink (``make clock-report``)
-     - open: in the run from an empty build folder at 667bef1 6.10 ns insertion and 2.88 ns skew at ss, 2.00 ns and 0.88 ns at ff (be0b1d2 6.15 and 2.86 ns, release 6.00 and 2.73 ns at ss); the tree below each lane mux takes about 2.2 ns against the planned 0.8 ns, so the far lanes land after the core mean; the capture flops, which led their lanes by 1.4 ns, are delayed to their lane's mean; sign-off's shift port skew passes at 1.003 ns at 667bef1 (be0b1d2 1.023 ns, release 1.50 ns), since the ECO gives the six chain ends that sat over 0.6 ns after the shift mean a clock from two buffer levels higher; the second structure (not routed) reads 3.48 ns and 0.84 ns in shift at ss on global route, with lane 3's registers latest (DR-13); second structure routed (run at 6468331): 4.072 ns and 1.323 ns in shift at ss on the route stage's database, 3.755 ns and 0.885 ns (0.252 ns skew at ff) after the first ECO session, lane 3's FIFO registers latest; with the lane muxes at ``mux2_8`` (r19, runs/r18_second_structure_full_run.rst) 3.536 ns and 0.676 ns at ss and 0.220 ns of skew at ff on the final database, with the ``event_log`` registers latest and lane 3 below them; r20 on its final database: 3.487 ns and 0.605 ns in shift at ss, 0.214 ns at ff, with lane 3's FIFO entry gates on a rib of their own (``lane3_clock_rib_gates``); r20a (bba1c28) without that rib read 3.530 ns on lane 3 on its final database
+     - closed: r20 at 671d213 meets the shift limits over every flop (3.487 ns and 0.605 ns at ss, 0.214 ns at ff) and sign-off's shift port skew (0.254 ns); before that, in the run from an empty build folder at 667bef1 6.10 ns insertion and 2.88 ns skew at ss, 2.00 ns and 0.88 ns at ff (be0b1d2 6.15 and 2.86 ns, release 6.00 and 2.73 ns at ss); the tree below each lane mux takes about 2.2 ns against the planned 0.8 ns, so the far lanes land after the core mean; the capture flops, which led their lanes by 1.4 ns, are delayed to their lane's mean; sign-off's shift port skew passes at 1.003 ns at 667bef1 (be0b1d2 1.023 ns, release 1.50 ns), since the ECO gives the six chain ends that sat over 0.6 ns after the shift mean a clock from two buffer levels higher; the second structure (not routed) reads 3.48 ns and 0.84 ns in shift at ss on global route, with lane 3's registers latest (DR-13); second structure routed (run at 6468331): 4.072 ns and 1.323 ns in shift at ss on the route stage's database, 3.755 ns and 0.885 ns (0.252 ns skew at ff) after the first ECO session, lane 3's FIFO registers latest; with the lane muxes at ``mux2_8`` (r19, runs/r18_second_structure_full_run.rst) 3.536 ns and 0.676 ns at ss and 0.220 ns of skew at ff on the final database, with the ``event_log`` registers latest and lane 3 below them; r20 on its final database: 3.487 ns and 0.605 ns in shift at ss, 0.214 ns at ff, with lane 3's FIFO entry gates on a rib of their own (``lane3_clock_rib_gates``); r20a (bba1c28) without that rib read 3.530 ns on lane 3 on its final database
    * - DR-11
      - low
      - The plan placed some SRAM address pins on the wrong edge.
@@ -87,19 +87,19 @@ A finding stays open until that test or run exists and passes, and its state is 
      - With the spine ending at the block's centre, the west region's trunk wire runs back west, every region waits for the latest behind padding, and leaves of 50 registers on ``clkbuf_4`` leave clock pins at 0.5 ns of slew at tt.
      - A repeated trunk from the west pin with a tap buffer beside each region's middle, leaves of 20 registers within 60 um on ``clkbuf_8`` or ``clkbuf_16``, own buffers for the SRAM clock pins and for slow pins, shift chains started at the trunk point chosen for each lane, and capture leaves delayed with their data bits to their lane's mean.
      - clock report after the tree and on the routed database, with clock-pin slew at tt (``make clock-report``); sign-off ``clocks``
-     - clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst; the second structure replaces the spine, taps and padding (runs/r16_second_clock_structure.rst), with 135 ps worst at tt on its global route (N20); second structure (run at 6468331): worst clock-pin slew at tt 0.146 ns before the second ECO session's leaf splits, whose buffers sit a level below their leaves and put 82 pins up to 0.32 ns late (runs/r17_second_structure_routed.rst); r18 put the splits at their groups' centres (0.113 ns worst, but gates 0.17 ns slower), and r19 puts them beside their leaves: 164.1 ps worst at tt on the final database with the flow's typical extraction (an earlier reading of 131 ps used estimated tt parasitics), and sign-off ``clocks`` reads 163.4 ps and fails on 5 pins behind ``event_log.storage[4]``'s splits, whose ``clkbuf_8`` drives its far group over about 200 um, so clock-pin slew is open again for the second structure (runs/r18_second_structure_full_run.rst)
+     - closed: r20 at 671d213 reads 138 ps at worst in sign-off ``clocks``; before that, clock-pin slew closed: in the run from an empty build folder at 667bef1 no clock pin over 150 ps at tt (135 ps worst, sign-off ``clocks`` and ``make clock-report``; be0b1d2 138 ps), after the ECO's leaf splits with a buffer at the far pins and one for the near pins; release run 227 ps, r08 512 ps; insertion and skew stay open under DR-8 and DR-10; runs/r13_shift_ends_long_nets.rst; the second structure replaces the spine, taps and padding (runs/r16_second_clock_structure.rst), with 135 ps worst at tt on its global route (N20); second structure (run at 6468331): worst clock-pin slew at tt 0.146 ns before the second ECO session's leaf splits, whose buffers sit a level below their leaves and put 82 pins up to 0.32 ns late (runs/r17_second_structure_routed.rst); r18 put the splits at their groups' centres (0.113 ns worst, but gates 0.17 ns slower), and r19 puts them beside their leaves: 164.1 ps worst at tt on the final database with the flow's typical extraction (an earlier reading of 131 ps used estimated tt parasitics), and sign-off ``clocks`` reads 163.4 ps and fails on 5 pins behind ``event_log.storage[4]``'s splits, whose ``clkbuf_8`` drives its far group over about 200 um, so clock-pin slew is open again for the second structure (runs/r18_second_structure_full_run.rst)
    * - DR-13
      - high
      - Shift mode at ss: lane 3's mux lies about 3.7 mm east and 0.6 mm south of the ``core_clk`` pin, so its shift input arrives no earlier than about 1.7 ns, and with the mux and a lane tree its registers land about 1 ns after the core; lane 2 about 0.6 ns.
      - Shift feeds of their own from a port buffer, each through its own repeaters; lane depth below the mux equal to the core's below a tap; the core's insertion built to the latest lane.
      - ``make clock-report`` in shift at ss and ff over every flop, at global route and on the final database; sign-off hold in shift at ff
-     - open: second structure (runs/r16_second_clock_structure.rst; the flow's tree stage from 57b74a4), trial N17 on the tree stage 3.66 ns insertion and 0.75 ns skew in shift at ss, lane means +0.28 to -0.07 ns about the core mean, with lanes 1 to 3's muxes moved beside their FIFOs and feeds of one to three ``clkinv_16`` a stage; N18 on global route 3.48 ns and 0.84 ns (N20: 3.71 ns and 1.08 ns); no routed database, so sign-off hold in shift is not run for it; first structure (main) 6.10 ns and 2.88 ns routed; routed (run at 6468331, after the first ECO session): lane means in shift at ss 3.20, 3.31, 3.18 and 3.62 ns against a core mean of 3.17 ns, latest 3.755 ns (limit 3.5); r19 with the lane muxes at ``mux2_8``: lane 3 no longer the latest in shift, 3.536 ns and 0.676 ns at ss; sign-off hold in shift: -0.0154 ns at ff in r18 on one ``event_log`` scan path, behind a gate that r18's group-centre splits slowed by 0.17 ns; r19's sign-off was still running when recorded; r20a (bba1c28) passed sign-off ``clocks`` (10 of 10) with siblings of their leaf's master and no core split, clock-pin slew 142 ps at tt; r20's final database reads 138 ps, with 9 lane splits from 135 ps; r20's final database: the latest shift registers are ``event_log`` entries at 3.487 ns, and lane 3 is below them since its entry gates left ``lane3_clock_rib_505``; sign-off hold in shift passed in r20a (``slack`` 42 of 42)
+     - closed: r20 at 671d213 passes sign-off ``slack`` in shift at every corner (hold +0.049 ns at ff) and ``make clock-report`` in shift; before that, second structure (runs/r16_second_clock_structure.rst; the flow's tree stage from 57b74a4), trial N17 on the tree stage 3.66 ns insertion and 0.75 ns skew in shift at ss, lane means +0.28 to -0.07 ns about the core mean, with lanes 1 to 3's muxes moved beside their FIFOs and feeds of one to three ``clkinv_16`` a stage; N18 on global route 3.48 ns and 0.84 ns (N20: 3.71 ns and 1.08 ns); no routed database, so sign-off hold in shift is not run for it; first structure (main) 6.10 ns and 2.88 ns routed; routed (run at 6468331, after the first ECO session): lane means in shift at ss 3.20, 3.31, 3.18 and 3.62 ns against a core mean of 3.17 ns, latest 3.755 ns (limit 3.5); r19 with the lane muxes at ``mux2_8``: lane 3 no longer the latest in shift, 3.536 ns and 0.676 ns at ss; sign-off hold in shift: -0.0154 ns at ff in r18 on one ``event_log`` scan path, behind a gate that r18's group-centre splits slowed by 0.17 ns; r19's sign-off was still running when recorded; r20a (bba1c28) passed sign-off ``clocks`` (10 of 10) with siblings of their leaf's master and no core split, clock-pin slew 142 ps at tt; r20's final database reads 138 ps, with 9 lane splits from 135 ps; r20's final database: the latest shift registers are ``event_log`` entries at 3.487 ns, and lane 3 is below them since its entry gates left ``lane3_clock_rib_505``; sign-off hold in shift passed in r20a (``slack`` 42 of 42)
    * - DR-14
      - high
      - Functional mode at ss: one branch buffer under each lane mux driving all 32 FIFO entry gates and the lane's leaves takes about 0.9 ns, and a gate whose entry global placement spread takes about 0.65 ns: about 2.9 ns of lane insertion routed, against 3.0.
      - Lane ribs under a buffer at the mux; each FIFO as a bit-aligned array; leaf buffers below a gate whose entry lies wider.
      - ``make clock-report`` per lane at ss and ff at global route and routed; sign-off ``clocks`` clock-pin slew at tt; placement wire length of the FIFO write-data and read-select nets against the run at 667bef1
-     - open: lane ribs of at most 10 gate-level cells on ``clkbuf_16`` beside each mux and leaves below every gate are built (trial N18 at 385f01b onward), lanes at most 2.32 ns on the tree stage (N17) and 2.46 to 2.53 ns on global route (N18); the FIFOs keep the placement of the run at 667bef1, so the bit-aligned array and its wire-length comparison were not done; clock-pin slew at tt on the tree stage 164 ps at lane 3's capture flops (limit 150), not judged routed; routed (run at 6468331): lanes at most 2.585 ns on the route stage's database and 2.494 ns after the first ECO session (limit 3.0), 2.362 ns in r19 with the lane muxes at ``mux2_8``
+     - closed: r20 at 671d213 reads the lanes at 2.357 ns at most at ss; before that, lane ribs of at most 10 gate-level cells on ``clkbuf_16`` beside each mux and leaves below every gate are built (trial N18 at 385f01b onward), lanes at most 2.32 ns on the tree stage (N17) and 2.46 to 2.53 ns on global route (N18); the FIFOs keep the placement of the run at 667bef1, so the bit-aligned array and its wire-length comparison were not done; clock-pin slew at tt on the tree stage 164 ps at lane 3's capture flops (limit 150), not judged routed; routed (run at 6468331): lanes at most 2.585 ns on the route stage's database and 2.494 ns after the first ECO session (limit 3.0), 2.362 ns in r19 with the lane muxes at ``mux2_8``
    * - DR-15
      - medium
      - A gate of 3.1 ns and 0.5 ns on the tree stage's estimates let through 0.76 ns of func skew and 3.62 ns of shift insertion routed, since the first structure grew by 0.26 to 0.52 ns from the tree stage to the extracted database; lanes had no gate.
@@ -111,7 +111,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - With inverting repeaters, a tap or feed after an odd count of inversions clocks its registers on the falling edge of ``core_clk``, which makes core-to-lane paths half-cycle paths in shift.
      - Every sink behind an even count of inversions, checked by the tree script; other clock sources taken only at even nodes, through repeaters of their own.
      - the tree script's inversion check, seen to fail once on a tree with one inverter removed; scan-sim through all eight chains on the final database
-     - open: the check (``flow/lib/clock_parity.tcl``, run by the tree script from 385f01b on) passes on every trial and fails on trial N14's tree with one trunk stage taken out (``tests/clock_parity.tcl``, 14,472 clock pins odd); scan-sim waits for a final database of the second structure; the tree stage of the run at 6468331 passed the check; scan-sim on r19's final database was still running when recorded; ``make scan-sim`` passed on r20a's final database (bba1c28, second structure, 151 s)
+     - closed: ``make scan-sim`` passed on r20's final database (671d213); before that, the check (``flow/lib/clock_parity.tcl``, run by the tree script from 385f01b on) passes on every trial and fails on trial N14's tree with one trunk stage taken out (``tests/clock_parity.tcl``, 14,472 clock pins odd); scan-sim waits for a final database of the second structure; the tree stage of the run at 6468331 passed the check; scan-sim on r19's final database was still running when recorded; ``make scan-sim`` passed on r20a's final database (bba1c28, second structure, 151 s)
    * - DR-17
      - low
      - A shift feed taken straight from a trunk or rib node loads it in func; south-band registers lie up to about 1.1 mm of wire from a middle-channel tap; a clock gate's 0.5 ns cannot be matched by sizing a plain leaf.
@@ -135,7 +135,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - The second ECO session's rib step (987621d's predecessor 99ac09a) moved lane 3's four FIFO entry gates onto the lane's gate-only ribs, which already carry 10 gate-level cells each, so two ribs would carry 13 and 11 against the plan's 10. Neither the rib step nor the port-branch step times its own result; registers behind a moved gate arrive up to about 0.1 ns earlier at ss and lose that much hold margin; a branch sized up can push its other registers below the port window's early edge; 13 ``time_spine.input_register`` bits lie at +0.157 to +0.177 ns over the port-path mean behind delay-cell branches that the step cannot size; and the split limit of 145 ps keeps 5 ps of margin, which covers the two extractions of one database but not the round's drift.
      - The gates take a new rib of the old rib's master beside it (987621d). Hold, the port window and the clock limits are judged on the routed run, which the round's hold repair and sign-off ``slack`` precede.
      - r20, ``make clock-report`` on its final database at ss, ff and tt, sign-off ``slack``, ``clocks``, ``equiv``, ``structure`` and ``crossings``
-     - open until r20's final database is measured; the read found that no step adds a level, an inverter or a gate, that each moved gate is still clocked by its lane clock in func and by the shift feed in shift, and that the capture flops hang on their own feed buffer, which no step touches; r20's final database (671d213) meets every clock limit (runs/r20_second_session_fixes.rst); r20a's sign-off passed ``equiv``, ``structure``, ``crossings``, ``clocks`` and ``slack`` with the port-branch step and the split change (bba1c28), without the rib step
+     - closed: r20 at 671d213 passes sign-off ``clocks``, ``slack``, ``equiv``, ``structure`` and ``crossings`` and every own check with all three steps; before that, the read found that no step adds a level, an inverter or a gate, that each moved gate is still clocked by its lane clock in func and by the shift feed in shift, and that the capture flops hang on their own feed buffer, which no step touches; r20's final database (671d213) meets every clock limit (runs/r20_second_session_fixes.rst); r20a's sign-off passed ``equiv``, ``structure``, ``crossings``, ``clocks`` and ``slack`` with the port-branch step and the split change (bba1c28), without the rib step
    * - R-1
      - high
      - A constant idle payload (0x0FF0) lets a wrong offset match in every word, so the aligner locks there.

@@ -154,4 +154,19 @@ The session's end report reads setup -0.020 ns in the clock groups with all thre
      - 150 ps
 
 The clock nets and tree cells of the final database are drawn in runs/r20_clock_tree.png (``scripts/clock_picture.tcl``), and runs/layout.png is its GDS (``scripts/layout_picture.py``).
-The sign-off command and the project's own checks were still running when this was written.
+The views took 125 s and the sign-off command 2,441 s, and it ended with SIGNOFF PASS, 29 checks passed (``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 697 s
+   PASS  slack        42 of 42 items passed, 698 s
+   PASS  clocks       10 of 10 items passed, 855 s
+   PASS  drc          3 of 3 items passed, 2432 s
+   SIGNOFF PASS ctap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off figures: setup +0.145 ns at ss in func, hold +0.049 ns at ff in shift, clock-pin slew 138.49 ps at tt, shift port skew 0.254 ns at ss, 138.8 mW at the workload, IR drop 0.047% on VPWR.
+Every one of the project's own checks passed: views, scan-sim, scan-idle, reset-sim, capture-budget (spread at most 0.006 ns, worst bit -0.363 ns on lane 1 at ss) and clock-report (the figures above, unchanged with the views' parasitics) and check-floorplan.
+``signoff run signoff/ctap.toml --release`` on the same build, with its own output folder, was still running when this was written.
+So r20 is the build of release 1.2 (doc/release.rst).
+
+What was not done: the trials ran beside r20, so its stage times are longer than on an idle machine; r20b's sign-off was not run; each ECO round still routes the whole block again.

@@ -399,13 +399,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - not judged
      - 50%
      - r20_second_session_fixes.rst
-   * - r20: make signoff THREADS=8 in a fresh clone of 18300f3, empty build folder, moved to 671d213 before its second ECO session
+   * - r20: make signoff THREADS=8 in a fresh clone of 18300f3, empty build folder, moved to 671d213 before its second ECO session (release 1.2)
      - 18300f3, 671d213
-     - second ECO session's round when recorded; func 3.485/0.605 ns, shift 3.489/0.609 ns at ss, lanes 2.365 ns, port-path group -0.174 to +0.187 ns, clock-pin slew 141 ps
-     - not judged
-     - not judged
-     - not judged
+     - sign-off, SIGNOFF PASS with 29 checks passed, every own check passed; func and shift 3.487/0.605 ns at ss, lanes 2.357 ns, port-path group -0.173 to +0.187 ns, clock-pin slew 138 ps
+     - +0.145 ns at ss (sign-off)
      - 0
-     - not judged
+     - +0.049 ns at ff (sign-off)
+     - 0
+     - 0 (sign-off ``drc``, ``routing``)
      - 50%
      - r20_second_session_fixes.rst

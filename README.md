@@ -4,43 +4,44 @@ CTAP is the camera-link tap of an automotive data-logger interface chip, built a
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
-Release 1.1 (commit 667bef1, doc/release.rst) is the current release; it passes the sign-off command but misses the clock targets.
-Main builds the second clock structure, whose full run r20 (`make signoff THREADS=8` from an empty build folder, ending at commit 671d213, runs/r20_second_session_fixes.rst) reached its final database and GDS with every clock limit met in both modes; its sign-off and own checks were still running when this was written, so release 1.2 is not built yet.
+Release 1.2 (doc/release.rst) is built from commit 671d213 by `make signoff THREADS=8` from an empty build folder (run r20, runs/r20_second_session_fixes.rst).
+It ends with SIGNOFF PASS (29 checks), every one of the project's own checks passes, and `signoff run signoff/ctap.toml --release` on the same build was still running when this was written.
+It is the first release with the second clock structure: an inverter trunk and H to four equal taps, ribs, clock gates, sized branch drivers and leaves, balanced on extracted parasitics in the ECO stage.
 
 ![ctap after routing, the ECO stage and the finish stage: eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ## Targets and results
 
-Figures marked r20 come from that run's final database, measured with `make clock-report` on the ECO stage's own three extractions of it; the others come from the release 1.1 run at 667bef1.
+Every figure comes from r20 at 671d213: the sign-off command's checks, or the project's own checks on the final database with the hand-off views' parasitics.
 Figures that involve the SRAMs rest on the macro's typical-only timing view and are estimates.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Planned size | about 36,000 cells (locked ceiling 72,000) | 32,198 cells, FIFO depth 32 | 667bef1 `size` | met |
-| Drain rate, two lanes backlogged | 99.5 beats per 100 cycles | 100 | 667bef1 `bench` | met |
-| Stamp latency | 5 lane plus 5 core cycles | 72.18% of the budget at most | 667bef1 `bench` | met |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | 667bef1 `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 667bef1 `mutants` | met |
-| Outline | 3:1 at 46% utilization, die at most 5,900,000 um2 | 5,890,201 um2 die | 667bef1 `goals` | met |
-| Routing, DRC, LVS, antennas | clean, met1 to met4 | clean | 667bef1 sign-off | met |
-| Static IR drop | 3% per rail | 0.047% VPWR, 0.041% VGND | 667bef1 `ir` | met |
-| Setup and hold, both modes | met at ss, tt and ff | +0.227 / +0.065 ns | 667bef1 `slack` | met |
-| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.487 / 0.605 ns at ss, 0.174 ns skew at ff | r20 | met |
-| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.487 / 0.605 ns at ss, 0.214 ns skew at ff | r20 | met |
-| Lane clock insertion | 3.0 ns | 2.357 ns at most | r20 | met |
-| Port-path registers | within 0.2 ns of their mean | -0.173 to +0.187 ns | r20 | met |
-| Clock-pin slew at tt | 150 ps | 138 ps | r20 | met |
-| Shift-mode port skew | 1.2 ns | 1.003 ns | 667bef1 `clocks` | met |
-| Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | worst bit -0.372 ns | 667bef1 `make capture-budget` | met |
-| Scan shift, reset simulation | every pattern through, no unknown | pass | 667bef1 `make scan-sim`, `make reset-sim` | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | 667bef1 `make views` | met |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 667bef1 `make signoff` | met, not at the clock targets |
+| Planned size | about 36,000 cells (locked ceiling 72,000) | 32,198 cells, FIFO depth 32 | `size` | met |
+| Drain rate, two lanes backlogged | 99.5 beats per 100 cycles | 100 | `bench` | met |
+| Stamp latency | 5 lane plus 5 core cycles | 72.18% of the budget at most | `bench` | met |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | all killed | `mutants` | met |
+| Outline | 3:1 at 46% utilization, die at most 5,900,000 um2 | 5,890,201 um2 die | `goals` | met |
+| Routing, DRC, LVS, antennas | clean, met1 to met4 | clean | `routing`, `drc`, `lvs`, `antenna` | met |
+| Static IR drop | 3% per rail | 0.047% VPWR, 0.041% VGND | `ir` | met |
+| Setup and hold, both modes | met at ss, tt and ff | +0.145 / +0.049 ns | `slack` | met |
+| Slew, capacitance, fanout | Liberty and SDC | pass | `electrical` | met |
+| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.487 / 0.605 ns at ss, 0.174 ns skew at ff | `make clock-report` | met |
+| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.487 / 0.605 ns at ss, 0.214 ns skew at ff | `make clock-report` | met |
+| Lane clock insertion | 3.0 ns | 2.357 ns at most | `make clock-report` | met |
+| Port-path registers | within 0.2 ns of their mean | -0.173 to +0.187 ns | `make clock-report` | met |
+| Clock-pin slew at tt | 150 ps | 138 ps | `clocks` | met |
+| Shift-mode port skew | 1.2 ns | 0.254 ns | `clocks` | met |
+| Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | 0.006 ns, worst bit -0.363 ns | `make capture-budget` | met |
+| Scan shift, reset simulation | every pattern through, no unknown | pass | `make scan-sim`, `make reset-sim` | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and checked | `make views` | met |
 
 ## Open items
 
-The clock targets (`ctap_clock_tree` in `signoff/pending`) stay open until r20's sign-off and its own clock report, on the hand-off views' parasitics, confirm these figures; release 1.1, the only signed release, misses them (4.50 / 1.285 ns in func, 6.10 / 2.88 ns in shift, lane 1 at 3.17 ns).
-The trial r20a of the same session (runs/r20_second_session_fixes.rst) failed sign-off `electrical` on one long register-port net carrying 45 diodes (1.697 ns of slew at ss), which the session now buffers; r20's sign-off passes `electrical`.
-Each ECO round still routes the whole block again (`ctap_eco_repair`), and the static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
+The clock targets have thin margins on the final database (13 ps of core insertion, 13 ps of the port-path window, 12 ps of clock-pin slew), and each ECO round still routes the whole block again (`ctap_eco_repair` in `signoff/pending`), so a change anywhere before the ECO stage needs a full run to confirm them.
+The static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
+Release 1.1 (667bef1) remains buildable with the first clock structure, which misses the clock targets.
 
 ## Building
 
