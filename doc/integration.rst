@@ -4,9 +4,10 @@ CTAP integration notes
 ``ctap`` is a hard block of 4,185.76 um by 1,407.20 um that sits between the analog front end on its south side and the storage fabric on its north side.
 It has one supply pair, one functional mode and one scan shift mode, and it is handed over as the views that ``make views`` writes from the final routed database.
 
-The figures below come from ``make signoff THREADS=8`` at commit 667bef1 in a fresh clone with an empty build folder (runs/r15_clean_run_tree_trials.rst), which is the build of release 1.1.
+The figures below come from run r20 at commit 671d213 (runs/r20_second_session_fixes.rst), which is the build of release 1.2.
+That run is ``make signoff THREADS=8`` in a fresh clone of 18300f3 with an empty build folder, moved to 671d213 before its second ECO session.
 Tables marked "views" hold figures that ``make views`` computed on that run's final database, and the others come from that run's reports and sign-off.
-The run's sign-off ended in SIGNOFF PASS with 29 checks passed, but the project's own clock report fails on the clock insertion and skew limits, so the block is not signed off.
+The run's sign-off ended in SIGNOFF PASS with 29 checks passed, and every one of the project's own checks passes, the clock report included.
 The open items are named where they touch the parent.
 
 Views
@@ -50,34 +51,34 @@ On this run's database all 380 signal ports matched in both modes at all three c
      - Early, ns
    * - func
      - ss
-     - ``event_log.storage[10].entry[44]$_DFF_P_/CLK``
-     - 3.9719
-     - 3.5936
+     - ``lanes[3].lane_unit.bc_rx.parity$_SDFFE_PP0P_/CLK``
+     - 3.1787
+     - 2.8759
    * - func
      - tt
-     - ``lanes[0].lane_unit.bank0.read_register[25]$_DFF_P_/CLK``
-     - 2.2441
-     - 2.0303
+     - ``lanes[3].lane_unit.bc_rx.event_stamp[28]$_DFFE_PP_/CLK``
+     - 1.8168
+     - 1.6438
    * - func
      - ff
-     - ``lanes[1].lane_unit.bc_rx.event_stamp[12]$_DFFE_PP_/CLK``
-     - 1.5057
-     - 1.3623
+     - ``lanes[3].lane_unit.packer.bank1_write_data[1]$_DFF_P_/CLK``
+     - 1.2228
+     - 1.1063
    * - shift
      - ss
-     - ``lanes[0].lane_unit.aligner.count[59]$_DFFE_PN0P_/CLK``
-     - 4.3768
-     - 3.9582
+     - ``lanes[3].lane_unit.packer.overflows[0]$_DFFE_PN0P_/CLK``
+     - 3.1753
+     - 2.8728
    * - shift
      - tt
-     - ``lanes[1].lane_unit.packer.arrival_stamps[0][24]$_DFFE_PP_/CLK``
-     - 2.4584
-     - 2.2242
+     - ``lanes[3].lane_unit.reader.claimed_entries[1]$_DFFE_PN0P_/CLK``
+     - 1.8061
+     - 1.6341
    * - shift
      - ff
-     - ``lanes[0].lane_unit.aligner.count[4]$_DFFE_PN0P_/CLK``
-     - 1.6327
-     - 1.4770
+     - ``lanes[2].lane_unit.packer.arrival_count[1]$_DFF_PN0_/CLK``
+     - 1.2164
+     - 1.1006
 
 An input delay adds the late arrival to its ``-max`` value and the early arrival to its ``-min`` value, and an output delay subtracts them.
 
@@ -99,46 +100,46 @@ The lane clocks are forwarded with their data and are not balanced against anyth
      - ff min, ns
      - ff max, ns
    * - ``core_clk``
-     - 2.985
-     - 4.209
-     - 1.717
-     - 2.376
-     - 1.152
-     - 1.586
+     - 2.616
+     - 3.192
+     - 1.502
+     - 1.793
+     - 1.018
+     - 1.197
    * - ``lane0_clk``
-     - 2.195
-     - 2.531
-     - 1.209
-     - 1.359
-     - 0.796
-     - 0.884
+     - 1.549
+     - 1.943
+     - 0.855
+     - 1.057
+     - 0.571
+     - 0.701
    * - ``lane1_clk``
-     - 2.076
-     - 2.958
-     - 1.118
-     - 1.597
-     - 0.723
-     - 1.035
+     - 1.730
+     - 2.153
+     - 0.944
+     - 1.178
+     - 0.626
+     - 0.781
    * - ``lane2_clk``
-     - 1.986
-     - 2.785
-     - 1.070
-     - 1.494
-     - 0.696
-     - 0.973
+     - 1.750
+     - 2.061
+     - 0.964
+     - 1.136
+     - 0.643
+     - 0.753
    * - ``lane3_clk``
-     - 1.880
-     - 2.791
-     - 1.002
-     - 1.492
-     - 0.649
-     - 0.970
+     - 1.721
+     - 1.948
+     - 0.957
+     - 1.088
+     - 0.637
+     - 0.728
 
 The Liberty views take the clock pins undriven.
 The clock report measures from the port with its ``buf_4`` driver over every register and SRAM clock pin, with late arrivals at ss and early arrivals at ff, both derated by 5%.
 At tt this run's clock report measured only the slew at the clock pins.
 
-.. list-table:: Insertion at the clock pins (run at 667bef1, clock report)
+.. list-table:: Insertion at the clock pins (r20, clock report)
    :header-rows: 1
 
    * - Mode
@@ -153,54 +154,53 @@ At tt this run's clock report measured only the slew at the clock pins.
      - ss
      - ``core_clk``
      - 7,236
-     - 3.217
-     - 4.503
-     - 3.972
-     - 1.285
+     - 2.882
+     - 3.487
+     - 3.178
+     - 0.605
    * - func
      - ss
      - ``lane0_clk`` to ``lane3_clk``
      - 873 each
-     - 2.044 to 2.365
-     - 2.716 to 3.169
-     - 2.484 to 2.908
-     - 0.351 to 0.955
+     - 1.690 to 1.915
+     - 2.101 to 2.357
+     - 1.874 to 2.079
+     - 0.236 to 0.442
    * - func
      - ff
      - ``core_clk``
      - 7,236
-     - 1.120
-     - 1.532
-     - 1.362
-     - 0.412
+     - 1.007
+     - 1.181
+     - 1.106
+     - 0.174
    * - func
      - ff
      - ``lane0_clk`` to ``lane3_clk``
      - 873 each
-     - 0.637 to 0.774
-     - 0.857 to 1.002
-     - 0.803 to 0.923
-     - 0.083 to 0.305
+     - 0.561 to 0.635
+     - 0.684 to 0.773
+     - 0.614 to 0.690
+     - 0.087 to 0.147
    * - shift
      - ss
      - ``core_clk``
      - 10,728
-     - 3.217
-     - 6.101
-     - 4.375
-     - 2.883
+     - 2.882
+     - 3.487
+     - 3.179
+     - 0.605
    * - shift
      - ff
      - ``core_clk``
      - 10,728
-     - 1.120
-     - 1.998
-     - 1.477
-     - 0.878
+     - 0.981
+     - 1.195
+     - 1.098
+     - 0.214
 
-The core clock misses its limits of 3.5 ns insertion and 0.7 ns skew at ss in both modes, and its skew limit at ff in shift mode.
-``lane1_clk`` reaches 3.169 ns at ss, over its limit of 3.0 ns.
-Both are open items of the block.
+The core clock meets its limits of 3.5 ns insertion and 0.7 ns skew in both modes at both corners, with its latest pin at 3.487 ns and a skew of 0.605 ns at ss.
+Every lane clock stays within its limit of 3.0 ns, and the latest, ``lane1_clk``, reaches 2.357 ns at ss.
 The lane figures include the 20 capture flops of each lane, which hang on their own leaf after the lane's root mux, behind delay cells chosen at clock tree synthesis to bring the leaf to the lane's mean insertion.
 In shift mode the four lane domains are clocked by ``core_clk`` through the lane root muxes.
 
@@ -269,61 +269,61 @@ Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 
      - ff setup, ns
      - ff hold, ns
    * - ``time_bus``
-     - 4.555
-     - 0.717
-     - 5.761
-     - 0.308
-     - 6.190
-     - 0.186
+     - 4.396
+     - 0.921
+     - 5.668
+     - 0.422
+     - 6.112
+     - 0.277
    * - register port inputs
-     - 3.443
-     - 0.321
-     - 4.618
-     - 0.156
-     - 5.040
-     - 0.079
+     - 2.577
+     - 0.728
+     - 4.056
+     - 0.392
+     - 4.663
+     - 0.239
    * - ``reg_ack``, ``reg_rdata``
-     - 2.298
-     - 2.166
-     - 3.996
-     - 1.082
-     - 4.622
-     - 0.703
+     - 3.712
+     - 0.913
+     - 4.688
+     - 0.461
+     - 5.118
+     - 0.268
    * - ``st_ready``
-     - 1.898
-     - 1.250
-     - 3.742
-     - 0.601
-     - 4.451
-     - 0.359
+     - 0.145
+     - 1.799
+     - 2.876
+     - 0.799
+     - 3.946
+     - 0.459
    * - storage-link outputs
-     - 2.772
-     - 1.964
-     - 4.526
-     - 0.973
-     - 5.131
-     - 0.617
+     - 4.963
+     - 0.691
+     - 5.660
+     - 0.330
+     - 5.916
+     - 0.198
    * - ``scan_in``
-     - 8.213
+     - 8.699
      - not timed
-     - 9.892
+     - 10.177
      - not timed
-     - 10.599
+     - 10.792
      - not timed
    * - ``lane0_data`` to ``lane3_data``
-     - 0.227
-     - 0.966
-     - 0.809
-     - 1.213
-     - 0.962
-     - 1.356
+     - 0.342
+     - 1.061
+     - 0.884
+     - 1.201
+     - 1.026
+     - 1.320
 
 The functional-mode constraints give ``scan_in`` the 12 ns bound of the other asynchronous inputs and no hold check, because ``scan_en`` is held low in that mode, so the top level should treat the scan inputs as static there and time them against ``core_clk`` in shift mode only.
-The worst ``scan_in`` slack against that bound is 8.213 ns at ss, on ``scan_in[3]``.
+The worst ``scan_in`` slack against that bound is 8.699 ns at ss, on ``scan_in[3]``.
 ``reg_wdata[31:24]`` reach no register.
 ``scan_out`` is held at 0 in functional mode, so it has no timed path there.
-In shift mode every data port has at least 26.5 ns of setup slack (views).
-The worst hold slack in shift mode is 0.294 ns at ss, 0.092 ns at tt and 0.089 ns at ff, each on ``lane3_data[1]`` (views).
+In shift mode every data port has at least 25.19 ns of setup slack (views).
+The worst hold slack in shift mode is 0.694 ns at ss and 0.340 ns at tt, both on ``st_data[44]``, and 0.204 ns at ff on ``st_data[123]`` (views).
 
 Lane pins and the front end
 ---------------------------
@@ -363,7 +363,7 @@ From west to east a group holds ``laneN_data[0]`` to ``laneN_data[9]``, ``laneN_
 The specification's window applies at these pins, where each data bit must be valid from 1.6 ns before to 1.6 ns after the rising edge of its lane clock.
 Inside the block each bit's pin-to-flop delay is matched to its clock's pin-to-flop insertion, so the front end must deliver clock and data to the pins matched as well.
 The lane data slack above is what the block leaves of the window.
-At ss the front end may therefore let a data bit arrive up to 0.23 ns later or 0.97 ns earlier against its clock than the window allows, and at ff 0.96 ns later or 1.36 ns earlier.
+At ss the front end may therefore let a data bit arrive up to 0.34 ns later or 1.06 ns earlier against its clock than the window allows, and at ff 1.03 ns later or 1.32 ns earlier.
 
 .. list-table:: Capture budget, pin-to-flop delay of data less that of the clock (views)
    :header-rows: 1
@@ -374,28 +374,28 @@ At ss the front end may therefore let a data bit arrive up to 0.23 ns later or 0
      - ff clock spread, ns
      - ff worst difference, ns
    * - 0
+     - 0.006
+     - 0.241
      - 0.004
-     - 0.260
-     - 0.002
-     - -0.117
+     - -0.048
    * - 1
-     - 0.004
-     - 0.255
+     - 0.005
+     - -0.363
      - 0.003
-     - -0.062
+     - -0.198
    * - 2
-     - 0.003
-     - -0.372
+     - 0.004
+     - -0.265
      - 0.002
-     - -0.141
+     - -0.173
    * - 3
-     - 0.002
-     - -0.301
-     - 0.001
-     - -0.120
+     - 0.004
+     - -0.329
+     - 0.003
+     - -0.188
 
 The limits are 0.25 ns of clock spread over the 20 capture flops and 0.5 ns of difference for every bit, at ss and ff.
-Every lane meets the budget at both corners, and the worst bit, in lane 2 at ss, reaches its capture flop 0.372 ns ahead of the clock.
+Every lane meets the budget at both corners, and the worst bit, in lane 1 at ss, reaches its capture flop 0.363 ns ahead of the clock.
 The capture budget was not measured at tt.
 
 Other pins
@@ -463,7 +463,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, and its pins are met5 stra
      - supply pins, 50 of ``VPWR`` and 51 of ``VGND``, from x = 10.12 um to 4,175.42 um
 
 The SRAM macros take their supply on their met4 pins through the met5 straps that cross them.
-The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 139.4 mW at tt, of which the sign-off puts 76.6 mW in the SRAM macros.
+The static drop was 0.047% (0.85 mV) on ``VPWR`` and 0.041% (0.74 mV) on ``VGND`` at the workload's 138.8 mW at tt, of which the sign-off puts 76.6 mW in the SRAM macros.
 That analysis held every point of every met5 pin shape at the supply, since no feed is given for the block.
 The drop of the parent's grid up to the straps adds to it, and the two together must stay within the 3% per rail.
 A feed at the strap ends alone was not analysed.
@@ -509,7 +509,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out[k]`` is 
 Every link goes from a flop's ``Q`` to the next flop's scan input without inversion.
 ``ctap_scan_chains.txt`` lists every flop with its chain and its order, order 0 being the flop next to ``scan_in``.
 
-.. list-table:: Scan chains (run at 667bef1, chain report)
+.. list-table:: Scan chains (r20, chain report)
    :header-rows: 1
 
    * - Chain
