@@ -29,7 +29,7 @@ The second, r19 (runs/r18_second_structure_full_run.rst), failed sign-off ``cloc
    * - Project's own checks
      - views, scan-sim, scan-idle, reset-sim, capture-budget, clock-report and check-floorplan pass
    * - Release bars
-     - ``signoff run signoff/ctap.toml --release`` on the same build: still running when this was written
+     - ``signoff run signoff/ctap.toml --release`` on the same build: SIGNOFF PASS, 30 checks passed, ``record`` compared (17 of 17), 07:11 to 07:52
    * - Record
      - ``runs/signoff.csv``, written by ``signoff run --record`` in that run
 

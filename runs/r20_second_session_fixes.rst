@@ -166,7 +166,7 @@ The views took 125 s and the sign-off command 2,441 s, and it ended with SIGNOFF
 
 Sign-off figures: setup +0.145 ns at ss in func, hold +0.049 ns at ff in shift, clock-pin slew 138.49 ps at tt, shift port skew 0.254 ns at ss, 138.8 mW at the workload, IR drop 0.047% on VPWR.
 Every one of the project's own checks passed: views, scan-sim, scan-idle, reset-sim, capture-budget (spread at most 0.006 ns, worst bit -0.363 ns on lane 1 at ss) and clock-report (the figures above, unchanged with the views' parasitics) and check-floorplan.
-``signoff run signoff/ctap.toml --release`` on the same build, with its own output folder, was still running when this was written.
+``signoff run signoff/ctap.toml --release`` on the same build, with its own output folder, ended with SIGNOFF PASS, 30 checks passed, ``record`` compared with runs/signoff.csv (17 of 17).
 So r20 is the build of release 1.2 (doc/release.rst).
 
 What was not done: the trials ran beside r20, so its stage times are longer than on an idle machine; r20b's sign-off was not run; each ECO round still routes the whole block again.

@@ -5,7 +5,7 @@ It captures four source-synchronous camera lanes (20-bit words on forwarded cloc
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
 Release 1.2 (doc/release.rst) is built from commit 671d213 by `make signoff THREADS=8` from an empty build folder (run r20, runs/r20_second_session_fixes.rst).
-It ends with SIGNOFF PASS (29 checks), every one of the project's own checks passes, and `signoff run signoff/ctap.toml --release` on the same build was still running when this was written.
+It ends with SIGNOFF PASS (29 checks), every one of the project's own checks passes, and `signoff run signoff/ctap.toml --release` on the same build ends with SIGNOFF PASS, 30 checks passed (the release bars applied, `record` compared 17 of 17).
 It is the first release with the second clock structure: an inverter trunk and H to four equal taps, ribs, clock gates, sized branch drivers and leaves, balanced on extracted parasitics in the ECO stage.
 
 ![ctap after routing, the ECO stage and the finish stage: eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
