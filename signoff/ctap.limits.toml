@@ -82,7 +82,7 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_drain_beat_rate_pct"
-min = 99.5
+min = 100.0
 
 [[goal]]
 figure = "bench_max_stamp_latency_pct"

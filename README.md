@@ -18,7 +18,7 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
 | Planned size | about 36,000 cells (locked ceiling 72,000) | 32,198 cells, FIFO depth 32 | `size` | met |
-| Drain rate, two lanes backlogged | 99.5 beats per 100 cycles | 100 | `bench` | met |
+| Drain rate, two lanes backlogged | one beat per core cycle (100 per 100) | 100 | `bench` | met |
 | Stamp latency | 5 lane plus 5 core cycles | 72.18% of the budget at most | `bench` | met |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | all killed | `mutants` | met |
