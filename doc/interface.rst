@@ -218,6 +218,7 @@ Alignment and lock
 
 The aligner tests all 20 offsets in every lane cycle.
 The candidate words of a lane cycle are those that end in the raw word just captured: for offset ``k`` (0 to 19), the last ``19 - k`` bits of the previous raw word followed by the first ``k + 1`` bits of the current one.
+Bits captured while the lane side is in reset read as 0, so the first candidate words after a reset end in the raw word captured on the edge at which the lane side leaves reset, and the raw word before it reads as 0.
 A candidate word at an offset matches when its clock bits are 1 and 0 and its parity is good.
 Each offset keeps a count of consecutive matching words, which a non-matching word clears.
 While unlocked, the lane locks at an offset when that offset's count has reached the match count of ``LANE_CONFIG`` and no other offset matches the same word.
@@ -281,10 +282,13 @@ Words outside a frame, and words inside a frame between a line end and the next 
    * - frame end
      - code 0xFF02, then pad halfwords 0xFF00 up to the next beat boundary
    * - abort
-     - code 0xFF05, pad as for frame start, the stamp as two words, then pad halfwords up to the next beat boundary
+     - code 0xFF05, then pad halfwords 0xFF00 up to the next beat boundary
+   * - abort for a frame start inside a frame
+     - code 0xFF05, then the frame start record in the next halfword, without pad
 
-Every frame therefore starts at a beat boundary, with the word 0xFF00_FF01 and the two stamp words.
-A sync word costs the packer up to two core cycles, so the camera must send at least two payload or idle words between sync words, as every camera link does.
+A frame therefore starts at a beat boundary, with the word 0xFF00_FF01 and the two stamp words, unless it follows an abort for a frame start inside a frame.
+Such a frame starts with the word 0xFF01_FF05, or with 0xFF00_FF01 behind a word that holds the abort code in its high half.
+A sync word costs the packer up to two core cycles, a frame start inside a frame included, so the camera must send at least two payload or idle words between sync words, as every camera link does.
 A line end, frame end or frame start inside a line ends that line and is handled as such.
 A line start inside a line ends the open line without a line end code.
 
@@ -295,7 +299,7 @@ The lane closes an open frame with an abort record, and then discards every word
 
 - The lane loses lock. The abort follows every word that was received before the loss.
 - The lane clock is taken as stopped. The abort follows every word received before the clock stopped.
-- A frame start arrives inside a frame. The abort is written first, then the new frame start record.
+- A frame start arrives inside a frame. The abort code is written first, then the new frame start record.
 - A record or payload word finds no room in the lane's banks (overflow).
 
 With no frame open, these cases write nothing.
@@ -309,7 +313,7 @@ A word's room is freed when it has been read from the banks.
 When a word that must be written finds no room, it is dropped together with the rest of the frame.
 Room is checked for each 32-bit word, so a record can be cut short (for example a frame start code without its stamp), and the abort record then closes it.
 A frame start whose first word finds no room opens no frame and writes no abort.
-The abort record is written as soon as 6 words are free.
+The abort record is written as soon as 4 words are free.
 A frame start that arrives before that is discarded with its frame.
 The lane holds 25 us of stall at 80 MHz for any line period of 200 lane words or more, with a frame boundary inside the stall.
 
@@ -318,8 +322,8 @@ Stamps
 
 A stamp is a value that ``time_bus`` held at a rising edge of ``core_clk``.
 For a frame start or line start, the stamp's edge comes after the lane clock edge at which the last bit of the sync word was at the lane pins, and at most 5 lane cycles plus 5 core cycles after it.
-The sample is taken when the word reaches the core side, so a wait in the packer behind an abort or another record does not move it.
-For an abort, the stamp's edge lies between the cause and the abort record's write.
+The sample is taken when the word reaches the core side, so a wait in the packer behind another record does not move it.
+Abort records carry no stamp.
 
 Storage link
 ------------

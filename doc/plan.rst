@@ -80,7 +80,8 @@ A lane word passes these stages:
 
 The packer never stalls the FIFO for long.
 The core clock (82.5 MHz) is faster than any lane clock (at most 80 MHz), and the banks take two words a cycle against at most one payload halfword a lane cycle.
-The only pauses are the cycles in which an abort record is written ahead of a new frame start, which the FIFO absorbs.
+The only pauses are the cycles in which a record's stamp or pad is written, one cycle for each sync word, which the two words that the camera sends between sync words cover.
+A frame start inside a frame writes its code in the halfword after the abort code, without pad, so it costs no more than any other sync word.
 
 Beat-buffer refill loop
 -----------------------
@@ -134,7 +135,7 @@ It finds 198 lane words as the shortest line period that fits, with odd periods 
 The interface document therefore states 200 lane words.
 
 An overflow drops the word that found no room and the rest of its frame.
-The abort record needs at most 6 words (its code word, two stamp words and up to three words of pad), and it is written once that much room is free.
+The abort record needs at most 4 words (its code word and up to three words of pad), and it is written once that much room is free.
 
 Timestamp latency
 -----------------
@@ -165,7 +166,7 @@ The stamp is the value that ``time_bus`` held at its pins, and the budget runs f
 
 At 80 MHz and 82.5 MHz the worst case is about 86 ns against 123 ns.
 The stamp never precedes the sync word, because the sample is taken after the word has crossed.
-The FIFO makes entries visible one a cycle, and each frame start, line start or lock loss asks for its time sample as it becomes visible.
+The FIFO makes entries visible one a cycle, and each frame start or line start asks for its time sample as it becomes visible.
 The sample waits in a four-entry queue in the packer until the entry itself is popped.
 Sampling at the pop instead left every stamp behind an abort record late: a pause of a few cycles leaves a backlog that the 3% margin of the core clock over the lane clock takes over a hundred cycles to drain, and the bench measured 142 ns against 123 ns.
 

@@ -31,6 +31,20 @@ module ctap_aligner
     earlier <= previous[RAW_BITS-1:1];
   end
 
+  // raw words captured in reset read as 0 until a word captured after the release reaches each stage
+  logic capture_live;
+  logic previous_live;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_live <= 1'b0;
+      previous_live <= 1'b0;
+    end else begin
+      capture_live <= 1'b1;
+      previous_live <= capture_live;
+    end
+  end
+
   // heartbeat
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -77,7 +91,7 @@ module ctap_aligner
   logic [WINDOW_BITS-1:0] window;
   logic [RAW_BITS-1:0]    match;
 
-  assign window = {capture, previous[RAW_BITS-1:1]};
+  assign window = {capture & {RAW_BITS{capture_live}}, previous[RAW_BITS-1:1] & {(RAW_BITS - 1){previous_live}}};
 
   for (genvar k = 0; k < RAW_BITS; k++) begin : offsets
     logic [RAW_BITS-1:0] word;

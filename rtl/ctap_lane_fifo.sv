@@ -90,7 +90,7 @@ module ctap_lane_fifo
   );
 
   // visible pointer
-  // entries become visible one a cycle, and a frame start, line start or lock loss asks for its time sample as it does,
+  // entries become visible one a cycle, and a frame start or line start asks for its time sample as it does,
   // so its stamp does not depend on how long it then waits for the packer
   logic [POINTER_BITS-1:0] visible_binary;
   logic [POINTER_BITS-1:0] visible_binary_next;
@@ -102,7 +102,7 @@ module ctap_lane_fifo
 
   assign arrival = visible_gray != write_gray_at_read;
   assign arrival_kind = entry_kind_t'(entries[visible_binary[ADDRESS_BITS-1:0]][ENTRY_BITS-1:PAYLOAD_BITS]);
-  assign arrival_stamped = (arrival_kind == KIND_FRAME_START) | (arrival_kind == KIND_LINE_START) | (arrival_kind == KIND_LOCK_LOSS);
+  assign arrival_stamped = (arrival_kind == KIND_FRAME_START) | (arrival_kind == KIND_LINE_START);
   assign stamp_request = arrival & arrival_stamped;
   assign visible_step = arrival & (~arrival_stamped | stamp_ready);
   assign visible_binary_next = visible_binary + 1'b1;

@@ -63,7 +63,6 @@ module ctap_packer
   logic [15:0]                  held_half;
   logic                         stamp_due;
   logic                         pad_due;
-  logic                         start_due;
   logic                         abort_due;
   logic                         abort_wait;
   logic [63:0]                  stamp;
@@ -81,14 +80,14 @@ module ctap_packer
   logic [4:0]                   room;
   logic                         room_one;
   logic                         room_two;
-  logic                         room_six;
+  logic                         room_four;
 
   assign free_words = BANK_WORDS - (word_pointer - read_pointer);
   assign read_moved = read_pointer[1] ^ read_bit_last;
   assign room = 5'(free_level) + {3'd0, read_moved, 1'b0} - 5'(bank0_write_enable) - 5'(bank1_write_enable);
   assign room_one = room >= 5'd1;
   assign room_two = room >= 5'd2;
-  assign room_six = room >= 5'd6;
+  assign room_four = room >= 5'd4;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -103,37 +102,39 @@ module ctap_packer
   // entry decode
   logic entry_data;
   logic entry_stamped;
-  logic frame_open;
   logic store_half;
   logic line_record;
   logic end_record;
   logic abort_record;
   logic start_record;
+  logic restart;
   logic stage_writes;
   logic busy;
   logic stage_go;
   logic stage_step;
 
   assign entry_data = (entry_kind == KIND_DATA) | (entry_kind == KIND_DATA_ERROR);
-  assign entry_stamped = (entry_kind == KIND_FRAME_START) | (entry_kind == KIND_LINE_START) | (entry_kind == KIND_LOCK_LOSS);
-
-  // a frame start waiting behind an abort already owns the frame
-  assign frame_open = in_frame | start_due;
+  assign entry_stamped = (entry_kind == KIND_FRAME_START) | (entry_kind == KIND_LINE_START);
 
   assign store_half = entry_valid & in_line & (entry_data | (entry_kind == KIND_LINE_END));
-  assign line_record = entry_valid & frame_open & (entry_kind == KIND_LINE_START);
-  assign end_record = entry_valid & frame_open & (entry_kind == KIND_FRAME_END);
-  assign abort_record = entry_valid & frame_open & ((entry_kind == KIND_LOCK_LOSS) | (entry_kind == KIND_FRAME_START));
-  assign start_record = entry_valid & ~frame_open & ~abort_wait & (entry_kind == KIND_FRAME_START);
+  assign line_record = entry_valid & in_frame & (entry_kind == KIND_LINE_START);
+  assign end_record = entry_valid & in_frame & (entry_kind == KIND_FRAME_END);
+  assign abort_record = entry_valid & in_frame & ((entry_kind == KIND_LOCK_LOSS) | (entry_kind == KIND_FRAME_START));
+  assign start_record = entry_valid & ~in_frame & ~abort_wait & (entry_kind == KIND_FRAME_START);
+  assign restart = abort_record & (entry_kind == KIND_FRAME_START);
 
   assign stage_writes = (store_half & half_held) | line_record | end_record | abort_record | start_record;
-  assign busy = stamp_due | pad_due | start_due;
+  assign busy = stamp_due | pad_due;
   assign stage_go = entry_valid & ~(stage_writes & busy);
   assign stage_step = stage_go & stage_writes;
 
   // write step
-  logic start_now;
+  // a frame start inside a frame writes the abort code and its own code in adjacent halfwords, without pad,
+  // so that it costs no more than any other sync word
   logic late_abort;
+  logic restart_step;
+  logic abort_step;
+  logic closing_step;
   logic step;
   logic pair_step;
   logic first_enable;
@@ -142,15 +143,18 @@ module ctap_packer
   logic frame_code_step;
   logic abort_complete;
 
-  assign start_now = start_due & ~stamp_due & ~pad_due;
-  assign late_abort = abort_wait & room_six;
-  assign step = stamp_due | pad_due | start_due | late_abort | stage_step;
-  assign pair_step = stamp_due | ((pad_due | (stage_step & end_record)) & (word_pointer[1:0] != 2'd3));
+  assign late_abort = abort_wait & room_four;
+  assign restart_step = stage_step & restart;
+  assign abort_step = (stage_step & abort_record & ~restart) | late_abort;
+  assign closing_step = (stage_step & end_record) | abort_step;
+  assign step = stamp_due | pad_due | late_abort | stage_step;
+  assign pair_step = stamp_due | (restart_step & half_held) | ((pad_due | closing_step) & (word_pointer[1:0] != 2'd3));
   assign first_enable = step & room_one;
   assign second_enable = pair_step & room_two;
   assign overflow = step & ~(pair_step ? room_two : room_one);
-  assign frame_code_step = start_now | (stage_step & start_record);
-  assign abort_complete = abort_due & ((stamp_due & (word_pointer[1:0] == 2'd2)) | (~stamp_due & pad_due & word_pointer[1]));
+  assign frame_code_step = stage_step & (start_record | restart);
+  assign abort_complete = (restart_step & room_one) |
+                          ((abort_step | (abort_due & pad_due)) & word_pointer[1] & (word_pointer[0] ? room_one : room_two));
 
   // word contents
   logic [2:0]  stage_code;
@@ -161,7 +165,7 @@ module ctap_packer
 
   always_comb begin
     case (entry_kind)
-      KIND_FRAME_START: stage_code = frame_open ? CODE_ABORT[2:0] : CODE_FRAME_START[2:0];
+      KIND_FRAME_START: stage_code = in_frame ? CODE_ABORT[2:0] : CODE_FRAME_START[2:0];
       KIND_FRAME_END: stage_code = CODE_FRAME_END[2:0];
       KIND_LINE_START: stage_code = CODE_LINE_START[2:0];
       KIND_LINE_END: stage_code = CODE_LINE_END[2:0];
@@ -170,15 +174,13 @@ module ctap_packer
   end
 
   assign stage_half = entry_data ? entry_payload : {RESERVED_PREFIX, stage_code};
-  assign record_word = half_held ? {stage_half, held_half} : {CODE_PAD, stage_half};
+  assign record_word = half_held ? {stage_half, held_half} : {restart ? CODE_FRAME_START : CODE_PAD, stage_half};
 
   always_comb begin
     if (stamp_due) begin
       first_word = stamp[31:0];
     end else if (pad_due) begin
       first_word = PAD_WORD;
-    end else if (start_due) begin
-      first_word = {CODE_PAD, CODE_FRAME_START};
     end else if (abort_wait) begin
       first_word = {CODE_PAD, CODE_ABORT};
     end else begin
@@ -186,7 +188,15 @@ module ctap_packer
     end
   end
 
-  assign second_word = stamp_due ? stamp[63:32] : PAD_WORD;
+  always_comb begin
+    if (stamp_due) begin
+      second_word = stamp[63:32];
+    end else if (restart) begin
+      second_word = {CODE_PAD, CODE_FRAME_START};
+    end else begin
+      second_word = PAD_WORD;
+    end
+  end
 
   // fifo pop and stamp sample
   // the stamp register serves one record at a time, so a stamped entry waits at the head
@@ -195,17 +205,15 @@ module ctap_packer
   logic        head_stamped;
   logic        stamp_locked;
   logic        clock_lost;
-  logic        stamp_sample;
 
   assign head_kind = entry_kind_t'(fifo_entry[ENTRY_BITS-1:PAYLOAD_BITS]);
-  assign head_stamped = (head_kind == KIND_FRAME_START) | (head_kind == KIND_LINE_START) | (head_kind == KIND_LOCK_LOSS);
-  assign stamp_locked = (entry_valid & entry_stamped) | start_due;
+  assign head_stamped = (head_kind == KIND_FRAME_START) | (head_kind == KIND_LINE_START);
+  assign stamp_locked = entry_valid & entry_stamped;
   assign fifo_pop = fifo_valid & (~entry_valid | stage_go) & ~(head_stamped & stamp_locked);
   assign clock_lost = ~fifo_valid & ~entry_valid & in_frame & ~clock_running;
-  assign stamp_sample = (fifo_pop & head_stamped) | clock_lost | late_abort;
 
   // arrival stamps
-  // each frame start, line start and lock loss is stamped when the FIFO makes it visible, and the stamp waits here
+  // each frame start and line start is stamped when the FIFO makes it visible, and the stamp waits here
   // in order until the entry itself is popped
   localparam int ARRIVALS = 4;
 
@@ -263,8 +271,6 @@ module ctap_packer
     end
     if (arrival_pop) begin
       stamp <= arrival_stamps[arrival_read];
-    end else if (stamp_sample) begin
-      stamp <= spine_time;
     end
     if (stage_go && store_half && !half_held) begin
       held_half <= stage_half;
@@ -279,7 +285,6 @@ module ctap_packer
       half_held <= 1'b0;
       stamp_due <= 1'b0;
       pad_due <= 1'b0;
-      start_due <= 1'b0;
       abort_due <= 1'b0;
       abort_wait <= 1'b0;
     end else if (overflow) begin
@@ -288,9 +293,8 @@ module ctap_packer
       half_held <= 1'b0;
       stamp_due <= 1'b0;
       pad_due <= 1'b0;
-      start_due <= 1'b0;
       abort_due <= 1'b0;
-      abort_wait <= ~frame_code_step;
+      abort_wait <= ~frame_code_step | (restart_step & ~room_one);
     end else begin
       if (frame_code_step) begin
         in_frame <= 1'b1;
@@ -314,27 +318,19 @@ module ctap_packer
 
       if (stamp_due) begin
         stamp_due <= 1'b0;
-      end else if (frame_code_step || late_abort || (stage_step && (line_record || abort_record))) begin
+      end else if (frame_code_step || (stage_step && line_record)) begin
         stamp_due <= 1'b1;
       end
 
-      if (stamp_due) begin
-        pad_due <= abort_due & (word_pointer[1:0] != 2'd2);
-      end else if (pad_due) begin
+      if (pad_due) begin
         pad_due <= word_pointer[1:0] == 2'd1;
-      end else if (stage_step && end_record) begin
+      end else if (closing_step) begin
         pad_due <= ~word_pointer[1];
-      end
-
-      if (start_now) begin
-        start_due <= 1'b0;
-      end else if (stage_step && abort_record && entry_kind == KIND_FRAME_START) begin
-        start_due <= 1'b1;
       end
 
       if (abort_complete) begin
         abort_due <= 1'b0;
-      end else if (late_abort || (stage_step && abort_record)) begin
+      end else if (abort_step) begin
         abort_due <= 1'b1;
       end
 
@@ -378,7 +374,7 @@ module ctap_packer
       if (stage_go && entry_kind == KIND_DATA_ERROR && word_errors != 16'hFFFF) begin
         word_errors <= word_errors + 16'd1;
       end
-      if (abort_complete && !overflow && aborts != 8'hFF) begin
+      if (abort_complete && aborts != 8'hFF) begin
         aborts <= aborts + 8'd1;
       end
       if (overflow && overflows != 8'hFF) begin
