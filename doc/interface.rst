@@ -132,15 +132,16 @@ Resets
 ------
 
 ``core_rst_n`` asserts asynchronously and must be held low for at least 4 cycles of ``core_clk``.
-Every register of the block is cleared while it is low, including the lane side of every lane, whether or not its lane clock runs.
+While it is low, every control and state register of the block is cleared, including those of the lane side of every lane, whether or not its lane clock runs.
+Data registers have no reset (for example the lane FIFO entries and the drain's output register and skid buffer).
 The core side leaves reset on the third rising edge of ``core_clk`` after ``core_rst_n`` rises, which is the first edge at which it samples ``reg_req``.
 The lane side of a lane leaves reset on the third rising edge of its lane clock after ``core_rst_n`` rises.
+The back-channel receivers are part of the core side, so after ``core_rst_n`` they run whether or not their lane clock does.
 
 A lane reset is held by writing 1 to its bit in ``CONTROL`` and released by writing 0.
 The bit must stay 1 for at least 4 cycles of ``core_clk``, which two back-to-back register writes always give.
 While the bit is 1, the lane's capture and aligner, both sides of its FIFO, its packer, bank reader, back-channel receiver and their counters are held in reset.
 The lane side enters reset at once, even with a stopped lane clock, and leaves it on the third rising edge of its own lane clock after the bit clears.
-``STATUS`` shows the lane side in reset until its reset synchronizer releases, after the second rising edge of the lane clock and at most 3 core cycles after the third.
 Other lanes, the drain, the event log and the registers are not affected, and the lane's settings in ``LANE_CONFIG`` are kept and sent again to the lane side when it leaves reset.
 Until they arrive, the lane side runs with the reset values, a match count of 4 and a miss count of 2.
 The lane's events that are already in the log stay there, and events still waiting in its receiver are lost.
@@ -206,9 +207,8 @@ The camera sends four of them as sync words:
    * - 0xFF04
      - line end
 
-A word with good parity and one of these four payloads is a sync word.
-A word with bad parity is never a sync word.
-A word is a word error when its parity is bad or when its payload is a reserved value other than the four sync codes.
+A word with correct clock bits, good parity and one of these four payloads is a sync word.
+A word is a word error when its clock bits are wrong, when its parity is bad or when its payload is a reserved value other than the four sync codes.
 A word error is stored in place of a payload word.
 Its stored value is its payload, except where that payload is reserved, in which case 0xFEFF is stored instead.
 Each word error while the lane is locked adds one to ``LANE_WORD_ERRORS``.
@@ -248,7 +248,7 @@ The core side counts the core cycles since the last sign of lane clock activity.
 When the count reaches ``CLOCK_TIMEOUT``, the lane clock is taken as stopped.
 It is taken as running again after the next sign of activity.
 A lane clock below ``82.5 MHz / CLOCK_TIMEOUT`` reads as stopped.
-``CLOCK_TIMEOUT`` must be at least 8, so that the last word of a stopped lane is popped before the clock is taken as stopped.
+``CLOCK_TIMEOUT`` must be at least 8, so that the words captured before the last four rising edges of a stopped lane clock reach the packer before the clock is taken as stopped.
 
 Storage stream
 --------------
@@ -291,6 +291,7 @@ Such a frame starts with the word 0xFF01_FF05, or with 0xFF00_FF01 behind a word
 A sync word costs the packer up to two core cycles, a frame start inside a frame included, so the camera must send at least two payload or idle words between sync words, as every camera link does.
 A line end, frame end or frame start inside a line ends that line and is handled as such.
 A line start inside a line ends the open line without a line end code.
+A line end outside a line is discarded.
 
 Aborts
 ~~~~~~
@@ -298,7 +299,7 @@ Aborts
 The lane closes an open frame with an abort record, and then discards every word until the next frame start, in these cases:
 
 - The lane loses lock. The abort follows every word that was received before the loss.
-- The lane clock is taken as stopped. The abort follows every word received before the clock stopped.
+- The lane clock is taken as stopped. The abort follows every word captured before the last four rising edges of the lane clock. The words of those four edges reach the core side after the abort, when the clock runs again.
 - A frame start arrives inside a frame. The abort code is written first, then the new frame start record.
 - A record or payload word finds no room in the lane's banks (overflow).
 
@@ -310,11 +311,13 @@ Overflow
 
 A lane holds 1,024 words in its two banks and 12 in its beat buffer.
 A word's room is freed when it has been read from the banks.
+Up to two more beats of any lane can wait in the drain's output register and skid buffer, and their room is already free.
+With ``st_ready`` held at 0 from an empty block, a single active lane therefore takes 1,044 words before a word finds no room.
 When a word that must be written finds no room, it is dropped together with the rest of the frame.
 Room is checked for each 32-bit word, so a record can be cut short (for example a frame start code without its stamp), and the abort record then closes it.
 A frame start whose first word finds no room opens no frame and writes no abort.
 The abort record is written as soon as 4 words are free.
-A frame start that arrives before that is discarded with its frame.
+A frame start that arrives before that is discarded with its frame and is not counted as an overflow.
 The lane holds 25 us of stall at 80 MHz for any line period of 200 lane words or more, with a frame boundary inside the stall.
 
 Stamps
@@ -322,6 +325,7 @@ Stamps
 
 A stamp is a value that ``time_bus`` held at a rising edge of ``core_clk``.
 For a frame start or line start, the stamp's edge comes after the lane clock edge at which the last bit of the sync word was at the lane pins, and at most 5 lane cycles plus 5 core cycles after it.
+Lane cycles are counted as rising edges of the lane clock, which covers a sync word held in the lane pipeline while the clock is stopped.
 The sample is taken when the word reaches the core side, so a wait in the packer behind another record does not move it.
 Abort records carry no stamp.
 
@@ -330,9 +334,11 @@ Storage link
 
 A beat is transferred on every rising edge of ``core_clk`` at which ``st_valid`` and ``st_ready`` are both 1.
 Once ``st_valid`` is 1, it and ``st_data``, ``st_lane`` and ``st_restart`` hold until the beat is transferred.
+While ``st_valid`` is 0, ``st_data``, ``st_lane`` and ``st_restart`` are undefined.
 ``st_ready`` may change in any cycle and may be 1 while ``st_valid`` is 0.
 
 The beats of one lane leave in stream order.
+If its three-entry beat buffer has room and no earlier beat of the lane waits to be read from the banks, a lane holds a beat whole at most 8 core cycles after the packer has written the beat's last word.
 Lanes that hold whole beats are served round-robin, so no lane waits more than three other beats once its beat is ready.
 With ``st_ready`` held at 1 and two or more lanes each holding whole beats, one beat leaves in every cycle.
 The order between lanes is otherwise free.
@@ -380,6 +386,7 @@ With the reset loop gains, the receiver tracks a rate within 2% of the rate prog
 A frame is dropped and adds one to the frame error count of ``LANE_EVENTS`` when its parity is bad, when a bit has no mid-bit transition, or when its preamble or delimiter is wrong.
 A low glitch on the idle line counts in the same way.
 A frame is received only after the line has been idle for at least two bit times, and a frame that starts earlier is lost without being counted.
+After a reset the two bit times are counted from the edge at which the receiver leaves reset.
 
 Events
 ~~~~~~
@@ -483,8 +490,15 @@ Register map
      - bits 7:0 abort records, bits 15:8 overflows, bits 23:16 back-channel frame errors, each holding at 0xFF
 
 The lane counters clear on ``core_rst_n`` and on that lane's reset.
+A word error counts in the cycle in which the packer stores or discards the word, and an overflow in the cycle in which a word finds no room.
+An abort counts in the cycle in which the last word of its record is written, also after a wait for room.
+A back-channel frame error counts at the end of a bit without a mid-bit transition, and otherwise in the cycle in which a good frame would have been stamped.
+
 ``STATUS`` locked reads 1 only while the lane is locked, its clock is running and its lane side is out of reset.
-After ``core_rst_n`` every lane reads 2 (lane side in reset) until its lane side has left reset, which needs its lane clock to run.
+Locked follows a change of lock within 3 lane cycles plus 8 core cycles of the rising edge that captured the last bit of the word causing it.
+Clock running reads 1 within 2 lane cycles plus 8 core cycles once the clock runs and the lane side is out of reset.
+While its lane side is in reset, after ``core_rst_n`` or its ``CONTROL`` bit, a lane reads 2, whether or not its clock runs.
+Bit 1 clears when the lane side's reset synchronizer releases, after the second rising edge of the lane clock and at most 3 core cycles after the third.
 
 ``EVENT_DATA2`` holds:
 

@@ -69,7 +69,6 @@ A lane word passes these stages:
 2. Alignment. A window of the current and previous raw word is tested at all 20 offsets at once.
    Each offset keeps its own count of consecutive good words, and lock needs exactly one offset at the match count.
 3. Decode. The DC-balance inversion is undone, parity is checked and the word is classified as payload, word error or sync word.
-   A word with bad parity is never a sync word.
 4. FIFO write. The entry (three kind bits and 16 payload bits) enters the lane FIFO.
    A loss of lock enters the FIFO as a marker entry behind the last word, so the core side sees it in order.
 5. Crossing. The Gray write pointer passes a two-stage synchronizer into the core clock.
@@ -247,11 +246,11 @@ Every crossing goes through one of the schemes below, and each is bounded by ``s
 Resets
 ------
 
-``core_rst_n`` clears every register asynchronously and is released through a two-stage synchronizer in each domain.
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer in each domain.
 Each lane has a reset bit in ``CONTROL``, which resets both sides of that lane.
 The lane side enters reset asynchronously, so a stopped lane clock cannot leave a stale write pointer, and leaves it on its own clock.
 Both resets have a minimum length of 4 core cycles.
-The asynchronous assertion clears every register at once, and the 4 cycles cover the two synchronizer stages of the core side with margin.
+The asynchronous assertion clears every control and state register at once, and the 4 cycles cover the two synchronizer stages of the core side with margin.
 The settings handshake restarts after a lane reset because the core side sends the held settings again whenever it sees the lane side in reset.
 
 Modes
