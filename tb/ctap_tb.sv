@@ -951,38 +951,64 @@ module ctap_tb;
     port_serving++;
   endfunction
 
-  // requests are raised at a falling edge, so the next rising edge first samples them, and held
-  // through the acknowledge cycle
+  // one process drives the port, so that the access sequence and its checks are elaborated once
+  bit access_posted = 1'b0;
+  bit access_done = 1'b0;
+  bit access_write = 1'b0;
+  logic [7:0] access_address = '0;
+  logic [31:0] access_wdata = '0;
+  logic [31:0] access_rdata = '0;
+  int access_gap = 0;
+
   task automatic reg_cycle(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                            output logic [31:0] rdata, input int gap = 0);
-    logic [31:0] expect_value;
-    logic [31:0] expect_care;
-    if ($realtime != reg_done_time) @(negedge core_clk);
-    repeat (gap) @(negedge core_clk);
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = write ? wdata : $urandom;
-    ack_cycles.push_back(cycle_now() + 3);
-    @(posedge core_clk);
-    @(posedge core_clk);
-    read_expect(address, expect_value, expect_care);
-    @(posedge core_clk);
-    if (write) write_effect(address, wdata);
-    @(negedge core_clk);
-    rdata = reg_rdata;
-    reg_accesses++;
-    if (write) begin
-      if (rdata !== 32'h0) fail($sformatf("reg_rdata %h with the ack of a write to %h", rdata, address));
-    end else if (((rdata ^ expect_value) & expect_care) !== 32'h0) begin
-      fail($sformatf("register %h read %h, expected %h (bits %h checked)", address, rdata, expect_value,
-                     expect_care));
-    end
-    @(negedge core_clk);
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_done_time = $realtime;
+    access_write = write;
+    access_address = address;
+    access_wdata = wdata;
+    access_gap = gap;
+    access_posted = 1'b1;
+    wait (access_done);
+    access_done = 1'b0;
+    rdata = access_rdata;
   endtask
+
+  // requests are raised at a falling edge, so the next rising edge first samples them, and held
+  // through the acknowledge cycle
+  initial begin : register_master
+    forever begin
+      logic [31:0] expect_value;
+      logic [31:0] expect_care;
+      wait (access_posted);
+      access_posted = 1'b0;
+      if ($realtime != reg_done_time) @(negedge core_clk);
+      repeat (access_gap) @(negedge core_clk);
+      reg_req = 1'b1;
+      reg_write = access_write;
+      reg_addr = access_address;
+      reg_wdata = access_write ? access_wdata : $urandom;
+      ack_cycles.push_back(cycle_now() + 3);
+      @(posedge core_clk);
+      @(posedge core_clk);
+      read_expect(access_address, expect_value, expect_care);
+      @(posedge core_clk);
+      if (access_write) write_effect(access_address, access_wdata);
+      @(negedge core_clk);
+      access_rdata = reg_rdata;
+      reg_accesses++;
+      if (access_write) begin
+        if (access_rdata !== 32'h0)
+          fail($sformatf("reg_rdata %h with the ack of a write to %h", access_rdata, access_address));
+      end else if (((access_rdata ^ expect_value) & expect_care) !== 32'h0) begin
+        fail($sformatf("register %h read %h, expected %h (bits %h checked)", access_address, access_rdata,
+                       expect_value, expect_care));
+      end
+      @(negedge core_clk);
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      reg_done_time = $realtime;
+      access_done = 1'b1;
+    end
+  end
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
     take_port();
