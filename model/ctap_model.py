@@ -51,7 +51,7 @@ BANK_WORDS = 1024
 BEAT_BUFFER_WORDS = 12
 BEAT_WORDS = 4
 BEAT_HALFWORDS = 2 * BEAT_WORDS
-ABORT_ROOM = 6
+ABORT_ROOM = 4
 STATED_LINE_WORDS = 200
 
 # settings and counters
@@ -140,16 +140,14 @@ class Aligner:
     def __init__(self, match_count=MATCH_COUNT_RESET, miss_count=MISS_COUNT_RESET):
         self.match_count = match_count
         self.miss_count = miss_count
-        self.previous = None
+        # the raw word before the first one after a reset reads as 0
+        self.previous = 0
         self.counts = [0] * OFFSETS
         self.locked_offset = None
         self.misses = 0
         self.word_errors = 0
 
     def push(self, raw):
-        if self.previous is None:
-            self.previous = raw
-            return []
         window = self.previous | raw << WORD_BITS
         self.previous = raw
 
@@ -256,19 +254,26 @@ class Packer:
         except NoRoom:
             self._overflow()
 
-    def free(self, words, stamp=0):
+    def free(self, words):
         self.freed += words
         if self.freed > len(self.words):
             raise ValueError("freed words that were never written")
         if self.abort_waiting and self.room() >= ABORT_ROOM:
             self.abort_waiting = False
-            self._abort(stamp)
+            self._abort()
 
     def _record(self, kind, value, stamp):
         if kind == FRAME_START:
+            # inside a frame the frame start code follows the abort code in the next halfword, without pad
+            joined = False
             if self.frame_open:
-                self._abort(stamp)
+                self._halfword(CODE_ABORT)
+                joined = self.pending is not None
+                if not joined:
+                    self._closed()
             self._code_with_pad(CODE_FRAME_START)
+            if joined:
+                self._closed()
             self.frame_open = True
             self.line_open = False
             self._stamp(stamp)
@@ -277,7 +282,7 @@ class Packer:
             return
 
         if kind in (LOCK_LOSS, CLOCK_STOP):
-            self._abort(stamp)
+            self._abort()
         elif kind == FRAME_END:
             self._halfword(CODE_FRAME_END)
             self._pad_to_beat()
@@ -295,10 +300,12 @@ class Packer:
             if self.line_open:
                 self._halfword(value)
 
-    def _abort(self, stamp):
-        self._code_with_pad(CODE_ABORT)
-        self._stamp(stamp)
+    def _abort(self):
+        self._halfword(CODE_ABORT)
         self._pad_to_beat()
+        self._closed()
+
+    def _closed(self):
         self.aborts = min(self.aborts + 1, LANE_EVENT_LIMIT)
         self.frame_open = False
         self.line_open = False
@@ -447,7 +454,7 @@ def ideal_drain_run(active_lanes=(0, 1, 2, 3), cycles=60000, seed=7):
         lane = arbiter.grant([count > 0 for count in held]) if ready else None
         if lane is not None:
             accepted[lane] += 1
-            packers[lane].free(BEAT_WORDS, cycle)
+            packers[lane].free(BEAT_WORDS)
         trace.append((ready, lane is not None, held))
 
         # lane words at each lane clock rate
@@ -765,6 +772,18 @@ def check_aligner(checks):
                              match_count=0)
     checks.equal("match count 0 acts as 1", [value for _, value in entries], [0xD603, 0xD608, 0x9000])
 
+    # after a reset the aligner sees raw words from the third lane edge on, with zeros before the first, and a
+    # plain frame start behind a zero payload also matches eleven bits early, so it cannot lock the lane
+    blank = encode_word(0x0000, invert=False)
+    start = encode_word(CODE_FRAME_START, invert=False)
+    window = blank | start << WORD_BITS
+    checks.equal("frame start behind a zero payload matches twice",
+                 [offset for offset in range(OFFSETS) if matches(window >> (offset + 1) & WORD_MASK)], [8, 19])
+    tail = [blank] * 6 + [encode_word(0x1234)] * 6 + [encode_word(CODE_FRAME_END)] + [blank] * 4
+    for edge, words in [(6, []), (7, [0xFF00FF01, 0, 0, 0xFF00FF02])]:
+        entries, aligner = align([blank] * (edge - 3) + [start] + tail)
+        checks.equal(f"frame start on lane edge {edge} after a reset", pack(entries).words, words)
+
 
 STAMP = 0x1122334455667788
 STAMP_LOW = 0x55667788
@@ -789,20 +808,21 @@ def check_packer(checks):
                  [0xFF030A03, STAMP_LOW, STAMP_HIGH, 0xFF020A04, PAD_WORD])
 
     packer = pack(frame[:4] + [(LOCK_LOSS, 0), (DATA, 0x0DDD), (LINE_START, CODE_LINE_START)], STAMP)
-    checks.equal("abort on lock loss", packer.words[6:],
-                 [0xFF050A01, STAMP_LOW, STAMP_HIGH, PAD_WORD, PAD_WORD, PAD_WORD])
+    checks.equal("abort on lock loss", packer.words[6:], [0xFF050A01, PAD_WORD])
     checks.equal("abort count", packer.aborts, 1)
 
     packer = pack(frame[:5] + [(FRAME_START, CODE_FRAME_START)], STAMP)
-    checks.equal("frame start inside a frame", packer.words[6:],
-                 [0x0A020A01, 0xFF00FF05, STAMP_LOW, STAMP_HIGH, PAD_WORD, PAD_WORD,
-                  0xFF00FF01, STAMP_LOW, STAMP_HIGH])
+    checks.equal("frame start inside a frame", packer.words[6:], [0x0A020A01, 0xFF01FF05, STAMP_LOW, STAMP_HIGH])
+    checks.equal("abort count for a frame start inside a frame", packer.aborts, 1)
+    packer = pack(frame[:4] + [(FRAME_START, CODE_FRAME_START)], STAMP)
+    checks.equal("frame start inside a frame, abort code in the high half", packer.words[6:],
+                 [0xFF050A01, 0xFF00FF01, STAMP_LOW, STAMP_HIGH])
 
     packer = pack([(LOCK_LOSS, 0), (CLOCK_STOP, 0), (DATA, 1)], STAMP)
     checks.equal("no frame open writes nothing", (packer.words, packer.aborts), ([], 0))
 
     packer = pack(frame[:5] + [(CLOCK_STOP, 0)], STAMP)
-    checks.equal("abort on clock stop", packer.words[6:9], [0x0A020A01, 0xFF00FF05, STAMP_LOW])
+    checks.equal("abort on clock stop", packer.words[6:], [0x0A020A01, 0xFF00FF05])
 
 
 def check_overflow(checks):
@@ -816,11 +836,11 @@ def check_overflow(checks):
     packer.accept(DATA, 0x0EEE)
     checks.equal("word without room drops the frame", (len(packer.words), packer.overflows, packer.aborts), (BANK_WORDS, 1, 0))
     packer.accept(FRAME_START, CODE_FRAME_START)
-    packer.free(4)
+    packer.free(2)
     packer.free(1)
-    checks.equal("no abort with 5 words free", (len(packer.words), packer.aborts), (BANK_WORDS, 0))
-    packer.free(1, STAMP)
-    checks.equal("abort with 6 words free", packer.words[BANK_WORDS:], [0xFF00FF05, STAMP_LOW, STAMP_HIGH, PAD_WORD])
+    checks.equal("no abort with 3 words free", (len(packer.words), packer.aborts), (BANK_WORDS, 0))
+    packer.free(1)
+    checks.equal("abort with 4 words free", packer.words[BANK_WORDS:], [0xFF00FF05, PAD_WORD, PAD_WORD, PAD_WORD])
     packer.accept(DATA, 0x0FFF)
     packer.accept(LINE_START, CODE_LINE_START)
     packer.accept(FRAME_END, CODE_FRAME_END)
@@ -836,6 +856,22 @@ def check_overflow(checks):
     packer.free(8 - 4)
     checks.equal("frame start without room", (len(packer.words), packer.overflows, packer.aborts, packer.abort_waiting),
                  (4, 1, 0, False))
+
+    # a frame start inside a frame with room for the abort code alone, and with no room at all
+    line = [(FRAME_START, CODE_FRAME_START), (LINE_START, CODE_LINE_START), (DATA, 0x0A01)]
+    packer = Packer(bank_words=7)
+    for kind, value in line + [(FRAME_START, CODE_FRAME_START)]:
+        packer.accept(kind, value)
+    checks.equal("abort code written, frame start cut", (packer.words[6:], packer.overflows, packer.aborts,
+                                                         packer.abort_waiting), ([0xFF050A01], 1, 1, False))
+    packer = Packer(bank_words=7)
+    for kind, value in line + [(DATA, 0x0A02), (FRAME_START, CODE_FRAME_START)]:
+        packer.accept(kind, value)
+    checks.equal("no room for the abort code", (packer.words[6:], packer.overflows, packer.aborts,
+                                                packer.abort_waiting), ([0x0A020A01], 1, 0, True))
+    packer.free(4)
+    checks.equal("abort once 4 words are free", (packer.words[7:], packer.aborts, packer.abort_waiting),
+                 ([0xFF00FF05], 1, False))
 
 
 def check_drain(checks):
