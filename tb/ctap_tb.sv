@@ -140,6 +140,7 @@ module ctap_tb;
   bit lane_clock_on [4] = '{default: 1'b1};
   bit lane_clock_idle [4] = '{default: 1'b0};
   real lane_last_rise [4] = '{default: 0.0};
+  int lane_edges [4] = '{default: 0};
   real lane_clock_change [4] = '{default: 0.0};
   real lane_clock_started [4] = '{default: 0.0};
 
@@ -273,6 +274,7 @@ module ctap_tb;
   int model_word_errors [4] = '{default: 0};
   real word_errors_settle [4] = '{default: 0.0};
   int model_aborts [4] = '{default: 0};
+  real abort_causes [4][$];
   real aborts_settle [4] = '{default: 0.0};
   int aborts_before [4] = '{default: 0};
   real aborts_early [4] = '{default: -1.0};
@@ -323,16 +325,19 @@ module ctap_tb;
       lane_tag_seen[lane] = 1'b1;
       tag_now = 1'b1;
     end
-    if (lane_side_reset[lane]) begin
-      if (lane_release_edges[lane] >= 0) begin
-        lane_release_edges[lane]++;
-        if (lane_release_edges[lane] >= 3) begin
-          lane_side_reset[lane] = 1'b0;
-          lane_reset_change[lane] = now;
-          aligner_clear(lane);
-        end
+    lane_edges[lane]++;
+    if (lane_side_reset[lane] && lane_release_edges[lane] >= 0) begin
+      lane_release_edges[lane]++;
+
+      // the first candidates end in the raw word of the release edge, with zeros before it
+      if (lane_release_edges[lane] >= 3) begin
+        lane_side_reset[lane] = 1'b0;
+        lane_reset_change[lane] = now;
+        aligner_clear(lane);
+        model_previous[lane] = '0;
       end
-    end else begin
+    end
+    if (!lane_side_reset[lane]) begin
       bit was_locked = model_locked[lane];
       aligner_step(lane, raw, now);
       if (tag_now && lock_at_tag[lane]) begin
@@ -426,15 +431,10 @@ module ctap_tb;
     record.optional = 1'b0;
     record.sync_time = when;
     record.budget = 5.0 * lane_period[lane] + 5.0 * core_period;
-    record.latest = -1.0;
     epochs[lane][$].records.push_back(record);
     case (kind)
       RECORD_START: count = 5 + ((position % 2 == 0) ? 1 : 0);
-      RECORD_FRAME_END: count = 1 + (8 - (position + 1) % 8) % 8;
-      RECORD_ABORT: begin
-        count = 5 + ((position % 2 == 0) ? 1 : 0);
-        count += (8 - (position + count) % 8) % 8;
-      end
+      RECORD_FRAME_END, RECORD_ABORT: count = 1 + (8 - (position + 1) % 8) % 8;
       default: count = 1;
     endcase
     model_position[lane] = (position + count) % 8;
@@ -443,8 +443,9 @@ module ctap_tb;
     written_count[lane].push_back(model_halfwords[lane]);
   endfunction
 
-  function automatic void add_abort(int lane, real cause, real settle);
-    add_record(lane, RECORD_ABORT, CODE_ABORT, cause);
+  function automatic void add_abort(int lane, record_kind_e kind, real cause, real settle);
+    add_record(lane, kind, CODE_ABORT, cause);
+    abort_causes[lane].push_back(cause);
     if (model_aborts[lane] < 255) model_aborts[lane]++;
     aborts_settle[lane] = settle;
     model_frame_open[lane] = 1'b0;
@@ -453,7 +454,7 @@ module ctap_tb;
 
   function automatic void packer_entry(int lane, entry_kind_e kind, logic [15:0] value, real when);
     if (kind == ENTRY_FRAME_START) begin
-      if (model_frame_open[lane]) add_abort(lane, when, when + lane_settle(lane) + 4.0 * core_period);
+      if (model_frame_open[lane]) add_abort(lane, RECORD_RESTART, when, when + lane_settle(lane) + 4.0 * core_period);
       add_record(lane, RECORD_START, CODE_FRAME_START, when);
       model_frame_open[lane] = 1'b1;
       model_line_open[lane] = 1'b0;
@@ -461,7 +462,7 @@ module ctap_tb;
     end
     if (!model_frame_open[lane]) return;
     case (kind)
-      ENTRY_LOCK_LOSS: add_abort(lane, when, when + lane_settle(lane) + 4.0 * core_period);
+      ENTRY_LOCK_LOSS: add_abort(lane, RECORD_ABORT, when, when + lane_settle(lane) + 4.0 * core_period);
       ENTRY_FRAME_END: begin
         add_record(lane, RECORD_FRAME_END, CODE_FRAME_END, when);
         model_frame_open[lane] = 1'b0;
@@ -499,7 +500,7 @@ module ctap_tb;
     // the clock is taken as stopped no earlier than the timeout after its last edge
     aborts_before[lane] = model_aborts[lane];
     aborts_early[lane] = taken - 2.0 * core_period;
-    add_abort(lane, taken,
+    add_abort(lane, RECORD_ABORT, taken,
               stop_time + (real'(clock_timeout_model) + 12.0) * core_period + 2.0 * lane_period[lane]);
   endfunction
 
@@ -522,6 +523,7 @@ module ctap_tb;
     accepted_beats[lane] = 0;
     model_word_errors[lane] = 0;
     model_aborts[lane] = 0;
+    abort_causes[lane].delete();
     model_frame_errors[lane] = 0;
     word_errors_settle[lane] = now + 4.0 * core_period;
     aborts_settle[lane] = now + 4.0 * core_period;
@@ -569,10 +571,8 @@ module ctap_tb;
     item.kind = kind;
     item.value = value;
     item.part = part;
-    item.abort_stamp = (record.kind == RECORD_ABORT);
     item.sync_time = record.sync_time;
     item.budget = record.budget;
-    item.latest = record.latest;
     e.pending.push_back(item);
   endfunction
 
@@ -580,10 +580,10 @@ module ctap_tb;
     int position = e.position;
     int count = 0;
     case (record.kind)
-      RECORD_HALFWORD: push_item(e, ITEM_FIXED, record.value, 0, record);
+      RECORD_HALFWORD, RECORD_RESTART: push_item(e, ITEM_FIXED, record.value, 0, record);
       RECORD_LINE_END: push_item(e, ITEM_FIXED, CODE_LINE_END, 0, record);
-      RECORD_FRAME_END: begin
-        push_item(e, ITEM_FIXED, CODE_FRAME_END, 0, record);
+      RECORD_FRAME_END, RECORD_ABORT: begin
+        push_item(e, ITEM_FIXED, record.value, 0, record);
         count = 1;
         while ((position + count) % 8 != 0) begin
           push_item(e, ITEM_FIXED, CODE_PAD, 0, record);
@@ -592,19 +592,8 @@ module ctap_tb;
       end
       default: begin
         push_item(e, ITEM_FIXED, record.value, 0, record);
-        count = 1;
-        if (position % 2 == 0) begin
-          push_item(e, ITEM_FIXED, CODE_PAD, 0, record);
-          count++;
-        end
+        if (position % 2 == 0) push_item(e, ITEM_FIXED, CODE_PAD, 0, record);
         for (int part = 0; part < 4; part++) push_item(e, ITEM_STAMP, 16'h0, part, record);
-        count += 4;
-        if (record.kind == RECORD_ABORT) begin
-          while ((position + count) % 8 != 0) begin
-            push_item(e, ITEM_FIXED, CODE_PAD, 0, record);
-            count++;
-          end
-        end
       end
     endcase
   endfunction
@@ -622,15 +611,6 @@ module ctap_tb;
   function automatic string check_stamp(logic [63:0] stamp, item_t item, real now, bit commit);
     real when;
     if (!stamp_edge_time(stamp, when)) return $sformatf("stamp %h was never on time_bus", stamp);
-    if (item.abort_stamp) begin
-      if (when < item.sync_time - 0.001 || when > now)
-        return stamp_error($sformatf("abort stamp of edge %0.3f ns outside cause %0.3f ns to write %0.3f ns",
-                                     when, item.sync_time, now), commit);
-      if (item.latest >= 0.0 && when > item.latest)
-        return stamp_error($sformatf("abort stamp of edge %0.3f ns, later than %0.3f ns, when room was free",
-                                     when, item.latest), commit);
-      return "";
-    end
     if (when <= item.sync_time)
       return stamp_error($sformatf("stamp of edge %0.3f ns precedes its sync word at %0.3f ns", when,
                                    item.sync_time), commit);
@@ -661,7 +641,7 @@ module ctap_tb;
         end
         e.dropped_starts++;
       end
-      if (record.kind == RECORD_ABORT) e.dropped_aborts++;
+      if (record.kind == RECORD_ABORT || record.kind == RECORD_RESTART) e.dropped_aborts++;
       void'(e.records.pop_front());
     end
   endfunction
@@ -680,7 +660,6 @@ module ctap_tb;
     record.optional = 1'b0;
     record.sync_time = cause;
     record.budget = 0.0;
-    record.latest = e.cut_release + KEEP_AFTER_NS;
     expand(e, record);
   endfunction
 
@@ -807,7 +786,7 @@ module ctap_tb;
   endfunction
 
   function automatic string record_text(record_t record);
-    string kinds [5] = '{"halfword", "start", "line end", "frame end", "abort"};
+    string kinds [6] = '{"halfword", "start", "line end", "frame end", "abort", "abort code before a frame start"};
     return $sformatf("%s %h%s from pins at %0.3f ns", kinds[int'(record.kind)], record.value,
                      record.optional ? " (optional)" : "", record.sync_time);
   endfunction

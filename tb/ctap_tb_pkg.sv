@@ -49,7 +49,8 @@ package ctap_tb_pkg;
     RECORD_START,
     RECORD_LINE_END,
     RECORD_FRAME_END,
-    RECORD_ABORT
+    RECORD_ABORT,
+    RECORD_RESTART
   } record_kind_e;
 
   typedef struct {
@@ -58,7 +59,6 @@ package ctap_tb_pkg;
     bit optional;
     real sync_time;
     real budget;
-    real latest;
   } record_t;
 
   typedef enum int {
@@ -70,10 +70,8 @@ package ctap_tb_pkg;
     item_kind_e kind;
     logic [15:0] value;
     int part;
-    bit abort_stamp;
     real sync_time;
     real budget;
-    real latest;
   } item_t;
 
   typedef struct {
