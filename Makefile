@@ -129,7 +129,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	@$(call run,cts,$(OPENROAD) -no_init -exit $(FLOW)/cts.tcl)
 
 # global route, repair on its parasitics, antennas
-$(STAMPS)/global_route: $(BUILD)/cts.odb $(FLOW)/global_route.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
+$(STAMPS)/global_route: $(BUILD)/cts.odb $(FLOW)/global_route.tcl $(FLOW)/antenna_repair.tcl $(SETUP) $(LATE_SETUP) $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 
 $(BUILD)/global_route.odb: $(STAMPS)/global_route

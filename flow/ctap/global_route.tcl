@@ -1,6 +1,7 @@
 source flow/ctap/setup.tcl
 source flow/ctap/corners.tcl
 source flow/lib/openroad.tcl
+source flow/ctap/antenna_repair.tcl
 
 set ::clock_tree_built 1
 read_stage cts
@@ -32,7 +33,7 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 unset_dont_touch [get_nets $matched_nets]
 unset_dont_touch [get_cells $matched_cells]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_diodes sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $report_dir/global_route_antennas.txt
 set_dont_touch [get_nets $matched_nets]
 set_dont_touch [get_cells $matched_cells]
