@@ -44,7 +44,9 @@
       "+test=reset_sweep +seed=7",
       "+test=overflow +seed=8",
       "+test=limits +seed=9",
-      "+test=scan_capture +seed=10"
+      "+test=scan_capture +seed=10",
+      "+test=reset_release +seed=11",
+      "+test=restart +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

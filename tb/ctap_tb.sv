@@ -172,6 +172,7 @@ module ctap_tb;
   int lane_zero_bits [4] = '{default: 0};
   bit lane_link_on [4] = '{default: 1'b0};
   bit lane_idle_filler [4] = '{default: 1'b0};
+  logic [19:0] lane_idle_word [4] = '{default: '0};
   int lane_tag_position [4] = '{default: -1};
   bit lane_tag_driven [4] = '{default: 1'b0};
   bit lane_tag_seen [4] = '{default: 1'b0};
@@ -189,7 +190,7 @@ module ctap_tb;
   endfunction
 
   function automatic logic [19:0] filler_word(int lane);
-    if (lane_idle_filler[lane]) return encode_word(16'h0FF0, 1'b0);
+    if (lane_idle_filler[lane]) return lane_idle_word[lane];
     return random_word(random_payload());
   endfunction
 
@@ -254,6 +255,8 @@ module ctap_tb;
   logic [3:0] control_model = '0;
   bit lane_side_reset [4] = '{default: 1'b1};
   int lane_release_edges [4] = '{default: -1};
+  int lane_clear_edge [4] = '{default: 0};
+  int release_start_edge [4] = '{default: 0};
   real lane_reset_change [4] = '{default: 0.0};
 
   // packer model and stream checker
@@ -337,6 +340,11 @@ module ctap_tb;
         model_previous[lane] = '0;
       end
     end
+    if (!lane_side_reset[lane] && release_start_edge[lane] > 0 &&
+        lane_edges[lane] == lane_clear_edge[lane] + release_start_edge[lane] - 1) begin
+      release_words(lane);
+      release_start_edge[lane] = 0;
+    end
     if (!lane_side_reset[lane]) begin
       bit was_locked = model_locked[lane];
       aligner_step(lane, raw, now);
@@ -347,6 +355,16 @@ module ctap_tb;
       end
     end
     model_previous[lane] = raw;
+  endfunction
+
+  // with one whole link word at bit 0 of every raw word and a zero payload before it, the frame start falls on
+  // the lane edge after this one, followed by six zero payloads, six payloads and a frame end
+  function automatic void release_words(int lane);
+    logic [19:0] blank = encode_word(16'h0000, 1'b0);
+    push_word(lane, encode_word(CODE_FRAME_START, 1'b0));
+    repeat (6) push_word(lane, blank);
+    repeat (6) push_word(lane, encode_word(16'h1234, 1'b0));
+    push_word(lane, encode_word(CODE_FRAME_END, 1'b0));
   endfunction
 
   // each offset tests its newest whole candidate, so every candidate ends in the raw word just
@@ -454,6 +472,7 @@ module ctap_tb;
 
   function automatic void packer_entry(int lane, entry_kind_e kind, logic [15:0] value, real when);
     if (kind == ENTRY_FRAME_START) begin
+      if (scan_on[lane]) scan_starts[lane].push_back(when);
       if (model_frame_open[lane]) add_abort(lane, RECORD_RESTART, when, when + lane_settle(lane) + 4.0 * core_period);
       add_record(lane, RECORD_START, CODE_FRAME_START, when);
       model_frame_open[lane] = 1'b1;
@@ -539,7 +558,9 @@ module ctap_tb;
   endfunction
 
   function automatic void lane_reset_clear(int lane);
-    if (!core_reset_active && !control_model[lane]) lane_release_edges[lane] = 0;
+    if (core_reset_active || control_model[lane]) return;
+    lane_release_edges[lane] = 0;
+    lane_clear_edge[lane] = lane_edges[lane];
   endfunction
 
   function automatic void core_reset_assert();
@@ -826,6 +847,108 @@ module ctap_tb;
     return count;
   endfunction
 
+  // a second reading of a lane's stream that needs only the sync codes and time_bus, so that a lost word or a
+  // late stamp is reported as such even where the records around it are wrong
+  bit scan_on [4] = '{default: 1'b0};
+  logic [15:0] scan_halfwords [4][$];
+  real scan_starts [4][$];
+  logic [15:0] scan_payloads [4][$];
+  int scan_lines [4][$];
+
+  function automatic void scan_begin(int lane);
+    scan_on[lane] = 1'b1;
+    scan_halfwords[lane].delete();
+    scan_starts[lane].delete();
+    scan_payloads[lane].delete();
+    scan_lines[lane].delete();
+  endfunction
+
+  // a stamped record at a halfword: its code, a pad if the code sits in a low half, and a stamp from time_bus
+  function automatic bit scan_stamped(int lane, int at, output int after, output real when);
+    logic [63:0] stamp;
+    int first = at + 1;
+    when = 0.0;
+    after = first;
+    if (at % 2 == 0 && first < scan_halfwords[lane].size() && scan_halfwords[lane][first] === CODE_PAD) first++;
+    if (first + 3 >= scan_halfwords[lane].size()) return 1'b0;
+    for (int part = 0; part < 4; part++) stamp[16*part+:16] = scan_halfwords[lane][first+part];
+    if (!stamp_edge_time(stamp, when)) return 1'b0;
+    after = first + 4;
+    return 1'b1;
+  endfunction
+
+  // the line that a frame end closes at once holds every payload word sent for it, in order
+  function automatic void scan_lines_check(int lane);
+    int line = 0;
+    int first = 0;
+    int wrong = 0;
+    for (int i = 1; i < scan_halfwords[lane].size() && line < scan_lines[lane].size(); i++) begin
+      int length = scan_lines[lane][line];
+      int begins = -1;
+      int stored;
+      int differs;
+      if (scan_halfwords[lane][i-1] !== CODE_LINE_END || scan_halfwords[lane][i] !== CODE_FRAME_END) continue;
+      for (int j = i - 2; j >= 0 && begins < 0; j--) begin
+        int after;
+        real when;
+        if (scan_halfwords[lane][j] === CODE_LINE_START && scan_stamped(lane, j, after, when)) begins = after;
+      end
+      stored = i - 1 - begins;
+      differs = -1;
+      for (int k = 0; k < length && differs < 0; k++) begin
+        if (begins < 0 || k >= stored || scan_halfwords[lane][begins+k] !== scan_payloads[lane][first+k]) differs = k;
+      end
+      if (differs >= 0 || stored != length) begin
+        if (wrong == 0)
+          fail($sformatf("lane %0d: line %0d holds %0d payload words of %0d sent, the first difference at word %0d (%h)",
+                         lane, line, (begins < 0) ? 0 : stored, length, differs,
+                         (differs < 0) ? 16'hxxxx : scan_payloads[lane][first+differs]));
+        wrong++;
+      end
+      first += length;
+      line++;
+    end
+    if (wrong > 1) fail($sformatf("lane %0d: %0d of %0d lines differ", lane, wrong, line));
+    if (line != scan_lines[lane].size())
+      fail($sformatf("lane %0d: %0d lines closed by a frame end, %0d sent", lane, line, scan_lines[lane].size()));
+  endfunction
+
+  // frame start records, each with a stamp from time_bus, in the order of their frame starts, and an abort code
+  // for each but the first, whether or not an abort carries a stamp
+  function automatic void scan_starts_check(int lane);
+    int starts = 0;
+    int aborts = 0;
+    bit late = 1'b0;
+    real budget = 5.0 * lane_period[lane] + 5.0 * core_period;
+    int i = 0;
+    while (i < scan_halfwords[lane].size()) begin
+      logic [15:0] code = scan_halfwords[lane][i];
+      int after;
+      real when;
+      bit stamped;
+      if (code !== CODE_FRAME_START && code !== CODE_ABORT) begin
+        i++;
+        continue;
+      end
+      stamped = scan_stamped(lane, i, after, when);
+      if (code === CODE_ABORT) aborts++;
+      if (code === CODE_FRAME_START && !stamped) fail($sformatf("lane %0d: frame start code without a stamp", lane));
+      if (code === CODE_FRAME_START && stamped && starts < scan_starts[lane].size()) begin
+        real latency = when - scan_starts[lane][starts];
+        if (!late && (latency > budget + 0.001 || latency <= 0.0)) begin
+          late = 1'b1;
+          fail($sformatf("lane %0d: stamp of frame start %0d %0.3f ns after its sync word, %0.2f core cycles %s",
+                         lane, starts, latency, (latency - budget) / core_period, "past the bound"));
+        end
+      end
+      if (code === CODE_FRAME_START && stamped) starts++;
+      i = stamped ? after : i + 1;
+    end
+    if (starts != scan_starts[lane].size() || aborts != starts - 1)
+      fail($sformatf("lane %0d: %0d frame start records and %0d abort codes for %0d frame starts", lane, starts, aborts,
+                     scan_starts[lane].size()));
+  endfunction
+
   // storage link monitor, register port monitor, time bus and st_ready drive
   real trace_from = -1.0;
   real trace_to = -1.0;
@@ -879,6 +1002,7 @@ module ctap_tb;
           fail("st_lane unknown");
         end else begin
           accepted_beats[st_lane]++;
+          if (scan_on[st_lane]) for (int i = 0; i < 8; i++) scan_halfwords[st_lane].push_back(st_data[16*i+:16]);
           check_beat(st_lane, st_data, st_restart, now);
         end
       end
@@ -2684,6 +2808,146 @@ module ctap_tb;
     wait (join_count == 0);
   endtask
 
+  // core_rst_n low for four core cycles, raised a quarter lane period after a rising edge of the lane clock
+  task automatic core_reset_between_edges(int lane);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_assert();
+    wait_cycles(4);
+    @(posedge lane_clk[lane]);
+    #(lane_period[lane] / 4.0);
+    core_rst_n = 1'b1;
+    core_reset_release();
+    ready_level = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  // a plain frame start behind a zero payload also matches at a second offset, so on lane edge 6 it cannot
+  // lock the lane and is not passed, while on edge 7 it opens a frame
+  task automatic test_reset_release();
+    logic [19:0] blank = encode_word(16'h0000, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      bit by_core = (round < 2);
+      int start_edge [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        start_edge[lane] = ((lane + round) % 2 == 0) ? 6 : 7;
+        lane_idle_word[lane] = blank;
+        lane_idle_filler[lane] = 1'b1;
+        link_start(lane, 0);
+      end
+      for (int lane = 0; lane < 4; lane++) wait_lane_out_of_reset(lane);
+      for (int lane = 0; lane < 4; lane++) wait_queue(lane, 0);
+      wait_cycles(20);
+      note($sformatf("%s reset, frame starts on lane edges %0d %0d %0d %0d after it clears",
+                     by_core ? "core" : "lane", start_edge[0], start_edge[1], start_edge[2], start_edge[3]));
+      release_start_edge = start_edge;
+      if (by_core) begin
+        take_port();
+        core_reset_between_edges(round);
+        first_access_after_core_reset();
+        give_port();
+      end else begin
+        lane_reset_pulse(4'hF, 1'b0);
+      end
+      for (int lane = 0; lane < 4; lane++) wait_lane_out_of_reset(lane);
+      for (int lane = 0; lane < 4; lane++) wait_lane_cycles(lane, 30);
+      wait_cycles(100);
+      read_check(ADDR_STATUS);
+      for (int lane = 0; lane < 4; lane++) begin
+        int expected = (start_edge[lane] == 6) ? 0 : 1;
+        read_check(ADDR_LANE_EVENTS + 8'(lane));
+        if (accepted_beats[lane] != expected)
+          fail($sformatf("lane %0d: %0d beats after the reset with the frame start on lane edge %0d, expected %0d",
+                         lane, accepted_beats[lane], start_edge[lane], expected));
+      end
+    end
+  endtask
+
+  // the abort count while aborts keep coming: every abort whose cause lies a settling time before the read has
+  // counted, and none whose cause comes after it
+  task automatic check_abort_count(int lane);
+    logic [31:0] value;
+    real start = $realtime;
+    int surely = 0;
+    int possibly = 0;
+    reg_read(ADDR_LANE_EVENTS + 8'(lane), value);
+    foreach (abort_causes[lane][i]) begin
+      if (abort_causes[lane][i] < start - lane_settle(lane) - 4.0 * core_period) surely++;
+      if (abort_causes[lane][i] < $realtime) possibly++;
+    end
+    if (surely > 255) surely = 255;
+    if (possibly > 255) possibly = 255;
+    if (int'(value[7:0]) < surely || int'(value[7:0]) > possibly)
+      fail($sformatf("lane %0d: abort count %0d during a run of aborts, expected %0d to %0d", lane, value[7:0],
+                     surely, possibly));
+  endtask
+
+  // a frame start inside a line, with the fewest idle words the link allows before the next line start
+  task automatic restart_in_line(int lane, int first, int second);
+    push_sync(lane, CODE_FRAME_START);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_LINE_START);
+    for (int i = 0; i < first; i++) push_word(lane, random_word(random_payload()));
+    push_sync(lane, CODE_FRAME_START);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_LINE_START);
+    scan_lines[lane].push_back(second);
+    for (int i = 0; i < second; i++) begin
+      logic [15:0] payload = random_payload();
+      scan_payloads[lane].push_back(payload);
+      push_word(lane, random_word(payload));
+    end
+    push_sync(lane, CODE_LINE_END);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_FRAME_END);
+    push_filler(lane, 4);
+    wait_queue(lane, 0);
+  endtask
+
+  task automatic test_restart();
+    note("a frame start inside a line, then a line at once, on each lane alone");
+    for (int lane = 0; lane < 4; lane++) begin
+      link_start(lane);
+      wait_lock(lane);
+      scan_begin(lane);
+      for (int first = 1; first <= 8; first++) restart_in_line(lane, first, $urandom_range(40, 8));
+      wait_lane_cycles(lane, 40);
+      wait_cycles(40);
+      read_check(ADDR_LANE_EVENTS + 8'(lane));
+      scan_lines_check(lane);
+      scan_on[lane] = 1'b0;
+      link_stop(lane);
+    end
+
+    note("every lane: 400 frame starts two idle words apart");
+    for (int lane = 0; lane < 4; lane++) link_start(lane);
+    for (int lane = 0; lane < 4; lane++) wait_lock(lane);
+    for (int lane = 0; lane < 4; lane++) scan_begin(lane);
+    join_count = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      fork
+        begin
+          for (int i = 0; i < 400; i++) begin
+            push_sync(l, CODE_FRAME_START);
+            push_filler(l, 2);
+            if (i % 8 == 7) wait_queue(l, 24);
+          end
+          push_sync(l, CODE_FRAME_END);
+          push_filler(l, 4);
+          join_count--;
+        end
+      join_none
+    end
+    #(5500.0);
+    for (int lane = 0; lane < 4; lane++) check_abort_count(lane);
+    wait (join_count == 0);
+    wait_drained();
+    for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
+    for (int lane = 0; lane < 4; lane++) scan_starts_check(lane);
+  endtask
+
   // setup
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2695,10 +2959,10 @@ module ctap_tb;
     time_base = {32'($urandom), 32'($urandom)};
     time_inverse = odd_inverse(time_step);
     for (int lane = 0; lane < 4; lane++) begin
-      if (test_name == "workload" || test_name == "drain") lane_period[lane] = 12.5;
+      if (test_name == "workload" || test_name == "drain" || test_name == "restart") lane_period[lane] = 12.5;
       else lane_period[lane] = 12.5 + real'($urandom_range(1250, 0)) / 100.0;
     end
-    if (test_name != "workload" && test_name != "drain" && test_name != "overflow")
+    if (test_name != "workload" && test_name != "drain" && test_name != "overflow" && test_name != "restart")
       lane_period[$urandom_range(3, 0)] = 50.0;
 
     // a stall of 34 us must fill every lane
@@ -2713,7 +2977,7 @@ module ctap_tb;
     end
     case (test_name)
       "workload": watchdog_ns = 150000.0;
-      "faults", "scan_capture": watchdog_ns = 120000.0;
+      "faults", "scan_capture", "reset_release", "restart": watchdog_ns = 120000.0;
       "drain", "core_reset", "overflow": watchdog_ns = 250000.0;
       default: watchdog_ns = 350000.0;
     endcase
@@ -2733,6 +2997,8 @@ module ctap_tb;
       "overflow": test_overflow();
       "limits": test_limits();
       "scan_capture": test_scan_capture();
+      "reset_release": test_reset_release();
+      "restart": test_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
