@@ -189,12 +189,13 @@ include mk/checks.mk
 include mk/reports.mk
 include mk/signoff.mk
 
-# continuous integration: sign-off of the function and the flow through global placement, side by side
+# continuous integration: sign-off of the function, the flow through global placement and the bench at the
+# smaller FIFO depths, side by side
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-layout
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function ci-layout fifo-depths
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function

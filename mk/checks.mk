@@ -35,4 +35,15 @@ scan-idle:
 	  status=$$?; grep -E '^(PASS|FAIL|planted|scan-idle|Error)' $(CHECKS)/scan_idle$(if $(SCAN_IDLE_FAULT),_$(SCAN_IDLE_FAULT)).log; \
 	  exit $$status
 
-.PHONY: scan-sim reset-sim scan-idle
+# the bench's reset_release and restart runs on copies of the RTL with FIFO_DEPTH at 8 and 16, built and run
+# as sign-off runs the bench, because the bench cannot override the package's depth of 32
+FIFO_DEPTHS ?= 8 16
+FIFO_DEPTH_TESTS ?= reset_release restart
+FIFO_DEPTH_WORK ?= $(CHECKS)/fifo_depths
+FIFO_DEPTH_THREADS ?= 2
+
+fifo-depths:
+	$(PYTHON) scripts/fifo_depths.py --depths $(FIFO_DEPTHS) --tests $(FIFO_DEPTH_TESTS) --work $(FIFO_DEPTH_WORK) \
+	  --threads $(FIFO_DEPTH_THREADS)
+
+.PHONY: scan-sim reset-sim scan-idle fifo-depths
