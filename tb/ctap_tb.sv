@@ -470,7 +470,27 @@ module ctap_tb;
     model_line_open[lane] = 1'b0;
   endfunction
 
+  // a frame start whose code word finds no room opens no frame. Inside a frame its abort code still fits where it
+  // completes a held word, and otherwise waits for room as an abort of its own.
+  int refuse_start [4] = '{default: 0};
+
+  function automatic void refuse(int lane, real when);
+    epochs[lane][$].refused_starts++;
+    if (model_frame_open[lane])
+      add_abort(lane, (model_position[lane] % 2 == 1) ? RECORD_RESTART : RECORD_ABORT, when,
+                when + lane_settle(lane) + 4.0 * core_period);
+    model_frame_open[lane] = 1'b0;
+    model_line_open[lane] = 1'b0;
+  endfunction
+
   function automatic void packer_entry(int lane, entry_kind_e kind, logic [15:0] value, real when);
+    if (kind == ENTRY_FRAME_START && refuse_start[lane] > 0) begin
+      refuse_start[lane]--;
+      if (refuse_start[lane] == 0) begin
+        refuse(lane, when);
+        return;
+      end
+    end
     if (kind == ENTRY_FRAME_START) begin
       if (scan_on[lane]) scan_starts[lane].push_back(when);
       if (model_frame_open[lane]) add_abort(lane, RECORD_RESTART, when, when + lane_settle(lane) + 4.0 * core_period);
@@ -900,8 +920,8 @@ module ctap_tb;
       end
       if (differs >= 0 || stored != length) begin
         if (wrong == 0)
-          fail($sformatf("lane %0d: line %0d holds %0d payload words of %0d sent, the first difference at word %0d (%h)",
-                         lane, line, (begins < 0) ? 0 : stored, length, differs,
+          fail($sformatf("lane %0d: line %0d holds %0d payload words of %0d sent, %s %0d (%h)", lane, line,
+                         (begins < 0) ? 0 : stored, length, "the first difference at word", differs,
                          (differs < 0) ? 16'hxxxx : scan_payloads[lane][first+differs]));
         wrong++;
       end
@@ -1244,9 +1264,7 @@ module ctap_tb;
         Epoch e = epochs[lane][$];
         int aborts = model_aborts[lane] + e.cuts - e.dropped_aborts;
         if (now < aborts_early[lane]) aborts = aborts_before[lane] + e.cuts - e.dropped_aborts;
-        value = {8'h0, 8'(model_frame_errors[lane]), 8'(e.cuts), 8'((aborts > 255) ? 255 : aborts)};
-        // a frame start discarded while the abort waits for room may count as an overflow of its own
-        if (e.dropped_starts > 0) care[15:8] = 8'h00;
+        value = {8'h0, 8'(model_frame_errors[lane]), 8'(e.cuts + e.refused_starts), 8'((aborts > 255) ? 255 : aborts)};
         if (now <= aborts_settle[lane] && now >= aborts_early[lane]) care[7:0] = 8'h00;
         if (now <= frame_errors_settle[lane]) care[23:16] = 8'h00;
       end
@@ -1745,9 +1763,10 @@ module ctap_tb;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
+      Epoch e = epochs[lane][$];
       $display("lane %0d: %0d streams, aborts %0d, overflows %0d, word errors %0d, frame errors %0d", lane,
-               epochs[lane].size(), model_aborts[lane] + epochs[lane][$].cuts - epochs[lane][$].dropped_aborts,
-               epochs[lane][$].cuts, model_word_errors[lane], model_frame_errors[lane]);
+               epochs[lane].size(), model_aborts[lane] + e.cuts - e.dropped_aborts, e.cuts + e.refused_starts,
+               model_word_errors[lane], model_frame_errors[lane]);
     end
     $display("beats checked %0d, stamps checked %0d, events checked %0d, register accesses %0d",
              beats_checked, stamps_checked, events_checked, reg_accesses);
@@ -2500,17 +2519,17 @@ module ctap_tb;
     for (int lane = 0; lane < 4; lane++) epochs[lane][$].cut_release = $realtime;
   endtask
 
-  task automatic overflow_counts(int cuts, bit exact);
+  // a frame start discarded while the abort waits for room is not an overflow
+  task automatic overflow_counts(int cuts, bit discards);
     for (int lane = 0; lane < 4; lane++) begin
       Epoch e = epochs[lane][$];
       logic [31:0] value;
       if (e.cuts != cuts) fail($sformatf("lane %0d: %0d overflow aborts in the stream, expected %0d", lane, e.cuts, cuts));
       if (e.cut_armed) fail($sformatf("lane %0d: no overflow during the stall", lane));
-      if (!exact && e.dropped_starts == 0) fail($sformatf("bench: lane %0d discarded no frame start", lane));
+      if (discards && e.dropped_starts == 0) fail($sformatf("bench: lane %0d discarded no frame start", lane));
       reg_read(ADDR_LANE_EVENTS + 8'(lane), value);
-      if (int'(value[15:8]) < e.cuts || int'(value[15:8]) > e.cuts + e.dropped_starts)
-        fail($sformatf("lane %0d: overflow count %0d, expected %0d to %0d", lane, value[15:8], e.cuts,
-                       e.cuts + e.dropped_starts));
+      if (int'(value[15:8]) != e.cuts + e.refused_starts)
+        fail($sformatf("lane %0d: overflow count %0d, expected %0d", lane, value[15:8], e.cuts + e.refused_starts));
       note($sformatf("lane %0d: overflow count %0d, aborts %0d, frame starts discarded %0d", lane, value[15:8],
                      value[7:0], e.dropped_starts));
     end
@@ -2553,7 +2572,7 @@ module ctap_tb;
     wait (join_count == 0);
     wait_drained();
     for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
-    overflow_counts(1, 1'b1);
+    overflow_counts(1, 1'b0);
 
     note("frames that start before the abort finds room are discarded");
     overflow_stall_begin(stall);
@@ -2577,7 +2596,66 @@ module ctap_tb;
     wait (join_count == 0);
     wait_drained();
     for (int lane = 0; lane < 4; lane++) read_check(ADDR_LANE_EVENTS + 8'(lane));
-    overflow_counts(2, 1'b0);
+    overflow_counts(2, 1'b1);
+
+    note("a frame start whose code word finds no room: outside a frame, behind a held half, and joined");
+    for (int lane = 0; lane < 3; lane++) refused_start(lane, (lane == 0) ? -1 : 18 + lane);
+  endtask
+
+  // a frame of whole beats: a frame start, a line start and 8 * beats - 14 payload words, a line end and a frame end
+  task automatic frame_of_beats(int lane, int beats);
+    push_sync(lane, CODE_FRAME_START);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_LINE_START);
+    for (int i = 0; i < 8 * beats - 14; i++) begin
+      push_word(lane, random_word(random_payload()));
+      if (i % 64 == 63) wait_queue(lane, 32);
+    end
+    push_sync(lane, CODE_LINE_END);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_FRAME_END);
+    push_filler(lane, 2);
+  endtask
+
+  // with st_ready low from an empty block, one lane takes 1,044 words: its banks, its beat buffer and the drain's
+  // two registers. Whole frames fill all of it, or all but 4 beats, which a frame then fills up to its payload
+  // words, before a frame start whose code word finds no room.
+  task automatic refused_start(int lane, int payloads);
+    int beats = (payloads < 0) ? 261 : 257;
+    wait_drained();
+    wait_cycles(100);
+    @(negedge core_clk);
+    ready_level = 1'b0;
+    while (beats > 0) begin
+      frame_of_beats(lane, (beats > 29) ? 29 : beats);
+      beats -= (beats > 29) ? 29 : beats;
+    end
+    wait_queue(lane, 0);
+    wait_lane_cycles(lane, 8);
+    refuse_start[lane] = (payloads < 0) ? 1 : 2;
+    if (payloads >= 0) begin
+      push_sync(lane, CODE_FRAME_START);
+      push_filler(lane, 2);
+      push_sync(lane, CODE_LINE_START);
+      for (int i = 0; i < payloads; i++) push_word(lane, random_word(random_payload()));
+    end
+    push_sync(lane, CODE_FRAME_START);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_LINE_START);
+    for (int i = 0; i < 10; i++) push_word(lane, random_word(random_payload()));
+    push_sync(lane, CODE_LINE_END);
+    push_filler(lane, 2);
+    push_sync(lane, CODE_FRAME_END);
+    push_filler(lane, 2);
+    wait_queue(lane, 0);
+    wait_lane_cycles(lane, 12);
+    wait_cycles(20);
+    if (refuse_start[lane] != 0) fail($sformatf("bench: lane %0d passed no frame start to refuse", lane));
+    ready_level = 1'b1;
+    wait_cycles(50);
+    send_frame(lane, 1, 20, 40, 6, 1'b1);
+    wait_drained();
+    read_check(ADDR_LANE_EVENTS + 8'(lane));
   endtask
 
   // a data word that only the right offset matches, ahead of a frame start. The last idle word must
@@ -2978,7 +3056,7 @@ module ctap_tb;
     case (test_name)
       "workload": watchdog_ns = 150000.0;
       "faults", "scan_capture", "reset_release", "restart": watchdog_ns = 120000.0;
-      "drain", "core_reset", "overflow": watchdog_ns = 250000.0;
+      "drain", "core_reset": watchdog_ns = 250000.0;
       default: watchdog_ns = 350000.0;
     endcase
     $display("test %s seed %0d core period %0.3f ns lane periods %0.3f %0.3f %0.3f %0.3f ns", test_name, seed,

@@ -101,6 +101,7 @@ package ctap_tb_pkg;
     int cuts;
     int dropped_starts;
     int dropped_aborts;
+    int refused_starts;
     real ambiguous_start;
 
     function new();
@@ -116,6 +117,7 @@ package ctap_tb_pkg;
       cuts = 0;
       dropped_starts = 0;
       dropped_aborts = 0;
+      refused_starts = 0;
       ambiguous_start = -1.0;
     endfunction
 
@@ -135,6 +137,7 @@ package ctap_tb_pkg;
       other.cuts = cuts;
       other.dropped_starts = dropped_starts;
       other.dropped_aborts = dropped_aborts;
+      other.refused_starts = refused_starts;
       other.ambiguous_start = ambiguous_start;
       return other;
     endfunction
