@@ -262,7 +262,7 @@ module ctap_tb;
   // packer model and stream checker
   Epoch epochs [4][$];
   int check_epoch [4] = '{default: -1};
-  int late_beats_allowed [4] = '{default: 0};
+  int held_at_reset [4] = '{default: 0};
   bit lane_broken [4] = '{default: 1'b0};
   bit model_frame_open [4] = '{default: 1'b0};
   bit model_line_open [4] = '{default: 1'b0};
@@ -547,7 +547,8 @@ module ctap_tb;
     real now = $realtime;
     Epoch fresh = new();
     epochs[lane].push_back(fresh);
-    late_beats_allowed[lane] = from_core ? 0 : 2;
+    // beats that the drain holds at this edge may still leave, unless a core reset withdraws them
+    held_at_reset[lane] = from_core ? 0 : 2;
     if (!lane_side_reset[lane]) lane_reset_change[lane] = now;
     lane_side_reset[lane] = 1'b1;
     lane_release_edges[lane] = -1;
@@ -804,12 +805,12 @@ module ctap_tb;
         return;
       end
       if (check_epoch[lane] < epochs[lane].size() - 1) begin
-        if (late_beats_allowed[lane] <= 0) begin
-          fail($sformatf("lane %0d: beat of the stream before a reset arrived after the reset", lane));
+        if (held_at_reset[lane] <= 0) begin
+          fail($sformatf("lane %0d: beat of the stream before a reset left after the beats the drain held at the reset",
+                         lane));
           lane_broken[lane] = 1'b1;
           return;
         end
-        late_beats_allowed[lane]--;
       end
     end
     begin
@@ -1025,6 +1026,13 @@ module ctap_tb;
           if (scan_on[st_lane]) for (int i = 0; i < 8; i++) scan_halfwords[st_lane].push_back(st_data[16*i+:16]);
           check_beat(st_lane, st_data, st_restart, now);
         end
+      end
+
+      // the output register and skid buffer leave in order, so the beats they held at a lane reset are the next two
+      // transfers of any lane. Once st_valid is low both are empty, and every later beat was taken after the reset.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (st_valid !== 1'b1) held_at_reset[lane] = 0;
+        else if (taken && held_at_reset[lane] > 0) held_at_reset[lane]--;
       end
 
       // beats each lane holds, from what it has surely written
