@@ -70,6 +70,10 @@ The integration notes (doc/integration.rst) quote this run.
 The clock limits were open in every release before this one (``ctap_clock_tree``, now removed from signoff/pending): the first structure read 4.50 ns and 1.285 ns in func and 6.10 ns and 2.88 ns in shift at ss after four reworks, and the second structure's routed figures are traced from the tree stage to the final database in runs/r16_second_clock_structure.rst, runs/r17_second_structure_routed.rst, runs/r18_second_structure_full_run.rst and runs/r20_second_session_fixes.rst.
 Their margins are thin (13 ps of core insertion, 13 ps of the port-path window, 12 ps of clock-pin slew), and each ECO round routes the whole block again (``ctap_eco_repair``), so a change before the ECO stage needs a full run to confirm them.
 
+Release 1.2's RTL locks a lane one word early after a reset, and a frame start inside a frame costs its packer about six cycles, so at two words of spacing its stamps come late and, at FIFO depth 8, words are lost.
+Commit 7b069cd mends both and changes the abort record, which no longer carries a stamp and, for a frame start inside a frame, is followed at once by the frame start record.
+Its first layout, r21, is not signed off (runs/r21_reset_mask_restart.rst), so no release carries the mend yet.
+
 Release 1.1
 -----------
 

@@ -409,3 +409,23 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 0 (sign-off ``drc``, ``routing``)
      - 50%
      - r20_second_session_fixes.rst
+   * - r21, first start: make final gds THREADS=12 in a fresh clone of 7b069cd, empty build folder
+     - 7b069cd
+     - global route, stopped by GRT-0183 in repair_antennas on core_clk_rib_0_north_1415_net
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - 384,051 um2 synthesized
+     - r21_reset_mask_restart.rst
+   * - r21: the same clone moved to d56dd98 (antenna repair with the clock rule off) from the tree stage's database, then dc8fedc for make signoff THREADS=12
+     - 7b069cd, d56dd98, dc8fedc
+     - sign-off, SIGNOFF FAIL with 27 checks passed (slack, drc); clock-report fails on shift 3.642/0.876 ns at ss (lane 3) and func skew 0.700 ns; lanes 2.296 ns, port-path group -0.193 to +0.073 ns, clock-pin slew 135 ps
+     - -0.118 ns at ss (sign-off, 2 endpoints)
+     - -0.136 ns
+     - +0.057 ns at ff (sign-off)
+     - 0
+     - 2 npc.2 (sign-off ``drc``), 0 router
+     - 49.7%
+     - r21_reset_mask_restart.rst
