@@ -41,7 +41,7 @@ run = start=$$(date +%s); mkdir -p $(LOGS) $(BUILD)/reports; \
   $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }; \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-.PHONY: synth scan floorplan pdn global_place place cts global_route route eco_first eco final ci-place clean-flow FORCE
+.PHONY: synth scan floorplan pdn global_place place cts global_route route eco_first eco eco_timing final ci-place clean-flow FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -55,6 +55,7 @@ global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco_first: $(BUILD)/eco_first.odb
 eco: $(BUILD)/eco.odb
+eco_timing: $(BUILD)/eco_timing.odb
 final: $(BUILD)/final.odb
 
 # run-time views
@@ -166,8 +167,15 @@ $(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl 
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	@$(call run,eco_second,ECO_SESSION=second $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
+# a sizing round on the second session's database for what its route left in the clock groups
+$(STAMPS)/eco_timing: $(BUILD)/eco.odb $(FLOW)/eco_timing.tcl $(FLOW)/eco.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
+	@$(call stamp,$(FLOW_SDC))
+
+$(BUILD)/eco_timing.odb: $(STAMPS)/eco_timing
+	@$(call run,eco_timing,$(OPENROAD) -no_init -exit $(FLOW)/eco_timing.tcl)
+
 # fill, supplies, final database and DEF
-$(STAMPS)/final: $(BUILD)/eco.odb $(FLOW)/finish.tcl scripts/min_area_patches.py $(SETUP) $(LATE_SETUP) FORCE
+$(STAMPS)/final: $(BUILD)/eco_timing.odb $(FLOW)/finish.tcl scripts/min_area_patches.py $(SETUP) $(LATE_SETUP) FORCE
 	@$(call stamp)
 
 $(BUILD)/final.odb $(BUILD)/final.def &: $(STAMPS)/final

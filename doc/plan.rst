@@ -381,6 +381,8 @@ On the test database this moves lane 3's four gates off ``lane3_clock_rib_505``,
 A ``clkbuf_1`` or ``clkbuf_2`` branch driver above a port-path register that lies more than 0.15 ns over its group's mean at ss becomes a ``clkbuf_4``, since such a branch gives its ``clkbuf_16`` leaf a slow edge (0.59 ns through ``core_clk_leaf_915`` against about 0.37 ns for its neighbours).
 A leaf whose far register pins read over 145 ps of slew at tt gets, for each group of them within 100 um, a buffer of the leaf's own master beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
 A weaker sibling left its far group slower than the leaf had driven it, and each sibling on a gate's net delays that gate's other leaves, so the limit leaves the pins under 150 ps that the flow's extraction, which reads sign-off's within 1 ps, already puts there.
+A third ECO session (``flow/ctap/eco_timing.tcl``) reads the second session's database and routes the block once more when the clock groups still miss after that session's route and diodes, or when the netlist holds an ``and2_0``.
+It sizes cells on the failing paths, without buffers, and swaps every ``and2_0`` for the ``and2_1`` of the same outline, because the ``and2_0``'s npc layer reaches 0.23 um past its neighbours' and leaves npc.2 notches where it abuts them.
 Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
 
 Each lane clock passes a clock buffer beside its pin and then its root mux, which for lanes 1 to 3 stands at the south end of the channel west of the lane's column, beside the lane's FIFO.

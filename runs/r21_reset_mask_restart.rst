@@ -3,6 +3,7 @@ Reset mask and compact restart, full run
 
 r21 is the first layout of the RTL in which the aligner masks raw words captured in reset and a frame start inside a frame writes its code in the halfword after the abort code (commit 7b069cd).
 It is ``make final gds THREADS=12`` in a fresh clone with an empty build folder, then ``make signoff THREADS=12`` in the same clone and build folder once the testbench commits had landed.
+r21t continues it with a third ECO session for r21's two sign-off misses (below).
 
 Faults and tests
 ----------------
@@ -98,3 +99,48 @@ Both npc.2 notches sit at the left edge of an ``and2_0`` (``lanes[1].lane_unit.p
 Other figures: setup +0.855 ns at tt and +1.014 ns at ff, hold +0.057 ns (shift at ff), 137.9 mW, static drop 0.047%, 31,910 logic cells, die 5,889,554 um2, clock-pin slew 135 ps at tt, shift port skew 0.219 ns, ``electrical`` 19 of 19, ``clocks`` 10 of 10, ``lvs`` 10 of 10, ``bench`` 19 of 19 (drain rate 100, stamp latency at most 72.18%), ``gatesim`` 24 of 24, ``mutants`` and ``coverage`` pass.
 Of the project's own checks, ``make capture-budget`` passes (clock spread at most 0.004 ns, worst bit +0.349 ns on lane 3 at ss), and ``make clock-report`` fails as above.
 ``runs/signoff.csv`` stays the record of release 1.2, since r21 is not a release.
+
+r21t: third ECO session
+-----------------------
+
+The third ECO session (``flow/ctap/eco_timing.tcl``) was added for the two misses: it reads the second session's database and, while the clock groups miss or an ``and2_0`` is left, swaps every ``and2_0`` for ``and2_1`` (same outline, npc from 0.975 to 1.345 um like its neighbours'), sizes cells on the failing paths without buffers, and routes the block again with up to five diode rounds.
+r21t ran it in a copy of r21's build folder (clone of dc8fedc with the session's files as committed beside this record), then the finish stage and ``make signoff THREADS=12``.
+The session swapped 18 ``and2_0`` cells and sized 10 cells up, its route ended with no violation, two diode rounds found 18 and 1 nets and a third none, and its end report reads 0.000 ns in the clock groups, hold +0.048 ns and no slew, capacitance or antenna miss (4,400 s).
+
+Sign-off (02:34 to 03:06): SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable.
+Setup +0.186 ns (ss), +0.861 ns (tt), +1.017 ns (ff), hold +0.049 ns, 138.0 mW, static drop 0.047%, clock-pin slew 138 ps at tt, shift port skew 0.272 ns.
+Of the project's own checks, views, scan-sim, scan-idle, reset-sim, capture-budget (spread at most 0.004 ns, worst bit -0.340 ns on lane 2 at ss) and check-floorplan pass, and ``make clock-report`` fails on shift:
+
+.. list-table:: ns at ss unless named
+   :header-rows: 1
+
+   * - Figure
+     - r21, final
+     - r21t, final
+     - Limit
+   * - core, func, max / mean / skew
+     - 3.466 / 3.158 / 0.700 (fails)
+     - 3.452 / 3.151 / 0.700 (passes)
+     - 3.5 / - / 0.7
+   * - core, shift, max / skew
+     - 3.642 / 0.876
+     - 3.699 / 0.947
+     - 3.5 / 0.7
+   * - core skew at ff, func / shift
+     - 0.188 / 0.247
+     - 0.194 / 0.280
+     - 0.7
+   * - lanes, max in func
+     - 2.296
+     - 2.305
+     - 3.0
+   * - port-path registers about their mean
+     - -0.193 to +0.073
+     - -0.197 to +0.082
+     - 0.2
+   * - clock-pin slew at tt, worst
+     - 135 ps
+     - 138 ps
+     - 150 ps
+
+The whole route moved lane 3 later in shift again (mean 3.278 ns, 444 registers over 3.5 ns); the other lanes stay at 3.28 ns at most.

@@ -362,7 +362,7 @@ proc fill_narrow_slots {} {
   return $count
 }
 
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_timing.odb
 report_utilization $report_dir/final_utilization.txt
 
 # decap where the rows have room, fill cells in what is left

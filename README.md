@@ -4,17 +4,17 @@ CTAP is the camera-link tap of an automotive data-logger interface chip, built a
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
-The layout on main, run r21 (runs/r21_reset_mask_restart.rst), is built from commit 7b069cd's RTL and dc8fedc's flow by `make final gds THREADS=12` and `make signoff THREADS=12` from an empty build folder.
-Its sign-off ends with SIGNOFF FAIL, 27 checks passed and two failed: `slack` (2 setup endpoints at -0.118 ns) and `drc` (2 npc.2 notches).
-Of the project's own checks, `make clock-report` fails on core insertion and skew in shift and on skew in func, and the others pass.
-It is not a release: release 1.2 (doc/release.rst, commit 671d213, SIGNOFF PASS) is the last signed-off layout, and its RTL has the two faults that 7b069cd mends (a lane that locks one word early after a reset, and a frame start inside a frame that the packer could not keep up with at two words of spacing).
+The layout on main, r21t (runs/r21_reset_mask_restart.rst), is built from commit 7b069cd's RTL: run r21 (`make final gds THREADS=12` from an empty build folder, flow of dc8fedc) through the second ECO session, then, in a copy of its build folder, this commit's third ECO session (`flow/ctap/eco_timing.tcl`), the finish stage and `make signoff THREADS=12`.
+Its sign-off ends with SIGNOFF PASS, 29 checks passed.
+Of the project's own checks, `make clock-report` fails on core insertion and skew in shift, from lane 3, and the others pass, so the layout is not a release.
+Release 1.2 (doc/release.rst, commit 671d213) is the last release, and its RTL has the two faults that 7b069cd mends (a lane that locks one word early after a reset, and a frame start inside a frame that the packer could not keep up with at two words of spacing).
 No script or patch of an ECO or metal change is specific to an earlier layout: the ECO stages act on what they measure in each run.
 
-![ctap after routing, the ECO stage and the finish stage (r21): eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
+![ctap after routing, the ECO stage and the finish stage (r21t): eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ## Targets and results
 
-Every figure comes from r21: the sign-off command's checks, or the project's own checks on the final database with the hand-off views' parasitics.
+Every figure comes from r21t: the sign-off command's checks, or the project's own checks on the final database with the hand-off views' parasitics.
 Figures that involve the SRAMs rest on the macro's typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Check | State |
@@ -26,26 +26,24 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | all killed | `mutants` | met |
 | Outline | 3:1 at 46% utilization, die at most 5,900,000 um2 | 5,889,554 um2 die | `goals` | met |
-| Routing, LVS, antennas | clean, met1 to met4 | clean | `routing`, `lvs`, `antenna` | met |
-| DRC | clean | 2 npc.2 notches where an `and2_0` abuts its neighbour | `drc` | missed |
+| Routing, DRC, LVS, antennas | clean, met1 to met4 | clean | `routing`, `drc`, `lvs`, `antenna` | met |
 | Static IR drop | 3% per rail | 0.047% | `ir` | met |
-| Setup and hold, both modes | met at ss, tt and ff | -0.118 / +0.057 ns (2 setup endpoints in func at ss) | `slack` | missed |
+| Setup and hold, both modes | met at ss, tt and ff | +0.186 / +0.049 ns | `slack` | met |
 | Slew, capacitance, fanout | Liberty and SDC | pass | `electrical` | met |
-| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.466 / 0.700 ns at ss (over by its fourth digit), 0.188 ns skew at ff | `make clock-report` | missed |
-| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.642 / 0.876 ns at ss (lane 3), 0.247 ns skew at ff | `make clock-report` | missed |
-| Lane clock insertion | 3.0 ns | 2.296 ns at most | `make clock-report` | met |
-| Port-path registers | within 0.2 ns of their mean | -0.193 to +0.073 ns | `make clock-report` | met |
-| Clock-pin slew at tt | 150 ps | 135 ps | `clocks` | met |
-| Shift-mode port skew | 1.2 ns | 0.219 ns | `clocks` | met |
-| Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | 0.004 ns, worst bit +0.349 ns (lane 3) | `make capture-budget` | met |
-| Power | estimate | 137.9 mW | `power` | reported |
+| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.452 / 0.700 ns at ss, 0.194 ns skew at ff | `make clock-report` | met |
+| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.699 / 0.947 ns at ss (lane 3), 0.280 ns skew at ff | `make clock-report` | missed |
+| Lane clock insertion | 3.0 ns | 2.305 ns at most | `make clock-report` | met |
+| Port-path registers | within 0.2 ns of their mean | -0.197 to +0.082 ns | `make clock-report` | met |
+| Clock-pin slew at tt | 150 ps | 138 ps | `clocks` | met |
+| Shift-mode port skew | 1.2 ns | 0.272 ns | `clocks` | met |
+| Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | 0.004 ns, worst bit -0.340 ns (lane 2) | `make capture-budget` | met |
+| Power | estimate | 138.0 mW | `power` | reported |
 
 ## Open items
 
-The misses above are listed in `signoff/pending` with their causes.
-Lane 3's shift feed, built by the tree stage, puts the whole lane late in shift, and only a full run can change it.
-The two setup endpoints lie on clock-gate enables of lane 3's beat buffer, behind a lane reset bit and the drain's offer logic, and appeared in the second ECO session's route; the npc.2 notches come from `and2_0`, whose npc layer reaches 0.23 um past its neighbours'. An ECO session that sizes those paths and swaps `and2_0` for `and2_1` was started on r21's database and is not part of the committed flow.
-Each ECO round still routes the whole block again (`ctap_eco_repair` in `signoff/pending`).
+The shift miss is listed in `signoff/pending` with its cause: lane 3's shift feed, built by the tree stage, puts the whole lane late in shift (444 registers over 3.5 ns), and only a full run can change it.
+The func skew of 0.700 ns at ss meets its limit with no margin.
+Each ECO round still routes the whole block again (`ctap_eco_repair` in `signoff/pending`), and the third ECO session has run only on r21's database, not in a run from an empty build folder.
 The static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
 An extra mutant draw (`--seed 2`) leaves one survivor that no test reaches: the lane reset mask on a lane's beat offer, which acts only in capture mode, where the interface defines no behaviour.
 
