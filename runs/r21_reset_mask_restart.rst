@@ -104,7 +104,7 @@ r21t: third ECO session
 -----------------------
 
 The third ECO session (``flow/ctap/eco_timing.tcl``) was added for the two misses: it reads the second session's database and, while the clock groups miss or an ``and2_0`` is left, swaps every ``and2_0`` for ``and2_1`` (same outline, npc from 0.975 to 1.345 um like its neighbours'), sizes cells on the failing paths without buffers, and routes the block again with up to five diode rounds.
-r21t ran it in a copy of r21's build folder (clone of dc8fedc with the session's files as committed beside this record), then the finish stage and ``make signoff THREADS=12``.
+r21t ran it in a copy of r21's build folder (clone of dc8fedc with the files of ea19c82 that add the session: Makefile, flow/ctap/eco_timing.tcl, flow/ctap/finish.tcl), then the finish stage and ``make signoff THREADS=12``.
 The session swapped 18 ``and2_0`` cells and sized 10 cells up, its route ended with no violation, two diode rounds found 18 and 1 nets and a third none, and its end report reads 0.000 ns in the clock groups, hold +0.048 ns and no slew, capacitance or antenna miss (4,400 s).
 
 Sign-off (02:34 to 03:06): SIGNOFF PASS, 29 checks passed, ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable.

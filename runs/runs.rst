@@ -430,7 +430,7 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 49.7%
      - r21_reset_mask_restart.rst
    * - r21t: copy of r21's build folder, third ECO session (flow/ctap/eco_timing.tcl), finish and make signoff THREADS=12
-     - 7b069cd RTL, flow of the eco_timing commit
+     - 7b069cd RTL, ea19c82 flow
      - sign-off, SIGNOFF PASS with 29 checks passed; clock-report fails on shift 3.699/0.947 ns at ss (lane 3); func 3.452/0.700 ns, lanes 2.305 ns, port-path group -0.197 to +0.082 ns, clock-pin slew 138 ps
      - +0.186 ns at ss (sign-off)
      - 0

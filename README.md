@@ -4,7 +4,7 @@ CTAP is the camera-link tap of an automotive data-logger interface chip, built a
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
-The layout on main, r21t (runs/r21_reset_mask_restart.rst), is built from commit 7b069cd's RTL: run r21 (`make final gds THREADS=12` from an empty build folder, flow of dc8fedc) through the second ECO session, then, in a copy of its build folder, this commit's third ECO session (`flow/ctap/eco_timing.tcl`), the finish stage and `make signoff THREADS=12`.
+The layout on main, r21t (runs/r21_reset_mask_restart.rst), is built from commit 7b069cd's RTL: run r21 (`make final gds THREADS=12` from an empty build folder, flow of dc8fedc) through the second ECO session, then, in a copy of its build folder, the third ECO session of ea19c82 (`flow/ctap/eco_timing.tcl`), the finish stage and `make signoff THREADS=12`.
 Its sign-off ends with SIGNOFF PASS, 29 checks passed.
 Of the project's own checks, `make clock-report` fails on core insertion and skew in shift, from lane 3, and the others pass, so the layout is not a release.
 Release 1.2 (doc/release.rst, commit 671d213) is the last release, and its RTL has the two faults that 7b069cd mends (a lane that locks one word early after a reset, and a frame start inside a frame that the packer could not keep up with at two words of spacing).
