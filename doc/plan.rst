@@ -73,7 +73,7 @@ A lane word passes these stages:
    A loss of lock enters the FIFO as a marker entry behind the last word, so the core side sees it in order.
 5. Crossing. The Gray write pointer passes a two-stage synchronizer into the core clock.
 6. Packing. The packer pops one entry in each core cycle in which one is visible and builds the storage stream.
-   A frame or line start samples the time spine in the cycle in which it is popped.
+   A frame or line start uses the time sample taken when the FIFO made it visible to the core side, held in the packer's four-entry queue until the entry is popped.
 7. Bank read. The reader reads 64 bits a cycle, one row of each bank, into a three-entry beat buffer.
 8. Drain. A round-robin arbiter sends one whole beat a cycle through a registered output stage with a skid buffer.
 
