@@ -251,7 +251,7 @@ Each lane has a reset bit in ``CONTROL``, which resets both sides of that lane.
 The lane side enters reset asynchronously, so a stopped lane clock cannot leave a stale write pointer, and leaves it on its own clock.
 Both resets have a minimum length of 4 core cycles.
 The asynchronous assertion clears every control and state register at once, and the 4 cycles cover the two synchronizer stages of the core side with margin.
-The settings handshake restarts after a lane reset because the core side sends the held settings again whenever it sees the lane side in reset.
+The settings handshake restarts after a lane reset: the core side marks the held settings for sending while it sees the lane side in reset, raises no request until the lane side runs, and then loads the value that ``LANE_CONFIG`` holds at that moment. A request raised just before the reset waits and is applied first.
 
 Modes
 -----

@@ -167,12 +167,13 @@ module ctap_regs
 
   // settings transfer, core half of the four-phase handshake
   // A lane side in reset has lost its settings, so every cycle of lane reset
-  // marks them for sending again. A request raised during the reset waits
-  // until the lane side runs.
+  // marks them for sending again. No request is raised while the lane side is
+  // in reset, so the first value loaded after it is the one LANE_CONFIG holds
+  // when the lane side runs; a request raised before the reset waits until then.
   logic [LANES-1:0] dirty;
   logic [LANES-1:0] load;
 
-  assign load = dirty & ~settings_req & ~settings_ack;
+  assign load = dirty & ~settings_req & ~settings_ack & ~lane_in_reset;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
