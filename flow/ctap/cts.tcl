@@ -118,6 +118,12 @@ proc channel_of {x} {
 
 set clock_net [[$block findBTerm core_clk] getNet]
 
+# Each lane's root mux takes mux2_8: lane 3's registers are the latest of the shift tree, and the RTL's mux2_4
+# took 0.55 ns at ss behind 3.7 mm of feed, against 0.48 ns for mux2_8 (tree stage of r21, placement parasitics).
+foreach lane {0 1 2 3} {
+  [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"] swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+}
+
 # the root muxes of lanes 1 to 3 move to the south end of the channel west of their column, beside the lane's
 # FIFO, which shortens the shift feed from the pin; the lane input buffer then drives the run from the pin
 foreach lane {1 2 3} {
@@ -604,8 +610,10 @@ proc along_path {corners distance} {
 }
 
 # shift feeds: each lane mux's core input on an even line of its own from the port driver or the trunk's centre,
-# whichever brings the lane nearest the core mean in shift mode
-proc shift_feed {lane iterm net width inverters} {
+# whichever brings the lane nearest the core mean in shift mode. A stage is one to three cells side by side, and the
+# first buffer is one cell or as many as the stages: on the tree stage of r21, lane 3's single first clkbuf_16 took
+# 0.63 ns to the next stage, and two put the lane 0.1 ns earlier.
+proc shift_feed {lane iterm net width inverters first} {
   global block units stage_length trunk_inverter
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
@@ -629,7 +637,7 @@ proc shift_feed {lane iterm net width inverters} {
   set distance [expr {abs($cx - $tx) + abs($ty - $my) + abs($mx - $cx)}]
   for {set index 0} {$index <= $inverters} {incr index} {
     set master [expr {$index == 0 ? $::feed_buffer : $trunk_inverter}]
-    set net [repeater $master lane${lane}_shift_clock_$index [expr {$index == 0 ? 1 : $width}] \
+    set net [repeater $master lane${lane}_shift_clock_$index [expr {$index == 0 ? $first : $width}] \
       {*}[along_path $corners [expr {double($index) / ($inverters + 1) * $distance}]] $net]
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
@@ -637,30 +645,34 @@ proc shift_feed {lane iterm net width inverters} {
   estimate_parasitics -placement
 }
 
-# each lane fed from the point that brings it nearest the core in shift mode
+# each lane fed from the point that brings it nearest the core in shift mode. The feeds share the port driver, so
+# a lane chosen before the others were fed came out later once they were (lane 3 of r21: +0.303 ns when chosen,
+# +0.39 ns at the end of the stage); a second pass chooses each lane again with the others in place.
 proc choose_feeds {} {
   global shift_net centre_net shift_inputs clock_net stream
   set core_mean [mean_arrival [clock_sinks $clock_net] max]
-  set errors {}
-  dict for {lane iterm} $shift_inputs {
-    set lane_pins [clock_sinks [[[$iterm getInst] findITerm X] getNet]]
-    set best ""
-    foreach net [list $shift_net $centre_net] {
-      foreach width {1 2 3} {
-        foreach inverters {2 4} {
-          shift_feed $lane $iterm $net $width $inverters
-          set error [expr {[mean_arrival $lane_pins max] - $core_mean}]
-          if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-            set best [list $net $error $width $inverters]
+  foreach pass {1 2} {
+    set errors {}
+    dict for {lane iterm} $shift_inputs {
+      set lane_pins [clock_sinks [[[$iterm getInst] findITerm X] getNet]]
+      set best ""
+      foreach net [list $shift_net $centre_net] {
+        foreach {width first} {1 1 2 1 2 2 3 1 3 3} {
+          foreach inverters {2 4} {
+            shift_feed $lane $iterm $net $width $inverters $first
+            set error [expr {[mean_arrival $lane_pins max] - $core_mean}]
+            if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+              set best [list $net $error $width $inverters $first]
+            }
           }
         }
       }
+      lassign $best net error width inverters first
+      shift_feed $lane $iterm $net $width $inverters $first
+      lappend errors $error
+      puts $stream [format "pass %d, lane %d: shift feed from %s, %d stages of %d inverters after %d buffers, lane mean %+.3f ns from the core mean" \
+        $pass $lane [$net getName] $inverters $width $first $error]
     }
-    lassign $best net error width inverters
-    shift_feed $lane $iterm $net $width $inverters
-    lappend errors $error
-    puts $stream [format "lane %d: shift feed from %s, %d stages of %d inverters, lane mean %+.3f ns from the core mean" \
-      $lane [$net getName] $inverters $width $error]
   }
   return [list $core_mean [expr {max(0.0, [tcl::mathfunc::max {*}$errors]) - min(0.0, [tcl::mathfunc::min {*}$errors])}]]
 }

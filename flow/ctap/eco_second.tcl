@@ -692,32 +692,6 @@ proc size_new_repeaters {} {
   close $stream
 }
 
-# Each lane's root mux selects the lane clock in func and the shift feed in shift; the tree stage gives it a
-# mux2_4. Lane 3's registers are the latest of the shift tree: its mux input sits at 1.61 ns after 4.4 mm of feed
-# and the mux2_4 takes 0.75 ns at ss (run at 6468331). With mux2_8 in an STA trial on that run's first-session
-# database and its extraction, shift read 3.647/0.777 ns of insertion and skew at ss against 3.755/0.885 ns, the
-# lanes in func 0.11 to 0.13 ns earlier (at most 2.367 ns), and every lane's capture budget nearer its centre
-# (lane 1's worst difference at ss -0.365 ns against -0.492 ns). The swap is the round's first edit, so that the
-# capture trims and chain-end moves are judged behind the new muxes.
-set lane_mux_master sky130_fd_sc_hd__mux2_8
-proc swap_lane_muxes {} {
-  global block lane_mux_master report_dir
-  set stream [open $report_dir/eco_lane_muxes.txt w]
-  foreach lane {0 1 2 3} {
-    set inst [$block findInst "lanes\\\[$lane\\\].lane_unit.clock_mux.mux"]
-    if {$inst eq "NULL"} {
-      error "lane $lane's clock mux is not in the database"
-    }
-    set old [[$inst getMaster] getName]
-    replace_cell [sta::find_instance [$inst getName]] $lane_mux_master
-    if {[[$inst getMaster] getName] ne $lane_mux_master} {
-      error "lane $lane's clock mux kept $old"
-    }
-    puts $stream "[$inst getName]: $old -> $lane_mux_master"
-  }
-  close $stream
-}
-
 # Port-path registers (data from or to time_bus, reg_ or st_ ports through logic only) take their port budgets
 # from the mean clock arrival of that group, and each must lie within 0.2 ns of it. In the run at ec444d0 (r19)
 # time_spine.input_register[52], [56] and [57] read +0.302, +0.302 and +0.281 ns over the mean at ss: their
@@ -940,7 +914,7 @@ if {$repair} {
     error "the second round's long-net buffers were not applied"
   }
   set repair_edits $mapped
-  set repair_edits "swap_lane_muxes\nbalance_lane_ribs\nsize_port_branches\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
+  set repair_edits "balance_lane_ribs\nsize_port_branches\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }
