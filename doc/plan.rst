@@ -374,25 +374,27 @@ The branch drivers are sized to the mean arrival of their domain's gated registe
 These choices rest on placement estimates, which miss single branches by up to 0.3 ns once routed, so the first ECO session balances the tree again on the routed database's extracted parasitics (``flow/ctap/clock_balance.tcl``).
 There each clock gate (``sdlclkp_1`` to ``sdlclkp_4``), branch driver (the masters above, with ``clkbuf_1``, ``clkbuf_2``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``) and leaf (``clkbuf_2`` to ``clkbuf_16``) whose registers' mean lies more than 0.04 ns from its domain's mean in func at ss takes the master that lands nearest that mean, within 0.17 ns of pin slew, and the branch drivers are balanced once more after the leaves.
 A swap keeps the routed nets' parasitics, so each candidate is timed as it will be routed, and the round's legalization and route follow.
-The second ECO session changes the tree four times more, as the first edits of its round, each judged on the first session's extraction.
-Each lane's root mux becomes a ``mux2_8`` in place of the tree stage's ``mux2_4``, which moves every lane register 0.11 to 0.13 ns earlier in func and lane 3's, the latest in shift, by as much (STA trial on the first-session database of runs/r17_second_structure_routed.rst).
+The second ECO session changes the tree three times more, as the first edits of its round, each judged on the first session's extraction.
 In a lane whose registers come within 0.05 ns of the latest register of the shift tree at ss, the latest rib, if it drives both clock gates and branch drivers, gives its gates to a new rib of its own master beside it on the mux net, since a rib carries at most 10 gate-level cells and the lane's gate-only ribs are full.
 On the test database this moves lane 3's four gates off ``lane3_clock_rib_505``, which with six branch drivers took 0.49 ns at ss against 0.39 to 0.43 ns for the lane's other ribs.
 A ``clkbuf_1`` or ``clkbuf_2`` branch driver above a port-path register that lies more than 0.15 ns over its group's mean at ss becomes a ``clkbuf_4``, since such a branch gives its ``clkbuf_16`` leaf a slow edge (0.59 ns through ``core_clk_leaf_915`` against about 0.37 ns for its neighbours).
 A leaf whose far register pins read over 145 ps of slew at tt gets, for each group of them within 100 um, a buffer of the leaf's own master beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
 A weaker sibling left its far group slower than the leaf had driven it, and each sibling on a gate's net delays that gate's other leaves, so the limit leaves the pins under 150 ps that the flow's extraction, which reads sign-off's within 1 ps, already puts there.
 A third ECO session (``flow/ctap/eco_timing.tcl``) reads the second session's database and routes the block once more when the clock groups still miss after that session's route and diodes, or when the netlist holds an ``and2_0``.
-It sizes cells on the failing paths, without buffers, and swaps every ``and2_0`` for the ``and2_1`` of the same outline, because the ``and2_0``'s npc layer reaches 0.23 um past its neighbours' and leaves npc.2 notches where it abuts them.
+It sizes cells on the failing paths, without buffers, and swaps every ``and2_0`` for the ``and2_1`` of the same outline.
+No tool may pick ``and2_0`` from synthesis on, because its npc layer reaches 0.23 um past its neighbours' and leaves npc.2 notches where it abuts them, so the swap finds none in a run from an empty build folder.
 Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
 
 Each lane clock passes a clock buffer beside its pin and then its root mux, which for lanes 1 to 3 stands at the south end of the channel west of the lane's column, beside the lane's FIFO.
+The tree stage makes each root mux a ``mux2_8`` in place of the RTL's ``mux2_4``: behind lane 3's 3.7 mm shift feed the ``mux2_4`` took 0.55 ns at ss and the ``mux2_8`` 0.48 ns (placement parasitics on r21's tree-stage database).
 Below the mux a lane has the same depth as the core below a tap: rib buffers beside the mux (at most 10 gate-level cells each), the lane's clock gates and branch drivers, and leaves.
 The 20 capture flops hang on one leaf at their middle, fed from the mux net.
 Delay cells (``clkdlybuf4s18_1``) ahead of the capture leaf bring the capture flops to their lane's mean arrival, in both modes, and the same number of the same cells stands in each data bit's path, so that clock and data stay matched at every corner.
 Each data pin reaches its capture flop through an input buffer, the shared delay cells and a delay cell chosen to match the clock path.
 Lane-domain registers that global placement pulled more than 700 um from their lane's median (status, settings and reset synchronizers, counters) are moved to the lane's cluster before repair.
 
-In shift mode each lane mux takes ``core_clk`` through a feed of its own: a ``clkbuf_16`` on the output of a second port buffer (or of the trunk's centre), then two or four stages of one to three ``clkinv_16`` side by side, along the middle channel, down the channel west of the lane's column and along the south band.
+In shift mode each lane mux takes ``core_clk`` through a feed of its own: one ``clkbuf_16``, or as many side by side as the later stages have, on the output of a second port buffer (or of the trunk's centre), then two or four stages of one to three ``clkinv_16`` side by side, along the middle channel, down the channel west of the lane's column and along the south band.
 The script tries both starting points and every width and stage count, and keeps the one that brings the lane's mean nearest the core mean in shift mode.
+Since the feeds share the second port buffer, it chooses every lane twice, the second time with the other lanes' feeds in place.
 The inverters of one feed stage share their input and output nets, so the sign-off structure check lists those output nets under ``[[allow]]`` as nets with several drivers.
 
