@@ -12,6 +12,14 @@ set balance_branches {
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
 }
 set balance_leaves {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# A memory leaf drives one 6.9 fF clock pin, so its size barely moves that pin, and the banks' pins were the
+# earliest of the core tree (lane 2's bank 0 at 2.752 ns against a mean of 3.15 ns at ss in r21t, setting the func
+# skew at 0.700 ns). Memory leaves may also take delay buffers.
+set balance_memory_leaves [concat $balance_leaves {
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+}]
 set balance_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set balance_tolerance 0.04
 set balance_slew_limit 0.17
@@ -144,7 +152,8 @@ proc balance_clock_tree {report} {
           continue
         }
         set before [balance_mean $pins]
-        set change [balance_cell $inst $masters $target $pins $limit]
+        set options [expr {[string match *_memory_* [$inst getName]] ? $::balance_memory_leaves : $masters}]
+        set change [balance_cell $inst $options $target $pins $limit]
         if {$change ne ""} {
           puts $stream [format "  %s %s: %s -> %s, mean %.3f -> %.3f ns" $kind [$inst getName] {*}$change \
             $before [balance_mean $pins]]
