@@ -373,6 +373,7 @@ Each SRAM clock pin has a leaf buffer of its own, fed from a branch driver like 
 The branch drivers are sized to the mean arrival of their domain's gated registers, from buffers and delay buffers (``clkbuf_4`` to ``clkbuf_16``, ``clkdlybuf4s15`` to ``clkdlybuf4s25``, ``dlygate4sd1`` and ``dlygate4sd2``), and then each leaf is sized to the same arrival within 0.17 ns of pin slew at ss.
 These choices rest on placement estimates, which miss single branches by up to 0.3 ns once routed, so the first ECO session balances the tree again on the routed database's extracted parasitics (``flow/ctap/clock_balance.tcl``).
 There each clock gate (``sdlclkp_1`` to ``sdlclkp_4``), branch driver (the masters above, with ``clkbuf_1``, ``clkbuf_2``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``) and leaf (``clkbuf_2`` to ``clkbuf_16``) whose registers' mean lies more than 0.04 ns from its domain's mean in func at ss takes the master that lands nearest that mean, within 0.17 ns of pin slew, and the branch drivers are balanced once more after the leaves.
+A memory leaf drives one SRAM clock pin of 6.9 fF, whose arrival its size barely moves, so it may also take ``clkdlybuf4s15`` to ``clkdlybuf4s25`` (``_1`` and ``_2``), so that the banks' pins, otherwise the earliest of the core tree, can reach the domain's mean.
 A swap keeps the routed nets' parasitics, so each candidate is timed as it will be routed, and the round's legalization and route follow.
 The second ECO session changes the tree three times more, as the first edits of its round, each judged on the first session's extraction.
 In a lane whose registers come within 0.05 ns of the latest register of the shift tree at ss, the latest rib, if it drives both clock gates and branch drivers, gives its gates to a new rib of its own master beside it on the mux net, since a rib carries at most 10 gate-level cells and the lane's gate-only ribs are full.
