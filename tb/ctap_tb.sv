@@ -358,9 +358,17 @@ module ctap_tb;
   endfunction
 
   // with one whole link word at bit 0 of every raw word and a zero payload before it, the frame start falls on
-  // the lane edge after this one, followed by six zero payloads, six payloads and a frame end
+  // the lane edge after this one, followed by six zero payloads, six payloads and a frame end, unless a test has
+  // queued words of its own
+  logic [19:0] release_queue [4][$];
+
   function automatic void release_words(int lane);
     logic [19:0] blank = encode_word(16'h0000, 1'b0);
+    if (release_queue[lane].size() > 0) begin
+      foreach (release_queue[lane][i]) push_word(lane, release_queue[lane][i]);
+      release_queue[lane].delete();
+      return;
+    end
     push_word(lane, encode_word(CODE_FRAME_START, 1'b0));
     repeat (6) push_word(lane, blank);
     repeat (6) push_word(lane, encode_word(16'h1234, 1'b0));
@@ -2100,6 +2108,8 @@ module ctap_tb;
     read_check(ADDR_EVENT_DATA0);
     read_check(ADDR_EVENT_DATA1);
     read_check(ADDR_EVENT_DATA2);
+
+    test_reset_settings();
   endtask
 
   task automatic test_faults();
@@ -2950,6 +2960,61 @@ module ctap_tb;
     end
   endtask
 
+  // LANE_CONFIG rewritten while a lane reset is held. The lane must lock on the zero payloads of lane edges 3 to 6
+  // after the clear, with the reset match count of 4 or sooner with the new value, so a frame start on edge 7 opens
+  // a frame. A larger count applied there, such as the value from before the reset, loses the frame.
+  task automatic settings_across_reset(int lane, logic [7:0] previous_config, logic [7:0] next_config,
+                                      int start_edge);
+    logic [19:0] blank = encode_word(16'h0000, 1'b0);
+
+    note($sformatf("lane %0d: LANE_CONFIG %h, %h written during a lane reset, frame start on lane edge %0d", lane,
+                   previous_config, next_config, start_edge));
+    reg_write_value(ADDR_LANE_CONFIG + 8'(lane), {24'h0, previous_config});
+    wait_settings(lane);
+    wait_lane_cycles(lane, 20);
+    read_check(ADDR_STATUS);
+
+    // frame sent after the release
+    release_queue[lane] = '{encode_word(CODE_FRAME_START, 1'b0), encode_word(CODE_LINE_START, 1'b0)};
+    repeat (6) release_queue[lane].push_back(encode_word(16'h1234, 1'b0));
+    release_queue[lane].push_back(encode_word(CODE_LINE_END, 1'b0));
+    repeat (2) release_queue[lane].push_back(blank);
+    release_queue[lane].push_back(encode_word(CODE_FRAME_END, 1'b0));
+
+    // reset, new settings, release
+    control_set(lane, 1'b1);
+    release_start_edge[lane] = start_edge;
+    reg_write_value(ADDR_LANE_CONFIG + 8'(lane), {24'h0, next_config}, 3);
+    control_set(lane, 1'b0, 3);
+
+    // whole frame on the storage link
+    wait_lane_out_of_reset(lane);
+    wait_lane_cycles(lane, start_edge + 20);
+    wait_cycles(40);
+    if (!lane_broken[lane] && (accepted_beats[lane] != 3 || remaining_halfwords(epochs[lane][$]) != 0))
+      fail($sformatf("lane %0d: %0d of 3 beats after LANE_CONFIG %h, then %h during the reset, frame start on edge %0d",
+                     lane, accepted_beats[lane], previous_config, next_config, start_edge));
+    read_check(ADDR_STATUS);
+    read_check(ADDR_LANE_CONFIG + 8'(lane));
+  endtask
+
+  // zero payloads with the DC flag at 0 match at no other offset
+  task automatic test_reset_settings();
+    logic [19:0] blank = encode_word(16'h0000, 1'b0);
+
+    note("settings rewritten during a lane reset, then a frame in the first words after the release");
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_idle_word[lane] = blank;
+      lane_idle_filler[lane] = 1'b1;
+      link_start(lane, 0);
+      settings_across_reset(lane, 8'h2F, 8'h21, 12);
+      settings_across_reset(lane, 8'h2F, 8'h21, 7);
+      settings_across_reset(lane, 8'hE7, 8'h72, 7);
+      link_stop(lane);
+      lane_idle_filler[lane] = 1'b0;
+    end
+  endtask
+
   // the abort count while aborts keep coming: every abort whose cause lies a settling time before the read has
   // counted, and none whose cause comes after it
   task automatic check_abort_count(int lane);
@@ -3045,11 +3110,19 @@ module ctap_tb;
     time_base = {32'($urandom), 32'($urandom)};
     time_inverse = odd_inverse(time_step);
     for (int lane = 0; lane < 4; lane++) begin
-      if (test_name == "workload" || test_name == "drain" || test_name == "restart") lane_period[lane] = 12.5;
+      if (test_name == "workload" || test_name == "drain" || test_name == "restart" || test_name == "reset_settings")
+        lane_period[lane] = 12.5;
       else lane_period[lane] = 12.5 + real'($urandom_range(1250, 0)) / 100.0;
     end
-    if (test_name != "workload" && test_name != "drain" && test_name != "overflow" && test_name != "restart")
-      lane_period[$urandom_range(3, 0)] = 50.0;
+    if (test_name != "workload" && test_name != "drain" && test_name != "overflow" && test_name != "restart" &&
+        test_name != "reset_settings") begin
+      int slow;
+      slow = $urandom_range(3, 0);
+      lane_period[slow] = 50.0;
+
+      // one lane at 80 MHz for the settings rewritten during a lane reset
+      if (test_name == "settings") lane_period[(slow + 1) % 4] = 12.5;
+    end
 
     // a stall of 34 us must fill every lane
     if (test_name == "overflow") begin
@@ -3063,7 +3136,7 @@ module ctap_tb;
     end
     case (test_name)
       "workload": watchdog_ns = 150000.0;
-      "faults", "scan_capture", "reset_release", "restart": watchdog_ns = 120000.0;
+      "faults", "scan_capture", "reset_release", "restart", "reset_settings": watchdog_ns = 120000.0;
       "drain", "core_reset": watchdog_ns = 250000.0;
       default: watchdog_ns = 350000.0;
     endcase
@@ -3085,6 +3158,7 @@ module ctap_tb;
       "scan_capture": test_scan_capture();
       "reset_release": test_reset_release();
       "restart": test_restart();
+      "reset_settings": test_reset_settings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
