@@ -152,7 +152,7 @@ A finding stays open until that test or run exists and passes, and its state is 
      - medium
      - Settings written while the lane clock is stopped or the lane is in reset are lost, and a second write can change the bus mid-load.
      - Four-phase handshake with the bus held until acknowledged. The settings are sent again after every lane-side reset.
-     - bench run ``test=settings``, settings written while the lane clock is stopped and while the lane side is in reset
+     - bench run ``test=settings``, settings written while the lane clock is stopped and while the lane side is in reset, and a frame in the first words after a lane reset during which ``LANE_CONFIG`` was rewritten
      - closed
    * - R-4
      - medium
