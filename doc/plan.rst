@@ -374,11 +374,13 @@ The branch drivers are sized to the mean arrival of their domain's gated registe
 These choices rest on placement estimates, which miss single branches by up to 0.3 ns once routed, so the first ECO session balances the tree again on the routed database's extracted parasitics (``flow/ctap/clock_balance.tcl``).
 There each clock gate (``sdlclkp_1`` to ``sdlclkp_4``), branch driver (the masters above, with ``clkbuf_1``, ``clkbuf_2``, ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``) and leaf (``clkbuf_2`` to ``clkbuf_16``) whose registers' mean lies more than 0.04 ns from its domain's mean in func at ss takes the master that lands nearest that mean, within 0.17 ns of pin slew, and the branch drivers are balanced once more after the leaves.
 A memory leaf drives one SRAM clock pin of 6.9 fF, whose arrival its size barely moves, so it may also take ``clkdlybuf4s15`` to ``clkdlybuf4s25`` (``_1`` and ``_2``), so that the banks' pins, otherwise the earliest of the core tree, can reach the domain's mean.
+An SRAM captures on the rising edge of its clock and launches its read data on the falling one, which behind a ``clkbuf_1`` branch driver came 0.34 ns earlier (r22), so a memory pin counts the mean of its two edges' latencies, and a register pin its rising edge.
 A swap keeps the routed nets' parasitics, so each candidate is timed as it will be routed, and the round's legalization and route follow.
 The second ECO session changes the tree three times more, as the first edits of its round, each judged on the first session's extraction.
 In a lane whose registers come within 0.05 ns of the latest register of the shift tree at ss, the latest rib, if it drives both clock gates and branch drivers, gives its gates to a new rib of its own master beside it on the mux net, since a rib carries at most 10 gate-level cells and the lane's gate-only ribs are full.
 On the test database this moves lane 3's four gates off ``lane3_clock_rib_505``, which with six branch drivers took 0.49 ns at ss against 0.39 to 0.43 ns for the lane's other ribs.
 A ``clkbuf_1`` or ``clkbuf_2`` branch driver above a port-path register that lies more than 0.15 ns over its group's mean at ss becomes a ``clkbuf_4``, since such a branch gives its ``clkbuf_16`` leaf a slow edge (0.59 ns through ``core_clk_leaf_915`` against about 0.37 ns for its neighbours).
+A delay-buffer branch driver (``clkdlybuf4s*`` or ``dlygate4sd*``) above such a register takes, of ``clkbuf_4``, ``clkbuf_8``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s25_2``, ``dlygate4sd1_1`` and ``dlygate4sd2_1``, the master that brings the port-path registers below it nearest the group's mean, if nearer than now (in r22 ``time_spine.input_register[0]`` read +0.28 ns behind a ``dlygate4sd2_1``).
 A leaf whose far register pins read over 145 ps of slew at tt gets, for each group of them within 100 um, a buffer of the leaf's own master beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
 A weaker sibling left its far group slower than the leaf had driven it, and each sibling on a gate's net delays that gate's other leaves, so the limit leaves the pins under 150 ps that the flow's extraction, which reads sign-off's within 1 ps, already puts there.
 A third ECO session (``flow/ctap/eco_timing.tcl``) reads the second session's database and routes the block once more when the clock groups still miss after that session's route and diodes, or when the netlist holds an ``and2_0``.

@@ -56,16 +56,33 @@ proc balance_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A register's clock pin counts its rising edge. A memory captures on the rising edge of its clock and launches
+# its read data on the falling edge (its Liberty's setup_rising and falling_edge arcs), and the falling edge,
+# which the clock report reads, came 0.34 ns before the rising one behind a clkbuf_1 branch driver in r22, so a
+# memory pin counts the mean of both edges' latencies (the falling arrival less the clock's falling edge).
+proc balance_time {iterm} {
+  set pin [balance_pin $iterm]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return [get_property $pin arrival_max_rise]
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "[get_full_name $pin] has [llength $clocks] clocks"
+  }
+  set fall_edge [sta::time_sta_ui [[lindex $clocks 0] time fall]]
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_max_fall] - $fall_edge) / 2.0}
+}
+
 proc balance_mean {iterms} {
   set total 0.0
   foreach iterm $iterms {
-    set total [expr {$total + [get_property [balance_pin $iterm] arrival_max_rise]}]
+    set total [expr {$total + [balance_time $iterm]}]
   }
   expr {$total / [llength $iterms]}
 }
 
 proc balance_spread {iterms} {
-  set times [lmap iterm $iterms {get_property [balance_pin $iterm] arrival_max_rise}]
+  set times [lmap iterm $iterms {balance_time $iterm}]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   format "min %.3f max %.3f mean %.3f spread %.3f ns" $low $high [balance_mean $iterms] [expr {$high - $low}]

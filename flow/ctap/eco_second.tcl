@@ -703,9 +703,64 @@ proc size_new_repeaters {} {
 # The branch is judged before the round's route, hold buffers and diodes, which moved the group's registers by up
 # to +0.03 ns about their mean (bba1c28's trial: input_register[5] from +0.187 to +0.214 ns, behind the clkbuf_2
 # core_clk_branch_1312), so the step acts from the window less a margin.
+# A branch driver may also be a delay buffer that the tree stage chose: in r22 time_spine.input_register[0] read
+# +0.276 ns here behind core_clk_branch_1281, a dlygate4sd2_1 of 0.79 ns, and +0.327 ns after the round's route.
+# Such a branch takes the master of port_delay_branches that brings the port-path registers below it nearest
+# the mean (the largest distance of any of them), if that is nearer than now.
 set port_window 0.2
 set port_margin 0.05
 set port_branch_master sky130_fd_sc_hd__clkbuf_4
+set port_delay_branches {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__dlygate4sd1_1
+  sky130_fd_sc_hd__dlygate4sd2_1
+}
+
+# the largest distance from the mean of the port-path registers below a branch, with the branch as it is now;
+# offsets holds each register's distance as measured and the rising arrival that went with it
+proc port_branch_distance {offsets} {
+  set worst 0.0
+  dict for {pin entry} $offsets {
+    lassign $entry over arrival
+    set now [expr {$over + [get_property $pin arrival_max_rise] - $arrival}]
+    set worst [expr {max($worst, abs($now))}]
+  }
+  return $worst
+}
+
+proc size_delay_branch {branch arrivals insts mean} {
+  # the timer's instance names by the database's, which escape brackets
+  set names [dict create]
+  dict for {instance inst} $insts {
+    dict set names [$inst getName] $instance
+  }
+  set offsets [dict create]
+  foreach iterm [balance_sinks $branch] {
+    set db_name [[$iterm getInst] getName]
+    if {[dict exists $names $db_name]} {
+      set instance [dict get $names $db_name]
+      set pin [balance_pin $iterm]
+      dict set offsets $pin [list [expr {[dict get $arrivals $instance] - $mean}] [get_property $pin arrival_max_rise]]
+    }
+  }
+  if {[dict size $offsets] == 0} {
+    error "no port-path register found below [$branch getName]"
+  }
+  set original [[$branch getMaster] getName]
+  set best [list [port_branch_distance $offsets] $original]
+  foreach master $::port_delay_branches {
+    if {$master eq $original} {
+      continue
+    }
+    replace_cell [sta::find_instance [$branch getName]] $master
+    set distance [port_branch_distance $offsets]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $master]
+    }
+  }
+  replace_cell [sta::find_instance [$branch getName]] [lindex $best 1]
+  return [list $original [lindex $best 1] [lindex $best 0]]
+}
 proc port_registers {} {
   set ports [get_ports {time_bus* reg_* st_*}]
   set inputs [get_ports -quiet -filter "direction == input" $ports]
@@ -758,18 +813,24 @@ proc size_port_branches {} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+      if {$driver eq "" || !([string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]] ||
+          ($level eq "branch" && [regexp {__(clkdlybuf4s\d+|dlygate4sd\d)_} [[$driver getMaster] getName]]))} {
         break
       }
       set $level $driver
       set net [[$driver findITerm A] getNet]
     }
     if {$branch eq ""} {
-      puts $stream [format "%s %+.3f ns: its leaf or branch driver is no clkbuf" $instance $over]
+      puts $stream [format "%s %+.3f ns: its leaf or branch driver is no clkbuf or delay buffer" $instance $over]
       continue
     }
     set old [[$branch getMaster] getName]
-    if {[$branch getName] ni $sized && [regexp {__clkbuf_[12]$} $old]} {
+    if {[$branch getName] ni $sized && [regexp {__(clkdlybuf4s\d+|dlygate4sd\d)_} $old]} {
+      lassign [size_delay_branch $branch $arrivals $insts $mean] old new distance
+      lappend sized [$branch getName]
+      puts $stream [format "%s %+.3f ns: %s %s -> %s, registers below it within %.3f ns of the mean" $instance $over \
+        [$branch getName] $old $new $distance]
+    } elseif {[$branch getName] ni $sized && [regexp {__clkbuf_[12]$} $old]} {
       replace_cell [sta::find_instance [$branch getName]] $port_branch_master
       lappend sized [$branch getName]
       puts $stream [format "%s %+.3f ns: %s %s -> %s" $instance $over [$branch getName] $old $port_branch_master]
