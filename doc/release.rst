@@ -72,7 +72,7 @@ Their margins are thin (13 ps of core insertion, 13 ps of the port-path window, 
 
 Release 1.2's RTL locks a lane one word early after a reset, and a frame start inside a frame costs its packer about six cycles, so at two words of spacing its stamps come late and, at FIFO depth 8, words are lost.
 Commit 7b069cd mends both and changes the abort record, which no longer carries a stamp and, for a frame start inside a frame, is followed at once by the frame start record.
-Its layout with the third ECO session, r21t, ends with SIGNOFF PASS but misses the shift clock limits on lane 3 (runs/r21_reset_mask_restart.rst), so no release carries the mend yet.
+The layout of the RTL with the later settings mend (fc70a0a), r23 at 94cae33, ends with SIGNOFF PASS, but three port-path registers lie outside their 0.2 ns window in ``make clock-report`` (runs/r23_memory_edges_port_branches.rst), so no release carries these mends yet.
 
 Release 1.1
 -----------

@@ -439,3 +439,23 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 0 (sign-off ``drc``, ``routing``)
      - 49.8%
      - r21_reset_mask_restart.rst
+   * - r22: make signoff THREADS=14 in a fresh clone of 36809dd, empty build folder
+     - 36809dd
+     - third ECO session, stopped when the machine's session ended; at the second session's end clock-report reads 3.551/0.740 ns in both modes at ss and 59 port-path registers up to +0.327 ns
+     - -0.233 ns in the clock groups at the second session's end
+     - -0.305 ns
+     - +0.051 ns
+     - 0
+     - not judged
+     - not judged
+     - r23_memory_edges_port_branches.rst
+   * - r23: make signoff THREADS=14 in a fresh clone of 94cae33, empty build folder
+     - 94cae33
+     - sign-off, SIGNOFF PASS with 29 checks passed; clock-report fails on 3 port-path registers (-0.229 to +0.219 ns); func 3.468/0.693 ns and shift 3.472/0.696 ns at ss, lanes 2.278 ns, clock-pin slew 143 ps
+     - +0.108 ns at ss (sign-off)
+     - 0
+     - +0.056 ns at ff (sign-off)
+     - 0
+     - 0 (sign-off ``drc``, ``routing``)
+     - 537,000 um2 of cells
+     - r23_memory_edges_port_branches.rst

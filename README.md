@@ -4,22 +4,22 @@ CTAP is the camera-link tap of an automotive data-logger interface chip, built a
 It captures four source-synchronous camera lanes (20-bit words on forwarded clocks of up to 80 MHz), aligns and checks their words, moves them into the 82.5 MHz core clock, stamps every frame and line start with the 64-bit chip time, buffers each lane in two `sky130_sram_2kbyte_1rw1r_32x512_8` banks and drains them as 128-bit beats to the storage fabric.
 Each lane's Manchester back channel is decoded into I2C tunnel events, which are merged into one stamped log read through a request/acknowledge register port.
 
-The layout on main, r21t (runs/r21_reset_mask_restart.rst), is built from commit 7b069cd's RTL: run r21 (`make final gds THREADS=12` from an empty build folder, flow of dc8fedc) through the second ECO session, then, in a copy of its build folder, the third ECO session of ea19c82 (`flow/ctap/eco_timing.tcl`), the finish stage and `make signoff THREADS=12`.
+The layout on main, r23 (runs/r23_memory_edges_port_branches.rst), is one `make signoff THREADS=14` from an empty build folder at commit 94cae33.
 Its sign-off ends with SIGNOFF PASS, 29 checks passed.
-Of the project's own checks, `make clock-report` fails on core insertion and skew in shift, from lane 3, and the others pass, so the layout is not a release.
-Release 1.2 (doc/release.rst, commit 671d213) is the last release, and its RTL has the two faults that 7b069cd mends (a lane that locks one word early after a reset, and a frame start inside a frame that the packer could not keep up with at two words of spacing).
-No script or patch of an ECO or metal change is specific to an earlier layout: the ECO stages act on what they measure in each run.
+Of the project's own checks, `make clock-report` fails on three port-path registers that lie up to 0.029 ns outside their 0.2 ns window, and the others pass, so the layout is not signed off and is not a release.
+Release 1.2 (doc/release.rst, commit 671d213) is the last release. Its RTL lacks three later mends: a lane that locked one word early after a reset, a frame start inside a frame that the packer could not keep up with at two words of spacing (both 7b069cd), and lane settings sent after a lane reset that first ran with the value from before the reset (fc70a0a).
+Every stage of the flow, the three ECO sessions included, ran in r23, and no script or patch of an ECO or metal change is specific to an earlier layout: the ECO stages act on what they measure in each run.
 
-![ctap after routing, the ECO stage and the finish stage (r21t): eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
+![ctap after routing, the ECO stages and the finish stage (r23): eight banks in two rows, logic in the bands and channels, met4 and met5 straps](runs/layout.png)
 
 ## Targets and results
 
-Every figure comes from r21t: the sign-off command's checks, or the project's own checks on the final database with the hand-off views' parasitics.
+Every figure comes from r23 at 94cae33: the sign-off command's checks, or the project's own checks on the final database with the hand-off views' parasitics.
 Figures that involve the SRAMs rest on the macro's typical-only timing view and are estimates.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Planned size | about 36,000 cells (locked ceiling 72,000) | 31,910 cells, FIFO depth 32 | `size` | met |
+| Planned size | about 36,000 cells (locked ceiling 72,000) | 31,643 cells, FIFO depth 32 | `size` | met |
 | Drain rate, two lanes backlogged | one beat per core cycle (100 per 100) | 100 | `bench` | met |
 | Stamp latency | 5 lane plus 5 core cycles | 72.18% of the budget at most | `bench` | met |
 | FIFO depths 8 and 16 | reset-release and restart runs pass | pass | `make fifo-depths` | met |
@@ -28,22 +28,23 @@ Figures that involve the SRAMs rest on the macro's typical-only timing view and 
 | Outline | 3:1 at 46% utilization, die at most 5,900,000 um2 | 5,889,554 um2 die | `goals` | met |
 | Routing, DRC, LVS, antennas | clean, met1 to met4 | clean | `routing`, `drc`, `lvs`, `antenna` | met |
 | Static IR drop | 3% per rail | 0.047% | `ir` | met |
-| Setup and hold, both modes | met at ss, tt and ff | +0.186 / +0.049 ns | `slack` | met |
+| Setup and hold, both modes | met at ss, tt and ff | +0.108 / +0.056 ns | `slack` | met |
 | Slew, capacitance, fanout | Liberty and SDC | pass | `electrical` | met |
-| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.452 / 0.700 ns at ss, 0.194 ns skew at ff | `make clock-report` | met |
-| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.699 / 0.947 ns at ss (lane 3), 0.280 ns skew at ff | `make clock-report` | missed |
-| Lane clock insertion | 3.0 ns | 2.305 ns at most | `make clock-report` | met |
-| Port-path registers | within 0.2 ns of their mean | -0.197 to +0.082 ns | `make clock-report` | met |
-| Clock-pin slew at tt | 150 ps | 138 ps | `clocks` | met |
-| Shift-mode port skew | 1.2 ns | 0.272 ns | `clocks` | met |
-| Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | 0.004 ns, worst bit -0.340 ns (lane 2) | `make capture-budget` | met |
-| Power | estimate | 138.0 mW | `power` | reported |
+| Core clock, func | 3.5 ns insertion, 0.7 ns skew | 3.468 / 0.693 ns at ss, 0.201 ns skew at ff | `make clock-report` | met |
+| Core clock, shift, every flop | 3.5 ns insertion, 0.7 ns skew | 3.472 / 0.696 ns at ss, 0.234 ns skew at ff | `make clock-report` | met |
+| Lane clock insertion | 3.0 ns | 2.278 ns at most | `make clock-report` | met |
+| Port-path registers | within 0.2 ns of their mean | -0.229 to +0.219 ns at ss, 3 registers outside | `make clock-report` | missed |
+| Clock-pin slew at tt | 150 ps | 143 ps | `clocks` | met |
+| Shift-mode port skew | 1.2 ns | 0.362 ns | `clocks` | met |
+| Capture budget, ss and ff | flops within 0.25 ns, data within 0.5 ns | 0.005 ns, worst bit -0.342 ns (lane 1) | `make capture-budget` | met |
+| Power | estimate | 137.9 mW | `power` | reported |
 
 ## Open items
 
-The shift miss is listed in `signoff/pending` with its cause: lane 3's shift feed, built by the tree stage, puts the whole lane late in shift (444 registers over 3.5 ns), and only a full run can change it.
-The func skew of 0.700 ns at ss meets its limit with no margin.
-Each ECO round still routes the whole block again (`ctap_eco_repair` in `signoff/pending`), and the third ECO session has run only on r21's database, not in a run from an empty build folder.
+The port-path miss is listed in `signoff/pending` (`ctap_clock_tree`) with its cause: the second ECO session sizes branch drivers above late port-path registers before two more whole routes, which moved `drain.st_data[125]` and `[126]` to +0.219 ns, and a branch sized for one late register took `time_spine.input_register[40]` to -0.229 ns.
+The core insertion and skew meet their limits by 0.028 and 0.004 ns in shift at ss, so the next route can break them.
+Each ECO round still routes the whole block again (`ctap_eco_repair` in `signoff/pending`).
+The bench run `settings` fails at seeds other than the one sign-off runs (`ctap_bench_seeds`): its model applies a `LANE_CONFIG` write at once, where the lane side may take it up to the interface's bound later.
 The static drop is computed with ideal supplies at the met5 pins, since no bump or pad plan is given for the block.
 An extra mutant draw (`--seed 2`) leaves one survivor that no test reaches: the lane reset mask on a lane's beat offer, which acts only in capture mode, where the interface defines no behaviour.
 
@@ -60,7 +61,7 @@ The sky130A kit is read from `$PDK_ROOT`, and nothing of it is copied into the r
 | `make fifo-depths` | the bench's reset-release and restart runs on copies of the RTL with FIFO depths 8 and 16 (the sign-off bench runs depth 32) |
 | `make clock-report`, `make capture-budget`, `make check-floorplan`, `make scan-sim`, `make scan-idle`, `make reset-sim` | the project's own checks of what the sign-off command does not measure |
 
-`THREADS` sets the thread count (4 by default; the figures above come from 8). Build products go to `build/`, which is not committed, and every stage reruns when the content of its inputs changes.
+`THREADS` sets the thread count (4 by default; the figures above come from 14). Build products go to `build/`, which is not committed, and every stage reruns when the content of its inputs changes.
 
 ## Documents
 
