@@ -160,7 +160,7 @@ $(STAMPS)/eco_first: $(BUILD)/route.odb $(FLOW)/eco.tcl $(FLOW)/clock_balance.tc
 $(BUILD)/eco_first.odb: $(STAMPS)/eco_first
 	@$(call run,eco,ECO_SESSION=first $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
-$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/eco_second.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
+$(STAMPS)/eco: $(BUILD)/eco_first.odb $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/eco_second.tcl $(FLOW)/port_branches.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) \
   $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 
@@ -168,7 +168,8 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 	@$(call run,eco_second,ECO_SESSION=second $(OPENROAD) -no_init -exit $(FLOW)/eco.tcl)
 
 # a sizing round on the second session's database for what its route left in the clock groups
-$(STAMPS)/eco_timing: $(BUILD)/eco.odb $(FLOW)/eco_timing.tcl $(FLOW)/eco.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
+$(STAMPS)/eco_timing: $(BUILD)/eco.odb $(FLOW)/eco_timing.tcl $(FLOW)/eco.tcl $(FLOW)/clock_balance.tcl \
+  $(FLOW)/port_branches.tcl $(FLOW)/antenna_repair.tcl $(FLOW)/cut_resistance.tcl $(SETUP) $(LATE_SETUP) $(TYPICAL_WIRE_RC) $(SDC) FORCE
 	@$(call stamp,$(FLOW_SDC))
 
 $(BUILD)/eco_timing.odb: $(STAMPS)/eco_timing

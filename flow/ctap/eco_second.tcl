@@ -692,155 +692,8 @@ proc size_new_repeaters {} {
   close $stream
 }
 
-# Port-path registers (data from or to time_bus, reg_ or st_ ports through logic only) take their port budgets
-# from the mean clock arrival of that group, and each must lie within 0.2 ns of it. In the run at ec444d0 (r19)
-# time_spine.input_register[52], [56] and [57] read +0.302, +0.302 and +0.281 ns over the mean at ss: their
-# leaves, core_clk_leaf_915 (clkbuf_16) and leaf_923 (clkbuf_8), hang on core_clk_branch_1332, a clkbuf_2, whose
-# slow edge made leaf_915 take 0.586 ns where the leaves of the neighbouring branches take about 0.37 ns. With
-# the branch a clkbuf_4 on that run's database and sign-off's extraction the group read -0.181 to +0.191 ns
-# about its mean; a clkbuf_8 overshot to -0.250 ns. So a branch driver of the clkbuf_1 or clkbuf_2 size that
-# feeds a port-path register more than the window over the mean at the slow corner becomes a clkbuf_4.
-# The branch is judged before the round's route, hold buffers and diodes, which moved the group's registers by up
-# to +0.03 ns about their mean (bba1c28's trial: input_register[5] from +0.187 to +0.214 ns, behind the clkbuf_2
-# core_clk_branch_1312), so the step acts from the window less a margin.
-# A branch driver may also be a delay buffer that the tree stage chose: in r22 time_spine.input_register[0] read
-# +0.276 ns here behind core_clk_branch_1281, a dlygate4sd2_1 of 0.79 ns, and +0.327 ns after the round's route.
-# Such a branch takes the master of port_delay_branches that brings the port-path registers below it nearest
-# the mean (the largest distance of any of them), if that is nearer than now.
-set port_window 0.2
-set port_margin 0.05
-set port_branch_master sky130_fd_sc_hd__clkbuf_4
-set port_delay_branches {
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_2
-  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__dlygate4sd1_1
-  sky130_fd_sc_hd__dlygate4sd2_1
-}
-
-# the largest distance from the mean of the port-path registers below a branch, with the branch as it is now;
-# offsets holds each register's distance as measured and the rising arrival that went with it
-proc port_branch_distance {offsets} {
-  set worst 0.0
-  dict for {pin entry} $offsets {
-    lassign $entry over arrival
-    set now [expr {$over + [get_property $pin arrival_max_rise] - $arrival}]
-    set worst [expr {max($worst, abs($now))}]
-  }
-  return $worst
-}
-
-proc size_delay_branch {branch arrivals insts mean} {
-  # the timer's instance names by the database's, which escape brackets
-  set names [dict create]
-  dict for {instance inst} $insts {
-    dict set names [$inst getName] $instance
-  }
-  set offsets [dict create]
-  foreach iterm [balance_sinks $branch] {
-    set db_name [[$iterm getInst] getName]
-    if {[dict exists $names $db_name]} {
-      set instance [dict get $names $db_name]
-      set pin [balance_pin $iterm]
-      dict set offsets $pin [list [expr {[dict get $arrivals $instance] - $mean}] [get_property $pin arrival_max_rise]]
-    }
-  }
-  if {[dict size $offsets] == 0} {
-    error "no port-path register found below [$branch getName]"
-  }
-  set original [[$branch getMaster] getName]
-  set best [list [port_branch_distance $offsets] $original]
-  foreach master $::port_delay_branches {
-    if {$master eq $original} {
-      continue
-    }
-    replace_cell [sta::find_instance [$branch getName]] $master
-    set distance [port_branch_distance $offsets]
-    if {$distance < [lindex $best 0]} {
-      set best [list $distance $master]
-    }
-  }
-  replace_cell [sta::find_instance [$branch getName]] [lindex $best 1]
-  return [list $original [lindex $best 1] [lindex $best 0]]
-}
-proc port_registers {} {
-  set ports [get_ports {time_bus* reg_* st_*}]
-  set inputs [get_ports -quiet -filter "direction == input" $ports]
-  set outputs [get_ports -quiet -filter "direction == output" $ports]
-  if {[llength $inputs] == 0 || [llength $outputs] == 0} {
-    error "no time bus, register port or storage link ports"
-  }
-  set registers [dict create]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs all] \
-      [get_fanin -to $outputs -startpoints_only -flat -trace_arcs all]] {
-    if {![$pin is_top_level_port]} {
-      dict set registers [get_full_name [$pin instance]] 1
-    }
-  }
-  return $registers
-}
-
-proc size_port_branches {} {
-  global block port_window port_margin port_branch_master report_dir
-  set stream [open $report_dir/eco_port_branches.txt w]
-  set_case_analysis 0 [get_ports {scan_mode scan_en}]
-  set registers [port_registers]
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set arrivals [dict create]
-  set insts [dict create]
-  dict for {pin corners} $pins {
-    set instance [get_full_name [$pin instance]]
-    if {[dict exists $registers $instance] && [dict exists $corners slow]} {
-      dict set arrivals $instance [sta::time_sta_ui [dict get $corners slow]]
-      dict set insts $instance [sta::sta_to_db_inst [$pin instance]]
-    }
-  }
-  if {[dict size $arrivals] == 0} {
-    error "no port-path register has a clock arrival at the slow corner"
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  puts $stream [format "%d port-path registers, mean arrival at the slow corner %.3f ns" [dict size $arrivals] $mean]
-  set sized {}
-  dict for {instance arrival} $arrivals {
-    set over [expr {$arrival - $mean}]
-    if {$over <= $port_window - $port_margin} {
-      continue
-    }
-    set branch ""
-    set net [[[dict get $insts $instance] findITerm CLK] getNet]
-    foreach level {leaf branch} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || !([string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]] ||
-          ($level eq "branch" && [regexp {__(clkdlybuf4s\d+|dlygate4sd\d)_} [[$driver getMaster] getName]]))} {
-        break
-      }
-      set $level $driver
-      set net [[$driver findITerm A] getNet]
-    }
-    if {$branch eq ""} {
-      puts $stream [format "%s %+.3f ns: its leaf or branch driver is no clkbuf or delay buffer" $instance $over]
-      continue
-    }
-    set old [[$branch getMaster] getName]
-    if {[$branch getName] ni $sized && [regexp {__(clkdlybuf4s\d+|dlygate4sd\d)_} $old]} {
-      lassign [size_delay_branch $branch $arrivals $insts $mean] old new distance
-      lappend sized [$branch getName]
-      puts $stream [format "%s %+.3f ns: %s %s -> %s, registers below it within %.3f ns of the mean" $instance $over \
-        [$branch getName] $old $new $distance]
-    } elseif {[$branch getName] ni $sized && [regexp {__clkbuf_[12]$} $old]} {
-      replace_cell [sta::find_instance [$branch getName]] $port_branch_master
-      lappend sized [$branch getName]
-      puts $stream [format "%s %+.3f ns: %s %s -> %s" $instance $over [$branch getName] $old $port_branch_master]
-    } else {
-      puts $stream [format "%s %+.3f ns: %s %s kept" $instance $over [$branch getName] [[$branch getMaster] getName]]
-    }
-  }
-  unset_case_analysis [get_ports {scan_mode scan_en}]
-  close $stream
-}
+# the port-path registers' branch and leaf drivers (port_branches.tcl), also run in the third session
+source [file join [file dirname [info script]] port_branches.tcl]
 
 # Each lane's mux drives a few ribs beside it, each of at most 10 gate-level cells, and a rib drives clock gates,
 # or branch drivers towards the lane's other logic, or both. In shift the lane trees hang behind the 4.4 mm shift
@@ -975,7 +828,7 @@ if {$repair} {
     error "the second round's long-net buffers were not applied"
   }
   set repair_edits $mapped
-  set repair_edits "balance_lane_ribs\nsize_port_branches\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
+  set repair_edits "balance_lane_ribs\nsize_port_branches $report_dir/eco_port_branches.txt\nset ::trim_lanes \[capture_lanes_to_trim\]\ntrim_captures \$::trim_lanes\nsplit_slow_clocks \$::slow_clocks\nset ::late_ends \[late_chain_ends\]\nmove_chain_ends \$::late_ends\ndelay_chain_heads\n$repair_edits"
   repair_round settled
   antenna_rounds settled
 }

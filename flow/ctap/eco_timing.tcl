@@ -33,9 +33,16 @@ proc swap_npc_cells {} {
   puts "ECO timing: $count and2_0 cells swapped to and2_1"
 }
 
+# the port-path registers' branch and leaf drivers are judged again before this session's route, the last one
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] port_branches.tcl]
+set ports_off [port_count_off]
+puts "ECO timing: $ports_off port-path registers off their mean by more than [expr {$port_window - $port_margin}] ns"
+
 set npc_cells [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__and2_0]]
-if {[clock_group_slack] < 0 || $npc_cells > 0} {
-  set repair_edits {
+if {[clock_group_slack] < 0 || $npc_cells > 0 || $ports_off > 0} {
+  set repair_edits "size_port_branches $report_dir/eco_timing_port_branches.txt\n"
+  append repair_edits {
     swap_npc_cells
     set_dont_touch [get_nets $::matched_nets]
     set_dont_touch [get_cells $::matched_cells]
