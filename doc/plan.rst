@@ -379,12 +379,14 @@ A swap keeps the routed nets' parasitics, so each candidate is timed as it will 
 The second ECO session changes the tree three times more, as the first edits of its round, each judged on the first session's extraction.
 In a lane whose registers come within 0.05 ns of the latest register of the shift tree at ss, the latest rib, if it drives both clock gates and branch drivers, gives its gates to a new rib of its own master beside it on the mux net, since a rib carries at most 10 gate-level cells and the lane's gate-only ribs are full.
 On the test database this moves lane 3's four gates off ``lane3_clock_rib_505``, which with six branch drivers took 0.49 ns at ss against 0.39 to 0.43 ns for the lane's other ribs.
-A ``clkbuf_1`` or ``clkbuf_2`` branch driver above a port-path register that lies more than 0.15 ns over its group's mean at ss becomes a ``clkbuf_4``, since such a branch gives its ``clkbuf_16`` leaf a slow edge (0.59 ns through ``core_clk_leaf_915`` against about 0.37 ns for its neighbours).
-A delay-buffer branch driver (``clkdlybuf4s*`` or ``dlygate4sd*``) above such a register takes, of ``clkbuf_4``, ``clkbuf_8``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s25_2``, ``dlygate4sd1_1`` and ``dlygate4sd2_1``, the master that brings the port-path registers below it nearest the group's mean, if nearer than now (in r22 ``time_spine.input_register[0]`` read +0.28 ns behind a ``dlygate4sd2_1``).
+A port-path register that lies more than 0.12 ns (the 0.2 ns window less a margin of 0.08 ns for the later routes) early or late of its group's mean at ss has its branch driver, and then, if it is still out, its leaf driver resized (``flow/ctap/port_branches.tcl``).
+Each takes the master that brings all port-path registers below it nearest the group's mean (the largest distance of any of them), if nearer than now, while every clock pin below it stays within the core tree's earliest and latest arrivals as measured and its slew within the clock balance's limit.
+A branch may take ``clkbuf_1`` to ``clkbuf_8``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s25_2``, ``dlygate4sd1_1`` or ``dlygate4sd2_1``, a leaf ``clkbuf_2`` to ``clkbuf_16``.
+All registers below the cell count, since in r23 a branch sized for ``regs.reg_rdata[15]`` (+0.187 ns) alone took ``time_spine.input_register[40]`` below it to -0.229 ns.
 A leaf whose far register pins read over 145 ps of slew at tt gets, for each group of them within 100 um, a buffer of the leaf's own master beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
 A weaker sibling left its far group slower than the leaf had driven it, and each sibling on a gate's net delays that gate's other leaves, so the limit leaves the pins under 150 ps that the flow's extraction, which reads sign-off's within 1 ps, already puts there.
-A third ECO session (``flow/ctap/eco_timing.tcl``) reads the second session's database and routes the block once more when the clock groups still miss after that session's route and diodes, or when the netlist holds an ``and2_0``.
-It sizes cells on the failing paths, without buffers, and swaps every ``and2_0`` for the ``and2_1`` of the same outline.
+A third ECO session (``flow/ctap/eco_timing.tcl``) reads the second session's database and routes the block once more when the clock groups still miss after that session's route and diodes, when a port-path register lies more than 0.12 ns from its group's mean, or when the netlist holds an ``and2_0``.
+It runs the port-path step again first, since its route is the last, sizes cells on the failing paths, without buffers, and swaps every ``and2_0`` for the ``and2_1`` of the same outline.
 No tool may pick ``and2_0`` from synthesis on, because its npc layer reaches 0.23 um past its neighbours' and leaves npc.2 notches where it abuts them, so the swap finds none in a run from an empty build folder.
 Every path from the pin to a register or memory clock pin passes an even count of inverters in both modes, which the tree script checks before it writes the database (``tests/clock_parity.tcl`` shows the check failing on a tree with one trunk stage taken out).
 
