@@ -36,6 +36,46 @@ proc swap_npc_cells {} {
 # the port-path registers' branch and leaf drivers are judged again before this session's route, the last one
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] port_branches.tcl]
+
+# Here a candidate master may keep the registers' clock pins below the cell within the balance's slew limit or
+# within the slew that they have now, if higher. In the run at ebf0775 (r24) the second session's rule, the pins
+# within 0.17 ns at ss, kept core_clk_branch_1281 a dlygate4sd2_1 with 19 port-path registers at +0.317 ns over
+# their mean: its leaves give their pins 0.172 to 0.176 ns whatever the branch, and every master was refused.
+# On that session's input (trial, no route) the rule below made the branch a clkdlybuf4s15_2, its registers
+# within 0.041 ns of the mean and their pins at 0.172 ns. The second session keeps its rule, since
+# port_branches.tcl stamps that session.
+proc port_pin_slew {names} {
+  set slew 0.0
+  foreach name $names {
+    set pin [lindex [dict get $::port_arrivals $name] 0]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slew
+}
+
+proc port_size_cell {inst masters mean low high} {
+  set names [port_cell_registers $inst]
+  if {[llength $names] == 0} {
+    error "no measured register below [$inst getName]"
+  }
+  set original [[$inst getMaster] getName]
+  lassign [port_cell_state $names $mean $low $high inf] distance
+  set limit [expr {max($::balance_slew_limit, [port_pin_slew $names])}]
+  set best [list $distance $original]
+  foreach master $masters {
+    if {$master eq $original} {
+      continue
+    }
+    replace_cell [sta::find_instance [$inst getName]] $master
+    lassign [port_cell_state $names $mean $low $high $limit] distance allowed
+    if {$allowed && $distance < [lindex $best 0]} {
+      set best [list $distance $master]
+    }
+  }
+  replace_cell [sta::find_instance [$inst getName]] [lindex $best 1]
+  list $original {*}[lreverse $best]
+}
+
 set ports_off [port_count_off]
 puts "ECO timing: $ports_off port-path registers off their mean by more than [expr {$port_window - $port_margin}] ns"
 
