@@ -380,7 +380,8 @@ The second ECO session changes the tree three times more, as the first edits of 
 In a lane whose registers come within 0.05 ns of the latest register of the shift tree at ss, the latest rib, if it drives both clock gates and branch drivers, gives its gates to a new rib of its own master beside it on the mux net, since a rib carries at most 10 gate-level cells and the lane's gate-only ribs are full.
 On the test database this moves lane 3's four gates off ``lane3_clock_rib_505``, which with six branch drivers took 0.49 ns at ss against 0.39 to 0.43 ns for the lane's other ribs.
 A port-path register that lies more than 0.12 ns (the 0.2 ns window less a margin of 0.08 ns for the later routes) early or late of its group's mean at ss has its branch driver, and then, if it is still out, its leaf driver resized (``flow/ctap/port_branches.tcl``).
-Each takes the master that brings all port-path registers below it nearest the group's mean (the largest distance of any of them), if nearer than now, while every clock pin below it stays within the core tree's earliest and latest arrivals as measured and its slew within the clock balance's limit.
+Each takes the master that brings all port-path registers below it nearest the group's mean (the largest distance of any of them), if nearer than now, while every clock pin below it stays within the core tree's earliest and latest arrivals as measured and its slew within the clock balance's limit (0.17 ns at ss), or in the third session within that limit or the pins' present slew, if higher.
+The second session's stricter rule refuses every master for a branch whose leaves alone give their pins more than the limit (in r24 ``core_clk_branch_1281``, a ``dlygate4sd2_1``, with 19 port-path registers at +0.317 ns and pins at 0.172 to 0.176 ns), which the third session then sizes.
 A branch may take ``clkbuf_1`` to ``clkbuf_8``, ``clkdlybuf4s15_2`` to ``clkdlybuf4s25_2``, ``dlygate4sd1_1`` or ``dlygate4sd2_1``, a leaf ``clkbuf_2`` to ``clkbuf_16``.
 All registers below the cell count, since in r23 a branch sized for ``regs.reg_rdata[15]`` (+0.187 ns) alone took ``time_spine.input_register[40]`` below it to -0.229 ns.
 A leaf whose far register pins read over 145 ps of slew at tt gets, for each group of them within 100 um, a buffer of the leaf's own master beside the leaf on the leaf's input net that drives that group, so that its pins keep their depth in the tree and the gate's net gains only one buffer input (runs/r18_second_structure_full_run.rst).
