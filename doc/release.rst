@@ -72,7 +72,7 @@ Their margins are thin (13 ps of core insertion, 13 ps of the port-path window, 
 
 Release 1.2's RTL locks a lane one word early after a reset, and a frame start inside a frame costs its packer about six cycles, so at two words of spacing its stamps come late and, at FIFO depth 8, words are lost.
 Commit 7b069cd mends both and changes the abort record, which no longer carries a stamp and, for a frame start inside a frame, is followed at once by the frame start record.
-The layout of the RTL with the later settings mend (fc70a0a), r23 at 94cae33, ends with SIGNOFF PASS, but three port-path registers lie outside their 0.2 ns window in ``make clock-report`` (runs/r23_memory_edges_port_branches.rst), so no release carries these mends yet.
+The layout of the RTL with the later settings mend (fc70a0a), r24 (a fresh clone of ebf0775 moved to 046791f during its second ECO session), ends with SIGNOFF PASS, but its core clock insertion reads 3.543 ns at ss in ``make clock-report`` against 3.5 ns (runs/r24_port_group_every_register.rst), so no release carries these mends yet.
 
 Release 1.1
 -----------
@@ -80,7 +80,7 @@ Release 1.1
 Release 1.1 of ``ctap`` is built from commit 667bef1 with the first clock structure, the spine of ``clkbuf_16`` stages with the tree builder below each tap.
 Its run is ``make signoff THREADS=8`` in a fresh clone of 667bef1 whose build folder started empty (runs/r15_clean_run_tree_trials.rst).
 Main's commits up to bd559a0 changed only documents and two scripts that the flow does not run; from 385f01b on, main's tree stage builds the second structure, so the first structure is built from 667bef1 itself.
-Its clock nets and tree cells over the macros are drawn in runs/clock_tree.png (the core spine along the middle channel, the region trees, and each lane's tree from its root mux).
+Its clock nets and tree cells over the macros are drawn in runs/clock_tree.png as committed at 667bef1 (the core spine along the middle channel, the region trees, and each lane's tree from its root mux).
 A second run of the same command in a fresh clone of 2f30d60 was started beside the trials of the second structure and stopped in its second ECO session, since at that pace it could not end in the time left, so it gives no figure here.
 The second clock structure (runs/r16_second_clock_structure.rst, trial N21 at 57b74a4) is not in release 1.1, since it has no full run: no trial of it met the global-route gate that a detailed route needs, and a full run takes about 5 h 20 min.
 Release 1.1 is not signed off.

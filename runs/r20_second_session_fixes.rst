@@ -153,7 +153,7 @@ The session's end report reads setup -0.020 ns in the clock groups with all thre
      - 138 ps (``event_log.storage[5].entry[55]``)
      - 150 ps
 
-The clock nets and tree cells of the final database are drawn in runs/r20_clock_tree.png (``scripts/clock_picture.tcl``), and runs/layout.png is its GDS (``scripts/layout_picture.py``).
+The clock nets and tree cells of the final database are drawn in runs/r20_clock_tree.png (``scripts/clock_picture.tcl``), and runs/layout.png as committed at 671d213 is its GDS (``scripts/layout_picture.py``).
 The views took 125 s and the sign-off command 2,441 s, and it ended with SIGNOFF PASS, 29 checks passed (``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable):
 
 .. code-block:: text

@@ -459,3 +459,13 @@ Area is the synthesized standard-cell area, and utilization counts cells, taps a
      - 0 (sign-off ``drc``, ``routing``)
      - 537,000 um2 of cells
      - r23_memory_edges_port_branches.rst
+   * - r24: make signoff THREADS=14 in a fresh clone of ebf0775, empty build folder, clone moved to 046791f during the second ECO session (only eco_timing.tcl and a document changed)
+     - 046791f
+     - sign-off, SIGNOFF PASS with 29 checks passed; clock-report fails on core insertion, 3.543 ns in func and shift at ss; skew 0.587/0.620 ns, port-path group -0.055 to +0.164 ns, lanes 2.275 ns, clock-pin slew 141 ps
+     - +0.106 ns at ss (sign-off)
+     - 0
+     - +0.055 ns at ff (sign-off)
+     - 0
+     - 0 (sign-off ``drc``, ``routing``)
+     - 536,864 um2 of cells
+     - r24_port_group_every_register.rst
